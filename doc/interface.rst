@@ -150,6 +150,15 @@ Ingress beat layout:
 The version is taken from the high nibble of byte 0: 6 is an outbound packet,
 4 is an inbound packet, any other value is a parse error.
 
+The parser removes IPv4 options and IPv6 extension headers from the beat and
+reports them in flag bit 3. Bytes 0 to 47 therefore always hold the fixed IP
+header followed by the transport header: an IPv6 beat carries the
+upper-layer protocol in byte 6 and the transport header from byte 40, and an
+IPv4 beat keeps its IHL as found and carries the transport header from byte
+20. The engine checks neither the IPv4 header checksum nor the fragment
+fields of the IPv4 header, and takes fragmentation from flag bits 0 and 1
+alone. Flag bit 1 is read only together with bit 0.
+
 Egress stream
 -------------
 
@@ -267,7 +276,9 @@ several reasons hold, the lowest code is given.
      - no binding
    * - 14
      - ``POOL_EMPTY``
-     - Outbound miss, and no free pool index is left.
+     - Outbound miss, the slice's port buffer is empty, and the bitmap holds
+       no free index. Indices that wait in the other slices' port buffers
+       (at most 15) are not counted.
      - no binding
    * - 15
      - ``NO_MAPPING``
