@@ -1,0 +1,387 @@
+Bayou-NAT plan
+==============
+
+Bayou-NAT is the stateful NAT64 engine of the carrier gateway ASIC. The chip
+carries 16 engines, each serving one subscriber group at up to 500 Gb/s of
+minimum-size packets (744 Mpps), so an engine takes one parsed header per
+900 MHz cycle. It binds outbound IPv6 flows to IPv4 pool addresses and ports
+with endpoint-independent mapping, maps inbound IPv4 packets back, and
+rebuilds each header for the packet editor. What is seen at the ports and
+registers is specified in :doc:`interface`. This document describes how the
+engine is built and why its sizes are what they are.
+
+The engine is built in ASAP7 as one top level, ``nat64_engine``, and four
+copies of one hardened partition, the session slice ``nat64_slice``
+(instances ``u_slice0`` to ``u_slice3``), which holds the binding table.
+
+Data flow
+---------
+
+A header beat enters a two-entry skid buffer and is classified. A packet that
+must take the slow path without a key (ICMP, later fragments, parse errors,
+destinations outside the prefix or the pools, or any packet while the engine
+is disabled) goes to the slow-path FIFO with its tag and sideband. Every other
+packet gets one of 64 tags, its first 48 bytes are written into the header
+park at that tag, and a request is built for its slice.
+
+The slice of an outbound flow is chosen by bits 1 to 0 of a CRC-16 of the
+146-bit key. The slice hashes the same key again and uses bits 9 to 2 for the
+bucket, so the slice and bucket choices are independent. An inbound packet
+matches its IPv4 destination against the 16 pool entries, which gives a
+12-bit pool index, and the reverse map word at that index gives the slice,
+bucket and way of its binding. Outbound packets pass through the same two map
+stages without a read, so requests reach the slices in arrival order.
+
+Dispatch drives one request bus shared by the four slices, with a valid for
+each. A packet that has a key but must take the slow path (first fragment,
+hop limit of 1, IP options, IPv4 UDP with a zero checksum) goes to its slice
+as a pass operation, which does no lookup but returns in order with the
+slice's other responses. Every flow maps to one slice and every slice
+answers in request order, so the packets of a flow leave in arrival order
+whichever path they take.
+
+Each slice holds its finished responses and offers them on its own response
+bus with a ready. A round-robin arbiter takes the four slices and the
+slow-path FIFO to the header rebuild, which reads the park by tag, translates
+the header by RFC 7915, computes the IPv4 header checksum, updates the
+transport checksum incrementally by RFC 1624 and frees the tag as the beat
+enters the egress skid buffer.
+
+Top pipeline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ingress
+     - Skid buffer of two beats, registered at the pins.
+   * - classify
+     - Version, protocol, hop limit, prefix and flag checks, reason by the
+       lowest code, tag allocation, park write.
+   * - key
+     - Key build, CRC-16, slice choice, pool match for inbound packets.
+   * - map read
+     - Reverse-map read at ``index[11:4]`` for inbound packets, or a commit's
+       read or write in a cycle with no inbound read.
+   * - map data
+     - Entry select and forwarding from the commit queue.
+   * - dispatch
+     - Credit check, idle-slot rule, inbound order hold, request register.
+   * - slice
+     - Six cycles from the slice's pins to its response register.
+   * - merge
+     - Response skid buffer of two entries per slice, round-robin arbiter.
+   * - rebuild
+     - Park read, translation, checksums (several stages), egress skid
+       buffer.
+
+The top's own latency is about 16 cycles, well inside what 64 tags cover at
+one header a cycle with the slice's six.
+
+Session slice
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - Request register at the pins, bucket hash, in-flight entry, key and
+       bucket compare with every valid entry, match vectors registered.
+   * - B
+     - Read of the six bucket macros, or a queued bucket write in a cycle
+       with no request. An evict operation also reads its age word.
+   * - C
+     - Macro outputs registered.
+   * - D
+     - Four 146-bit way compares, overlay of older in-flight entries of the
+       same bucket, way choice, outcome recorded in the entry.
+   * - E
+     - Hit: age stamp refreshed. Miss: a port taken from the port buffer, the
+       stamp written, the other-fields word built and the bucket write
+       queued. Evict: the way and its live bit cleared, its port freed.
+   * - F
+     - Response held in the in-flight table and offered at the pins.
+
+Stage D is the slice's critical stage. It starts from registers only, the
+bucket data of stage C and the match vectors of stage A, so that its cone is
+an XOR and a five-level AND tree per way, a four-way priority choice masked by
+the ways that older entries claim, and the entry write, about twelve gate
+levels. The micro-architecture as built is described in :doc:`slice`, and
+the top's in :doc:`engine`.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Count
+     - Macro
+     - Size (um)
+     - Use
+   * - top
+     - 6
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - Header park, one 8-byte lane each, addressed by tag.
+   * - top
+     - 1
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - Free bitmap, one bit per pool index, 1 = free.
+   * - top
+     - 1
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - Reverse map, 16 entries of 16 bits a word.
+   * - slice
+     - 4
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - IPv6 source address of way 0, 1, 2 and 3.
+   * - slice
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Other fields of ways 0 and 1, and of ways 2 and 3.
+   * - slice
+     - 1
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - Age stamps, eight a word.
+
+That is 8 + 4 x 7 = 36 macros. The 256-row macros are single-port with no
+write mask, so a write of one way's other fields is a read-modify-write of
+the word that it shares with its neighbour. Every macro sits behind a wrapper
+in ``rtl/common`` and has the project's own simulation model in ``macros``,
+because the kit's register-file models do not match their LEF. The kit gives
+these macros typical timing only (218 ps clock to output, 50 ps setup and
+hold), so they carry a 10% derate and every figure that depends on them is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - Streams, slices, registers and counters.
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave only, asynchronous to ``core_clk``.
+
+In the shift mode both clock ports run at 100 MHz. Timing is signed off at SS
+(0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV, 30 ps of
+setup uncertainty and 5 ps of hold uncertainty. TT gives power and IR drop.
+
+Register accesses cross from the fabric clock to the core clock by a
+four-phase request and acknowledge through two-flop synchronizers. The
+address and data hold registers are loaded only while the request is low and
+are stable while it is high, so they cross as qualified data. The core acts
+only on a rising request that it has seen low since its own reset ended.
+
+Each reset pin is synchronized in its own domain for assertion and release,
+and the core reset is also synchronized into the fabric domain so that the
+slave can answer ERROR while the core is in reset. Synchronous assertion
+keeps ``in_tready`` and ``out_tvalid`` moving only on core clock edges, which
+the parser and editor beside the engine need, at the cost of two core cycles
+of reset latency. Every flop other than the synchronizers has a synchronous
+reset or none, because the kit's scan flops have no asynchronous reset.
+
+Full scan uses SDFH flops in chains of one clock domain each, at most 1,500
+flops long, with no chain ending on a synchronizer's first stage. Clock gates
+are ICGx1 cells behind the ``clock_gate`` wrapper, with their test enable on
+``scan_en``. In ``test_mode`` the reset synchronizers are bypassed.
+
+Floorplan
+---------
+
+Utilization here is standard-cell area over the core area outside the macro
+and partition footprints. Aspect ratios are width to height. The sizes below
+were derived from 0.12 to 0.17 um2 a cell and are re-derived from each
+synthesis in the run records.
+
+Session slice
+~~~~~~~~~~~~~
+
+The six 256-row macros stand in a row along the north edge as three facing
+pairs, each pair sharing one pin channel of about 10 um: src0 and src1,
+oth01 and oth23, src2 and src3. One macro of each pair is mirrored so that
+both face their channel, and the stage C registers sit in the channel at the
+macro pins. The row is 6 x 16.72 + 3 x 10 = 130 um wide, which with a column
+for the west pins sets the width at about 140 um. The macros are 84 um tall,
+and a 24 um strip along the south holds the age macro and the rest of the
+logic, which gives 108 um and a ratio of 1.30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - outline 140 x 108
+     - 15,120
+   * - six fakeram_256x128
+     - 8,427
+   * - fakeregfile_128x64
+     - 281
+   * - area for cells
+     - 6,412
+   * - cells at 53%
+     - 3,398, about 24,000 cells at 0.14 um2
+
+The pins face west, with the clock pin at the south end of the west edge.
+The request and response registers stand at the west edge.
+
+Top
+~~~
+
+The slices form a 2 x 2 cluster at the east with 12 um channels between
+them. NW and NE are placed at R0 and SW and SE are mirrored about the x axis,
+so that every slice's pins face west and every slice's clock pin sits on the
+horizontal channel. A 12 um channel runs along the north edge. The cluster
+is 2 x 140 + 12 = 292 um wide and 2 x 108 + 12 + 12 = 240 um tall. A band of
+92 um to the west holds the top's logic and macros, which gives 384 x 240 um
+and a ratio of 1.60.
+
+The stream pins, the ingress and egress stages and the header park are at
+the band's south end, the rebuild above them, and the reverse map and the
+allocator face the slices at mid height. The AHB pins and the slave are on
+the west edge. The west slices face the band directly. Each east slice has
+its own route: NE's buses run up the vertical channel and west along the
+north channel, and SE's run up to the cross and west along the horizontal
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - outline 384 x 240
+     - 92,160
+   * - four slices
+     - 60,480
+   * - top macros
+     - 4,432
+   * - area for the top's cells
+     - 27,248
+   * - 16,000 cells at 0.14 um2
+     - 2,240, about 8% utilization
+
+The top's own cells fill only about a tenth of the area that the outline
+leaves them, against the 52% starting utilization of the specification. The
+1.6:1 outline, a 2 x 2 cluster of 1.3:1 slices and the 12 um channel limit fix
+the outline, and no arrangement of the same parts reaches 52%: even with the
+slices abutted the figure stays under 30%. The floorplan keeps the outline,
+and the top's utilization stands as a listed miss with its measured figure.
+
+Channels
+~~~~~~~~
+
+A slice has about 430 signal pins: 177 for the shared request bus, 168 for
+its response bus and about 85 for credits, port hand-outs, commits, frees,
+the tick, timeouts, flush, scan and reset. Along a 12 um channel the top has
+three horizontal layers within M7: M2 at 36 nm, M4 at 48 nm and M6 at 64 nm,
+which gives 333, 250 and 187 tracks. With M2 largely taken by rails and
+local wiring, about 500 tracks are usable, so each east channel carries one
+slice's 430 signals at about 86% of what it offers. The vertical channel
+offers M3, M5 and M7 likewise. The first global route of the top confirms or
+refutes this, and its figures are in the run records.
+
+Clock structure
+---------------
+
+The core clock enters at the northeast corner from the chip's spine, which
+the neighbouring engines also tap. Its trunk runs west along the north
+channel (about 146 um), down the vertical channel to the cross (about 120 um),
+where the NE and SE clock pins sit, and on along the horizontal channel to the
+band's edge (about 146 um), where the NW and SW clock pins and the band's
+root sit. The trunk has its own buffers and a rule of double width and
+spacing on M6 and M7. The farthest register is about 600 um of trunk and tree
+away, so the plan aims at 450 ps of insertion delay (limit 595 ps) and 60 ps
+of skew (limit 100 ps) across both levels.
+
+OCV on the trunk eats hold on short paths between the top and the slices. At
+5% of the uncommon clock path, the west slices, whose common point is the
+band's root, see about 15 ps, and the east slices, whose common clock ends at
+the cross, about 25 ps. The slice's port budgets give interface paths that
+hold allowance.
+
+Power grid and IR drop
+----------------------
+
+The slice's grid uses M1 rails and M5 and M6 straps, with its supply pins on
+M6. The top adds M8 and M9 straps fed at points on a 50 um grid standing for
+the chip's bumps, and M7 carries only vias down to the slices' pins. The
+specification's 3% static drop is shared as 2.0% at the top and 0.9% in each
+slice, because the drops of the two levels add. At the TT supply of 0.7 V
+that is 14 mV and 6.3 mV. The macros' power for the analysis is 2.0 mW for
+each 256-row macro and 1.0 mW for each register file (estimates).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - period
+     - 1111 ps, 30 ps setup and 5 ps hold uncertainty, 5% OCV, about 900 ps
+       of logic and wire in slice stage D
+   * - top ports
+     - ingress inputs 450 ps, egress outputs 500 ps, each ready with its
+       stream's other figure, AHB 1.25 ns, minimum 0
+   * - slice ports
+     - derived from the top's floorplan, registered at both ends
+       (constraints/nat64_slice.func.sdc)
+   * - cells
+     - slice 21,000 planned, top 16,000, about 100,000 placed in all
+   * - throughput
+     - one header a cycle offered, 0.95 sustained at a tracking depth of 7
+       to 12, 0.90 at 6
+   * - power
+     - about 160 mW an engine at TT, about 1.8 W/mm2
+   * - B0 room
+     - 2% new cells and 3% moved cells per level
+
+Throughput
+~~~~~~~~~~
+
+With uniform flows each slice receives a quarter of the requests. A request
+holds one of its slice's ``TRACK_DEPTH`` credits from dispatch until its
+entry has retired and its response has been taken, about 11 cycles (one to
+reach the slice, six inside it, one in the response skid buffer, one or two
+to retire and one for the credit to return). A slice therefore holds about
+2.75 credits on average, and the queue stops only when a burst puts more than
+``TRACK_DEPTH`` requests for one slice into one round trip, which at a depth
+of 8 happens in well under 1% of cycles and at 6 in about 3%.
+
+The reverse map has one port. It takes one read for each inbound header and
+two cycles for each commit, so the sustained rate holds while the inbound
+share plus twice the share of new flows stays below 0.95 accesses a cycle.
+At 10% new flows that allows up to 75% inbound traffic. The workload runs 50%
+inbound, and an inbound-heavy run reports its own figure.
+
+A slice with a bucket write or an eviction waiting gets one idle cycle after
+at most 15 requests in a row, which costs nothing with uniform flows because
+every slice is idle three cycles in four.
+
+Verification
+------------
+
+Two Murphi models check the top-to-slice messages and the slice pipeline
+(:doc:`models`). A Python reference model follows :doc:`interface` and writes
+the project's own test cases (:doc:`model`). The self-checking testbench
+drives the top from the specification (:doc:`verification`). Findings of the
+plan's reviews and the test or run that covers each are listed in
+:doc:`design_review`.

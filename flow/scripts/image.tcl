@@ -1,0 +1,30 @@
+# Layout picture
+
+set level $::env(LAYOUT_LEVEL)
+set def_file $::env(LAYOUT_DEF)
+set image_file $::env(LAYOUT_IMAGE)
+set build_root [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner_view slow
+source flow/$level/views.tcl
+
+# Read the abstracts and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $cell_flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $kit_macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach abstract $block_abstracts {
+  read_lef $abstract
+}
+read_def $def_file
+
+# Draw the cells, macros and pins without the wiring
+set options {}
+foreach {control value} {"Nets/*" false "Instances/*" true "Blockages/*" true} {
+  lappend options -display_option [list $control $value]
+}
+set resolution [expr {[info exists ::env(LAYOUT_IMAGE_RESOLUTION)] ? $::env(LAYOUT_IMAGE_RESOLUTION) : 0.2}]
+save_image {*}$options -resolution $resolution $image_file

@@ -1,0 +1,55 @@
+# Open a level for a stage
+
+# Find the stage's folders; a trial may name another build root
+set level $::env(LAYOUT_LEVEL)
+set build_root [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build"}]
+set build_folder [file join $build_root $level]
+set stage_folder [file join $build_folder $stage]
+file mkdir $stage_folder
+
+# Pin the thread count
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# Take the slow corner unless a stage names another (SS, TT or FF)
+set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "SS"}]
+set corner_view [dict get {SS slow TT typical FF fast} $corner]
+
+# Load the level's views
+source flow/$level/views.tcl
+if {$previous_stage eq "synth"} {
+  source flow/scripts/views.tcl
+  read_verilog [file join $build_folder synth $level.v]
+  link_design $level
+} else {
+  source flow/scripts/liberty.tcl
+  read_db [file join $build_folder $previous_stage $level.odb]
+}
+
+# Read the constraints, or a trial's own
+if {[info exists ::env(LAYOUT_CONSTRAINTS)]} {
+  set constraint_files $::env(LAYOUT_CONSTRAINTS)
+}
+foreach constraint_file $constraint_files {
+  if {![file exists $constraint_file]} {
+    error "missing constraints $constraint_file"
+  }
+  read_sdc $constraint_file
+}
+
+# Free the scan enable, which the functional constraints hold low, so that
+# its buffer tree and the shift paths get repaired as well
+if {[llength [get_ports -quiet scan_en]] > 0} {
+  unset_case_analysis [get_ports scan_en]
+}
+source $platform/setRC.tcl
+
+# Bar cells that the kit leaves out of automatic use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Note the units and the outline
+set block [ord::get_db_block]
+set database_units [$block getDbUnitsPerMicron]
+if {$previous_stage ne "synth"} {
+  set die_width [expr {[[$block getDieArea] xMax] / double($database_units)}]
+  set die_height [expr {[[$block getDieArea] yMax] / double($database_units)}]
+}
