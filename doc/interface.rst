@@ -411,6 +411,17 @@ gets two bindings.
 Index allocation order is free: any free index of an enabled pool entry may
 be given to a new binding.
 
+Throughput
+----------
+
+With one header offered every cycle and ``out_tready`` high, the engine
+sustains at least 0.95 headers a cycle when flows are spread uniformly over
+the key space, 10% of the packets belong to new flows, and inbound packets
+plus twice the new flows stay under 0.95 of the offered headers (up to 75%
+inbound at 10% new). The reverse map's single port sets that last bound:
+it takes one read for each inbound header and two cycles for each new
+binding.
+
 Aging
 -----
 
@@ -476,7 +487,8 @@ access. Read-only fields ignore writes. Reset values are for a core reset.
      - 0
      - ``flushed``: disabled with nothing bound. ``running``: enabled and
        translating. ``init_busy``: the clear after a core reset runs.
-       ``pool_empty``: no free index is left.
+       ``pool_empty``: no free index is left in the bitmap (always 1 while
+       the engine is not running).
    * - 0x008
      - ``TICK_PERIOD``
      - [31:0]
@@ -626,9 +638,10 @@ clock and back (typically 8 to 12 fabric cycles). An ERROR takes the usual two
 cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
 Accesses complete in order, one at a time.
 
-Two accesses to one register take effect in bus order. A register access and
-a traffic event that meet in one core cycle are ordered with the access
-first for ``CTRL`` and last for counters.
+Two accesses to one register take effect in bus order. A beat taken in the
+core cycle in which a ``CTRL`` write takes effect is handled as before the
+write. A counter access and a counted event in one core cycle are ordered
+with the event first.
 
 Test ports
 ----------
@@ -737,7 +750,8 @@ register.
      - The packet's tag, returned with the response.
    * - ``req_key[145:0]``
      - in
-     - Outbound: the key. Inbound: the protocol in bits 1 to 0.
+     - Outbound: the key. Inbound: the protocol in bits 1 to 0, and the other
+       bits are ignored.
    * - ``req_index[11:0]``, ``req_bucket[7:0]``, ``req_way[1:0]``
      - in
      - Inbound: the pool index, and the bucket and way from the reverse map.
