@@ -1,0 +1,452 @@
+Engine top level
+================
+
+The top level, ``nat64_engine``, takes one header beat per core cycle,
+classifies it, parks its first 48 bytes by tag, finds the slice that owns its
+flow and sends it there, or to the slow-path FIFO. Responses come back on four
+response buses and merge into one result stream for the header rebuild. Around
+this data path sit the reverse map with its commit queue, the port allocator,
+the engine control and the reset synchronizers. This document describes the
+top's own units as built. The ports and registers are specified in
+``doc/interface.rst``.
+
+Pipeline
+--------
+
+A beat moves through the stages below. When nothing waits, it reaches the
+request register four cycles after it was taken on the ingress stream, and the
+slice sees it one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - Ingress skid
+     - two beats of 421 bits (bytes 0 to 52, flag bits 4 to 0)
+     - Takes a beat where ``in_tvalid`` and ``in_tready`` are high.
+   * - Head
+     - the skid's head register
+     - Extracts the fields, compares the destination with the 16 pool
+       entries and the prefix, checks every slow-path condition that needs no
+       pool entry, and hashes the key to a slice. A pop writes bytes 0 to 47
+       into the header park at the tag on offer.
+   * - Classify
+     - 223 bits
+     - Chooses the lowest matching pool entry, gives the lowest reason code,
+       sorts keyless from keyed packets and starts the reverse-map read of a
+       keyed inbound packet.
+   * - Map
+     - 207 bits
+     - Picks the 16-bit map entry out of the word read, forwards a queued
+       commit of the same index, and chooses the destination and operation.
+   * - Dispatch queue
+     - four entries of 195 bits
+     - Sends the oldest entry when its destination can take it.
+   * - Request
+     - the request bus, 154 bits and a valid for each slice
+     - Drives all four slices from registers.
+   * - Slice
+     - stages A to F in ``nat64_slice``
+     - Answers in request order, in six cycles at most.
+   * - Response skid
+     - two responses of 166 bits for each slice
+     - Takes each slice's response behind a registered ready.
+   * - Merge
+     - none
+     - Grants the four skids and the slow-path FIFO round robin, one result a
+       cycle, and joins each response with its sideband.
+
+Admission
+~~~~~~~~~
+
+``in_tready`` is the product of four registered terms: the synchronized core
+reset, the engine control's accept flag, room in the skid buffer, and a count
+of beats inside the engine that stays below 64, so that every beat taken can
+get a tag. It never depends on ``in_tvalid``.
+
+Between the skid and the request register the pipeline does not stall. An
+occupancy count of the classify stage, the map stage and the dispatch queue
+lets the skid pop only while that count is below four, which is the queue's
+depth. A held dispatch queue therefore fills, the skid stops popping and fills
+in turn, and ``in_tready`` falls without a beat being lost. Four entries are
+the fewest that sustain one beat a cycle with a registered count.
+
+Classification
+~~~~~~~~~~~~~~
+
+Fields are read at fixed byte positions: an IPv6 source at bytes 8 to 23,
+destination prefix at bytes 24 to 35 and source port at bytes 40 and 41, an
+IPv4 destination at bytes 16 to 19 and destination port at bytes 22 and 23.
+A packet with IPv4 options or IPv6 extension headers is keyed and matched
+from the same positions, as the reference model does.
+
+The reason is the lowest code of the table in ``doc/interface.rst`` whose
+condition holds. The engine is taken as disabled for every beat that leaves
+the skid while the engine control is not in RUN or DRAIN.
+
+Dispatch
+--------
+
+The map stage writes each beat into the dispatch queue with its destination:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Destination
+     - Operation
+   * - keyless (reasons 1 to 7)
+     - slow-path FIFO
+     - none
+   * - outbound, no slow-path reason
+     - slice ``crc16(key)[1:0]``
+     - outbound lookup
+   * - outbound, reason 8 to 12
+     - slice ``crc16(key)[1:0]``
+     - pass
+   * - inbound, map entry valid, no slow-path reason
+     - the map entry's slice
+     - inbound lookup
+   * - inbound, map entry valid, reason 8 to 12
+     - the map entry's slice
+     - pass
+   * - inbound, map entry invalid
+     - slow-path FIFO
+     - none, with ``NO_MAPPING`` or its own reason 8 to 12
+
+An inbound request carries its pool index, bucket and way in key bits 23 to 2,
+above the protocol in bits 1 and 0. The slice reads only the protocol from
+the key of an inbound request, so ``req_index``, ``req_bucket`` and
+``req_way`` are wired to those key bits and need no registers of their own.
+
+The queue is sent in order. Its oldest entry goes when all of these hold:
+
+* Its slice has a credit. Each slice starts with ``TRACK_DEPTH`` credits, one
+  is taken by each request and one comes back with each ``credit`` pulse.
+* Its slice is not due an idle cycle. While a slice asserts ``slot_want``,
+  dispatch leaves it one idle cycle after 15 requests in a row.
+* The slice's sideband FIFO has room. Each slice has a FIFO of
+  ``TRACK_DEPTH`` entries holding the reason, the direction, the L4 checksum
+  and the context of every request in flight. The merge pops it with the
+  slice's response.
+* For the slow path, the slow-path FIFO of 16 entries has room.
+* It is not held by the order rule below.
+
+Order of inbound packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tag has an order record of the pool index and destination (slice 0 to 3
+or the slow path) of a keyed inbound packet. The record is written when the
+packet is sent and cleared when its tag returns from the egress. An inbound
+packet waits at the head of the queue while any record holds its index with a
+different destination. A binding that moved to another slice, or a map entry
+that became valid behind a ``NO_MAPPING`` packet, therefore cannot let a
+later packet overtake an earlier one. Packets that keep their destination
+are never held, because each destination answers in order.
+
+Reverse map
+-----------
+
+The map is one 256 x 256 single-port RAM. Word ``index[11:4]`` holds 16
+entries, and entry ``index[3:0]`` is 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - valid
+   * - 14 to 13
+     - slice
+   * - 12 to 5
+     - bucket
+   * - 4 to 3
+     - way
+   * - 2 to 0
+     - zero
+
+The classify stage reads the word of a keyed inbound packet, and the map
+stage selects the entry in the next cycle. Inbound reads always take the port
+first.
+
+Each slice offers its new bindings on ``commit_valid`` and holds each one
+until ``commit_ready``. The top raises ``commit_ready`` for one slice at a
+time, round robin, for one cycle, and only while the four-entry commit queue
+has room for every grant still in flight. It never grants a slice in the two
+cycles after a grant, because its sampled offer may be the one just taken. A
+commit is therefore taken only when it has a place, and none is dropped. The
+backpressure reaches dispatch through the slice's credits, since a slice
+entry retires only after its commit is taken.
+
+A commit is a read, modify and write of its word. The head of the queue reads
+its word at an edge with no inbound read, holds the word in a 256-bit register,
+and writes it back with its own entry at the next edge with no inbound read.
+The two port cycles need not be adjacent, so inbound reads can come between
+them. The commit stays in the queue until its write, and the map stage
+forwards the youngest queued commit of the index it looks up. A read
+therefore sees every commit that entered the queue at or before its edge.
+
+After reset and after a flush the map writes zeros to all 256 words, which
+takes 256 cycles.
+
+Port allocator
+--------------
+
+The free bitmap is a 64 x 64 register file: word ``index[11:6]``, bit
+``index[5:0]``, with 1 for free. A 64-bit summary marks the words that may hold
+a free bit. The allocator keeps one word in a cache register. When the cache
+is spent it takes the lowest word of the summary, reads it, clears its summary
+bit and writes the word to zeros, so a bit is either in the cache or in the
+bitmap. It hands out the lowest bit of the cache, one index a cycle, to the
+next slice in round-robin order that holds fewer than five indices not yet
+taken (``port_taken``). A new word costs three cycles without hand-outs.
+
+A free (``free_valid``) waits in a register of its slice until it is written,
+then ``free_ack`` answers it. Frees of the four slices are taken round robin,
+one a cycle. A free of the cached word sets its bit in the cache. Any other
+free sets its bit in the bitmap by a masked write and sets the word's summary
+bit. A free written to a word in the same cycle as that word's read is ORed
+into the loaded cache, because the register file returns an unknown value for
+that bit.
+
+``pool_empty`` is asserted once the summary and the cache are empty, no word is
+being loaded, and two cycles have passed since the last hand-out. It goes to
+every slice and to ``STATUS.pool_empty``.
+
+Enabling the engine sweeps the bitmap in 64 cycles: each word is written all
+ones if its pool entry (``word[5:2]``) is enabled, else all zeros, with the
+summary to match. A flush empties the summary and the cache. The words need
+no clear, because the next sweep writes every word.
+
+Response merge
+--------------
+
+Each slice answers into its own two-entry skid buffer. Its ready is a register,
+so the long response buses stay register to register. The merge grants the
+four skids and the slow-path FIFO round robin and drives the result stream
+without a register, because the rebuild registers it. A response of outcome
+pass takes the slow flag and the reason from its sideband, a no-binding
+outcome takes reason 13 plus ``resp_reason``, and a hit or new binding is
+translated.
+
+Engine control
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``in_tready``
+     - Beats leaving the skid
+     - Next state, when
+   * - INIT
+     - low
+     - none
+     - OFF, once the map clear has run and no slice is busy
+   * - OFF
+     - high
+     - slow path with ``DISABLED``
+     - SWEEP, when ``CTRL.enable`` is 1
+   * - SWEEP
+     - low
+     - slow path with ``DISABLED``
+     - RUN, once the sweep has run and every beat taken before it has left
+   * - RUN
+     - high
+     - translated
+     - DRAIN, when ``CTRL.enable`` is 0
+   * - DRAIN
+     - low
+     - translated
+     - FLUSH, once the skid, the pipeline, every tag, every credit and the
+       commit queue are idle
+   * - FLUSH
+     - low
+     - none
+     - OFF, once the map clear has run, no slice is busy and every buffered
+       index has come back
+
+Entering FLUSH sends the one-cycle ``flush`` to the slices and starts the map
+clear. Hand-outs stop when RUN ends, so no index is on its way when the flush
+reaches a slice. ``STATUS.flushed`` is OFF, ``STATUS.running`` is RUN and
+``STATUS.init_busy`` is INIT.
+
+``in_tready`` falls one cycle after the write of ``CTRL.enable`` takes effect.
+A beat taken in that cycle is handled in the mode before the write: it takes
+the slow path with ``DISABLED`` after an enable, and it is translated after a
+disable.
+
+Resets and test
+---------------
+
+Three reset synchronizers sample the reset pins: ``core_rst_n`` on
+``core_clk`` for the core logic, ``fabric_rst_n`` on ``fabric_clk`` for the
+slave, and ``core_rst_n`` on ``fabric_clk`` to tell the slave that the core is
+in reset. Each asserts and releases on an edge of its clock. The slices get
+the synchronized core reset through one more register, which ``test_mode``
+bypasses like the synchronizers. ``in_tready`` and ``out_tvalid`` are ANDed
+with the synchronized core reset, so they fall at the edge at which it
+asserts, a cycle before the logic behind them is reset.
+
+Every clock gate takes ``scan_en`` as its test enable. Scan chains 0 to 15
+pass through the slices. The ports of chains 16 to 23 are declared and tied
+low, and the flow stitches the top's flops into them after placement.
+
+Size and timing
+---------------
+
+The figures below come from a synthesis of the whole top at the slow corner
+with the slices as black boxes, 1111 ps on the core clock and 30 ps of
+uncertainty. They rest on the register files' and RAM's typical-only timing
+views, so the timing figures are estimates. Buffers that synthesis leaves to
+layout are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ingress skid buffer
+     - 2,148
+     - 846
+   * - response skid buffers (four)
+     - 2,789
+     - 1,344
+   * - dispatch queue
+     - 1,291
+     - 788
+   * - sideband FIFOs (four)
+     - 1,486
+     - 1,232
+   * - slow-path FIFO
+     - 808
+     - 704
+   * - order records
+     - 1,313
+     - 1,024
+   * - dispatch decision, credits and request bus
+     - 2,631
+     - 204
+   * - classify, key, slice hash and pool match
+     - 1,896
+     - 430
+   * - port allocator
+     - 1,934
+     - 246
+   * - reverse map and commit queue
+     - 1,106
+     - 385
+   * - tag allocator
+     - 602
+     - 80
+   * - header park, engine control, resets and merge
+     - 177
+     - 19
+   * - top level (mostly port buffers)
+     - 2,313
+     - 6
+   * - total of these units
+     - 20,494
+     - 7,308
+
+The storage that carries beats, responses and sidebands comes to 9,835 of
+these cells. The whole top, with the header rebuild and the registers, comes
+to 35,167 cells, against the specification's ceiling of 32,000.
+
+Every path of these units meets the clock. Synthesized at 1000 ps, the same
+units still meet it, so they hold 10% in hand at this estimate. The tightest
+paths run from the dispatch queue's read pointer through the order-record
+compare to the credit and sideband counters, and through the pool compare and
+slice hash of the skid head.
+
+Unit tests
+----------
+
+``tb/unit/engine/run.sh`` builds and runs each test in Verilator. Run it from
+anywhere, with the test names as arguments or none for all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+     - Result
+   * - ``classify``
+     - every record of ``tests/cases/translate.hex`` against its expected
+       reason, key, slice and pool index, the same beats while disabled, and
+       the slice hash on ``tests/cases/crc.hex``
+     - 992 checks pass
+   * - ``allocator``
+     - no index handed out twice or from a disabled entry, at most five
+       outstanding per slice, ``pool_empty`` against the free count, pool
+       exhaustion, frees meeting word loads, flush and a second sweep
+     - 3,980 checks pass
+   * - ``reverse_map``
+     - every lookup against a reference map with commits counted from the
+       edge they were taken, no inbound read meeting a commit write, the
+       final map after the queue drains
+     - 7,928 checks pass
+   * - ``dispatch``
+     - destinations, operations and fields of every request, arrival order,
+       at most ``TRACK_DEPTH`` requests per slice, 15 requests in a row
+       while a slot is wanted, sideband and slow-path contents, and the
+       order of inbound packets whose binding moves
+     - 19,140 checks pass
+   * - ``engine``
+     - the whole top with the slices: keyless records byte for byte,
+       outbound bindings, inbound translations to the right host, disable,
+       pool change and enable in mid-traffic, a core reset alone, and the
+       sustained rate
+     - 12,810 checks pass
+
+Each test was also run against a changed copy of its unit (a reason order, the
+collision fix, the forwarding, the order hold, the idle slot and the credit
+check) and failed each time.
+
+The ``engine`` test offers one beat a cycle with ``out_tready`` high. Its
+workload has uniform flows, with 10% of the beats opening a new flow, the
+given share inbound to bound flows, and the rest hits, at ``TRACK_DEPTH`` 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inbound share
+     - Headers per 1,000 cycles
+   * - 0%
+     - 994
+   * - 50%
+     - 993
+   * - 75%
+     - 983
+   * - 90%
+     - 875
+
+Above about 80% inbound the reverse map's port limits the rate, because each
+inbound header takes one port cycle and each commit two.
+
+Building the top
+----------------
+
+Read these files in this order. The slice's files other than its package and
+``nat64_slice.sv`` may come in any order among themselves.
+
+#. ``rtl/common/nat64_pkg.sv``, ``rtl/slice/slice_pkg.sv``,
+   ``rtl/engine/engine_pkg.sv``, ``rtl/engine/checksum_pkg.sv``
+#. ``rtl/common/clock_gate.sv``, ``reset_sync.sv``, ``sync_bit.sv``,
+   ``regfile_1r1w_64x64.sv``, ``regfile_1r1w_128x64.sv``,
+   ``sram_1rw_256x128.sv``, ``sram_1rw_256x256.sv``
+#. the other files of ``rtl/slice/``, then ``rtl/slice/nat64_slice.sv``
+#. ``rtl/engine/skid_buffer.sv``, ``register_fifo.sv``, ``shift_queue.sv``,
+   ``tag_allocator.sv``, ``header_park.sv``, ``pool_match.sv``,
+   ``slice_hash.sv``, ``ingress_classify.sv``, ``reverse_map.sv``,
+   ``order_hold.sv``, ``dispatch.sv``, ``response_merge.sv``,
+   ``port_allocator.sv``, ``engine_control.sv``, ``header_rebuild.sv``,
+   ``register_access.sv``, ``engine_registers.sv``, ``tick_counter.sv``
+#. ``rtl/engine/nat64_engine.sv``
+
+A simulation also needs the macro models in ``macros/`` and the clock gate
+cell's model, ``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``.

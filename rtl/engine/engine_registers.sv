@@ -1,0 +1,230 @@
+// Engine register map
+module engine_registers (
+  input  logic              core_clk,
+  input  logic              rst_n,
+
+  // Register access
+  input  logic              access_valid,
+  input  logic              access_write,
+  input  logic [11:0]       access_address,
+  input  logic [31:0]       access_write_data,
+  output logic              access_done,
+  output logic [31:0]       access_read_data,
+  output logic              access_error,
+
+  // Settings
+  output logic              enable,
+  output logic [31:0]       tick_period,
+  output logic [5:0]        tcp_timeout,
+  output logic [5:0]        udp_timeout,
+  output logic [95:0]       prefix,
+  output logic [15:0][31:0] pool_address,
+  output logic [15:0][7:0]  pool_block,
+  output logic [15:0]       pool_enable,
+
+  // Status
+  input  logic              flushed,
+  input  logic              running,
+  input  logic              init_busy,
+  input  logic              pool_empty,
+  input  logic [6:0]        now,
+
+  // Counter events
+  input  logic              rx_event,
+  input  logic              tx_event,
+  input  logic              translated_out_event,
+  input  logic              translated_in_event,
+  input  logic              slow_event,
+  input  logic              bucket_full_event,
+  input  logic              pool_empty_event,
+  input  logic              no_mapping_event,
+  input  logic              binding_made_event,
+  input  logic [3:0]        binding_expired_events
+);
+
+  localparam int COUNTERS = 10;
+
+  // Decode the address
+  logic [9:0] word;
+  logic       select_control;
+  logic       select_status;
+  logic       select_tick;
+  logic       select_timeout;
+  logic       select_now;
+  logic [2:0] select_prefix;
+  logic       select_pool;
+  logic [3:0] pool_entry;
+  logic       pool_port_word;
+  logic       select_counter;
+  logic [3:0] counter_index;
+  logic       mapped;
+  logic       protected_word;
+
+  assign word = access_address[11:2];
+  assign select_control = word == 10'h000;
+  assign select_status = word == 10'h001;
+  assign select_tick = word == 10'h002;
+  assign select_timeout = word == 10'h003;
+  assign select_now = word == 10'h004;
+  assign select_prefix[0] = word == 10'h008;
+  assign select_prefix[1] = word == 10'h009;
+  assign select_prefix[2] = word == 10'h00A;
+  assign select_pool = word[9:5] == 5'b00010;
+  assign pool_entry = word[4:1];
+  assign pool_port_word = word[0];
+  assign select_counter = (word[9:4] == 6'b001000) & (word[3:0] < 4'(COUNTERS));
+  assign counter_index = word[3:0];
+  assign mapped = (access_address[1:0] == 2'b00) & (select_control | select_status | select_tick | select_timeout | select_now | (|select_prefix) | select_pool | select_counter);
+  assign protected_word = (|select_prefix) | select_pool;
+
+  // Refuse unmapped words, and pool or prefix writes unless flushed
+  logic refused;
+  logic write_strobe;
+
+  assign refused = ~mapped | (access_write & protected_word & ~flushed);
+  assign write_strobe = access_valid & access_write & ~refused;
+
+  // Control and timing registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      tick_period <= 32'd1;
+      tcp_timeout <= 6'd63;
+      udp_timeout <= 6'd63;
+    end else if (write_strobe) begin
+      if (select_control) begin
+        enable <= access_write_data[0];
+      end
+      if (select_tick) begin
+        tick_period <= (access_write_data == 32'd0) ? 32'd1 : access_write_data;
+      end
+      if (select_timeout) begin
+        tcp_timeout <= (access_write_data[5:0] == 6'd0) ? 6'd1 : access_write_data[5:0];
+        udp_timeout <= (access_write_data[13:8] == 6'd0) ? 6'd1 : access_write_data[13:8];
+      end
+    end
+  end
+
+  // Prefix registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      prefix <= {32'h0064FF9B, 64'd0};
+    end else if (write_strobe) begin
+      for (int i = 0; i < 3; i++) begin
+        if (select_prefix[i]) begin
+          prefix[95 - 32 * i -: 32] <= access_write_data;
+        end
+      end
+    end
+  end
+
+  // Pool registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pool_address <= '0;
+      pool_block <= '0;
+      pool_enable <= '0;
+    end else if (write_strobe && select_pool) begin
+      for (int e = 0; e < 16; e++) begin
+        if (pool_entry == 4'(e) && !pool_port_word) begin
+          pool_address[e] <= access_write_data;
+        end
+        if (pool_entry == 4'(e) && pool_port_word) begin
+          pool_block[e] <= access_write_data[15:8];
+          pool_enable[e] <= access_write_data[31];
+        end
+      end
+    end
+  end
+
+  // Register the events
+  logic [COUNTERS-2:0] event_pulse;
+  logic [2:0]          expired_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      event_pulse <= '0;
+      expired_count <= 3'd0;
+    end else begin
+      event_pulse <= {binding_made_event, no_mapping_event, pool_empty_event, bucket_full_event, slow_event, translated_in_event, translated_out_event, tx_event, rx_event};
+      expired_count <= 3'(binding_expired_events[0]) + 3'(binding_expired_events[1]) + 3'(binding_expired_events[2]) + 3'(binding_expired_events[3]);
+    end
+  end
+
+  // Event counters
+  // A clearing write wins over an event of the same cycle.
+  logic [31:0] counter [COUNTERS];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter[k] <= 32'd0;
+      end
+    end else begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (write_strobe && select_counter && counter_index == 4'(k)) begin
+          counter[k] <= 32'd0;
+        end else if (k == COUNTERS - 1 && expired_count != 3'd0) begin
+          counter[k] <= counter[k] + 32'(expired_count);
+        end else if (event_pulse[k]) begin
+          counter[k] <= counter[k] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // Select the read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    if (select_control) begin
+      read_value = {31'd0, enable};
+    end
+    if (select_status) begin
+      read_value = {28'd0, pool_empty, init_busy, running, flushed};
+    end
+    if (select_tick) begin
+      read_value = tick_period;
+    end
+    if (select_timeout) begin
+      read_value = {18'd0, udp_timeout, 2'd0, tcp_timeout};
+    end
+    if (select_now) begin
+      read_value = {25'd0, now};
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (select_prefix[i]) begin
+        read_value = prefix[95 - 32 * i -: 32];
+      end
+    end
+    if (select_pool && !pool_port_word) begin
+      read_value = pool_address[pool_entry];
+    end
+    if (select_pool && pool_port_word) begin
+      read_value = {pool_enable[pool_entry], 15'd0, pool_block[pool_entry], 8'd0};
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (select_counter && counter_index == 4'(k)) begin
+        read_value = counter[k];
+      end
+    end
+  end
+
+  // Answer one cycle after the access
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= access_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (access_valid) begin
+      access_read_data <= read_value;
+      access_error <= refused;
+    end
+  end
+
+endmodule

@@ -1,0 +1,713 @@
+// Session slice unit testbench
+module tb_slice;
+
+  import nat64_pkg::*;
+
+  localparam int ENTRIES = TRACK_DEPTH + 1;
+  localparam int BUFFER_DEPTH = 5;
+  localparam logic [1:0] OP_EVICT = 2'd3;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   req_valid = 1'b0;
+  logic [1:0]             req_op = '0;
+  logic [TAG_BITS-1:0]    req_tag = '0;
+  logic [KEY_BITS-1:0]    req_key = '0;
+  logic [INDEX_BITS-1:0]  req_index = '0;
+  logic [BUCKET_BITS-1:0] req_bucket = '0;
+  logic [1:0]             req_way = '0;
+  logic                   credit;
+  logic                   resp_valid;
+  logic                   resp_ready = 1'b1;
+  logic [TAG_BITS-1:0]    resp_tag;
+  logic [1:0]             resp_outcome;
+  logic [1:0]             resp_reason;
+  logic [INDEX_BITS-1:0]  resp_index;
+  logic [127:0]           resp_address;
+  logic [15:0]            resp_port;
+  logic                   port_valid = 1'b0;
+  logic [INDEX_BITS-1:0]  port_index = '0;
+  logic                   port_taken;
+  logic                   pool_empty = 1'b0;
+  logic                   commit_valid;
+  logic                   commit_ready = 1'b1;
+  logic [INDEX_BITS-1:0]  commit_index;
+  logic [BUCKET_BITS-1:0] commit_bucket;
+  logic [1:0]             commit_way;
+  logic                   free_valid;
+  logic [INDEX_BITS-1:0]  free_index;
+  logic                   free_ack = 1'b0;
+  logic [6:0]             now = '0;
+  logic [5:0]             tcp_timeout = 6'd63;
+  logic [5:0]             udp_timeout = 6'd63;
+  logic                   flush = 1'b0;
+  logic                   busy;
+  logic                   slot_want;
+  logic [3:0]             scan_out;
+
+  always #1 clk = ~clk;
+
+  nat64_slice u_dut (
+    .core_clk(clk),
+    .core_rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(4'b0),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_op(req_op),
+    .req_tag(req_tag),
+    .req_key(req_key),
+    .req_index(req_index),
+    .req_bucket(req_bucket),
+    .req_way(req_way),
+    .credit(credit),
+    .resp_valid(resp_valid),
+    .resp_ready(resp_ready),
+    .resp_tag(resp_tag),
+    .resp_outcome(resp_outcome),
+    .resp_reason(resp_reason),
+    .resp_index(resp_index),
+    .resp_address(resp_address),
+    .resp_port(resp_port),
+    .port_valid(port_valid),
+    .port_index(port_index),
+    .port_taken(port_taken),
+    .pool_empty(pool_empty),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready),
+    .commit_index(commit_index),
+    .commit_bucket(commit_bucket),
+    .commit_way(commit_way),
+    .free_valid(free_valid),
+    .free_index(free_index),
+    .free_ack(free_ack),
+    .now(now),
+    .tcp_timeout(tcp_timeout),
+    .udp_timeout(udp_timeout),
+    .flush(flush),
+    .busy(busy),
+    .slot_want(slot_want)
+  );
+
+  // Bench state
+  int unsigned cycle = 0;
+  int          errors = 0;
+  int          checks = 0;
+  int          passed = 0;
+  int          failed = 0;
+  int          test_errors = 0;
+
+  // Top-side model settings
+  bit          allocator_on = 1'b1;
+  bit          recycle_frees = 1'b1;
+  int          commit_mode = 0;
+  int          response_mode = 0;
+  int          free_ack_delay = 2;
+
+  // Top-side model state
+  int          credits = TRACK_DEPTH;
+  int          outstanding = 0;
+  logic [INDEX_BITS-1:0] pool[$];
+  int          free_ack_timer = -1;
+  logic [INDEX_BITS-1:0] free_pending_index;
+
+  // Requests waiting for their response
+  typedef struct {
+    int unsigned           id;
+    logic [1:0]            op;
+    logic [TAG_BITS-1:0]   tag;
+    logic [KEY_BITS-1:0]   key;
+    logic [INDEX_BITS-1:0] index;
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [1:0]            way;
+    int unsigned           sent;
+  } request_t;
+
+  typedef struct {
+    logic [1:0]            outcome;
+    logic [1:0]            reason;
+    logic [INDEX_BITS-1:0] index;
+    int unsigned           latency;
+  } result_t;
+
+  request_t    in_flight[$];
+  result_t     results[int unsigned];
+  int unsigned next_id = 0;
+  logic [TAG_BITS-1:0] next_tag = '0;
+
+  // Binding scoreboard
+  logic [INDEX_BITS-1:0]  bound_index[logic [KEY_BITS-1:0]];
+  logic [KEY_BITS-1:0]    index_owner[int];
+  logic [BUCKET_BITS-1:0] committed_bucket[int];
+  logic [1:0]             committed_way[int];
+  int          commits_seen = 0;
+  int          frees_seen = 0;
+  int          new_seen = 0;
+  int          max_latency = 0;
+
+  // Report a failed check
+  task automatic fail(input string message);
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    errors++;
+    test_errors++;
+  endtask
+
+  function automatic logic [BUCKET_BITS-1:0] bucket_of(input logic [KEY_BITS-1:0] key);
+    logic [15:0] hash;
+    hash = crc16(key);
+    return hash[9:2];
+  endfunction
+
+  // Draw a key of a protocol, in a given bucket
+  function automatic logic [KEY_BITS-1:0] key_in_bucket(input logic [BUCKET_BITS-1:0] bucket, input logic [1:0] protocol);
+    logic [KEY_BITS-1:0] key;
+    do begin
+      key = {$urandom, $urandom, $urandom, $urandom, 16'($urandom), protocol};
+    end while (bucket_of(key) != bucket);
+    return key;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] random_key(input logic [1:0] protocol);
+    return {$urandom, $urandom, $urandom, $urandom, 16'($urandom), protocol};
+  endfunction
+
+  // Bindings of each bucket in the scoreboard
+  int bucket_bindings[256];
+
+  function automatic int bound_in_bucket(input logic [BUCKET_BITS-1:0] bucket);
+    return bucket_bindings[bucket];
+  endfunction
+
+  // Cycle counter
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Cycle at which the last eviction entered stage A, and the last request
+  int unsigned evict_entered = 0;
+  int unsigned request_entered = 0;
+  int unsigned watch_entered = 0;
+  logic [TAG_BITS-1:0] watch_tag = '0;
+  always @(posedge clk) begin
+    if (u_dut.u_request.evict_taken) begin
+      evict_entered <= cycle;
+    end
+    if (u_dut.u_request.request_valid) begin
+      request_entered <= cycle;
+    end
+    if (u_dut.u_request.request_valid && u_dut.u_request.request_tag == watch_tag) begin
+      watch_entered <= cycle;
+    end
+  end
+
+  // Print the port traffic and the table's steps with +trace
+  bit trace = 1'b0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+  end
+
+  always @(posedge clk) begin
+    if (trace && rst_n) begin
+      if (req_valid) begin
+        $display("%0d request op %0d tag %0d key %h", cycle, req_op, req_tag, req_key);
+      end
+      if (u_dut.u_table.a_valid) begin
+        $display("%0d allocate %b op %0d tag %0d", cycle, u_dut.u_table.a_entry, u_dut.u_table.a_op, u_dut.u_table.a_tag);
+      end
+      if (|u_dut.u_table.retire) begin
+        $display("%0d retire %b", cycle, u_dut.u_table.retire);
+      end
+      if (resp_valid && resp_ready) begin
+        $display("%0d response tag %0d outcome %0d reason %0d index %0d", cycle, resp_tag, resp_outcome, resp_reason, resp_index);
+      end
+      if (port_valid) begin
+        $display("%0d port %0d", cycle, port_index);
+      end
+      if (port_taken) begin
+        $display("%0d port taken", cycle);
+      end
+      if (commit_valid && commit_ready) begin
+        $display("%0d commit %0d bucket %0d way %0d", cycle, commit_index, commit_bucket, commit_way);
+      end
+      if (free_valid) begin
+        $display("%0d free %0d", cycle, free_index);
+      end
+    end
+  end
+
+  // Credits
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= TRACK_DEPTH;
+    end else begin
+      credits <= credits - int'(req_valid) + int'(credit);
+    end
+  end
+
+  // Port allocator with five indices outstanding at most
+  always @(negedge clk) begin
+    port_valid <= 1'b0;
+    if (rst_n && allocator_on && !busy && outstanding < BUFFER_DEPTH && pool.size() > 0) begin
+      port_valid <= 1'b1;
+      port_index <= pool[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 0;
+    end else begin
+      if (port_valid) begin
+        void'(pool.pop_front());
+      end
+      outstanding <= outstanding + int'(port_valid) - int'(port_taken);
+    end
+  end
+
+  always @(negedge clk) begin
+    pool_empty <= pool.size() == 0;
+  end
+
+  // Follow the buffer, and return dropped indices to the pool as the bitmap sweep would
+  logic [INDEX_BITS-1:0] handed[$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic [INDEX_BITS-1:0] taken;
+      if (port_taken) begin
+        taken = handed.pop_front();
+        if (busy && recycle_frees) begin
+          pool.push_back(taken);
+        end
+      end
+      if (port_valid) begin
+        handed.push_back(port_index);
+      end
+    end
+  end
+
+  // Acknowledge frees
+  always @(posedge clk) begin
+    free_ack <= 1'b0;
+    if (free_ack_timer == 0) begin
+      free_ack <= 1'b1;
+      if (recycle_frees) begin
+        pool.push_back(free_pending_index);
+      end
+    end
+    if (free_ack_timer >= 0) begin
+      free_ack_timer <= free_ack_timer - 1;
+    end
+    if (free_valid) begin
+      if (free_ack_timer >= 0) begin
+        fail("a second free came before the first was acknowledged");
+      end
+      free_ack_timer <= free_ack_delay;
+      free_pending_index <= free_index;
+    end
+  end
+
+  // Commit and response readiness
+  always @(negedge clk) begin
+    case (commit_mode)
+      0: commit_ready <= 1'b1;
+      1: commit_ready <= 1'b0;
+      default: commit_ready <= ($urandom % 4) != 0;
+    endcase
+    case (response_mode)
+      0: resp_ready <= 1'b1;
+      default: resp_ready <= ($urandom % 3) != 0;
+    endcase
+  end
+
+  // Frees leave the scoreboard
+  int unsigned last_free[int];
+
+  always @(posedge clk) begin
+    if (rst_n && free_valid) begin
+      frees_seen++;
+      if (!index_owner.exists(int'(free_index))) begin
+        fail($sformatf("free of index %0d, which is not bound", free_index));
+      end else begin
+        last_free[int'(bucket_of(index_owner[int'(free_index)]))] = cycle;
+        bucket_bindings[bucket_of(index_owner[int'(free_index)])]--;
+        bound_index.delete(index_owner[int'(free_index)]);
+        index_owner.delete(int'(free_index));
+        committed_bucket.delete(int'(free_index));
+        committed_way.delete(int'(free_index));
+      end
+    end
+  end
+
+  // Commits
+  always @(posedge clk) begin
+    if (rst_n && commit_valid && commit_ready) begin
+      commits_seen++;
+      committed_bucket[int'(commit_index)] = commit_bucket;
+      committed_way[int'(commit_index)] = commit_way;
+    end
+  end
+
+  // Check each response against the scoreboard
+  always @(posedge clk) begin
+    if (rst_n && resp_valid && resp_ready) begin
+      request_t request;
+      result_t  result;
+      checks++;
+      if (in_flight.size() == 0) begin
+        fail("response with no request in flight");
+      end else begin
+        request = in_flight.pop_front();
+        if (resp_tag != request.tag) begin
+          fail($sformatf("response tag %0d, expected %0d", resp_tag, request.tag));
+        end
+        result.outcome = resp_outcome;
+        result.reason = resp_reason;
+        result.index = resp_index;
+        result.latency = cycle - request.sent;
+        if (int'(result.latency) > max_latency) begin
+          max_latency = int'(result.latency);
+        end
+        results[request.id] = result;
+        check_response(request, result);
+      end
+    end
+  end
+
+  task automatic check_response(input request_t request, input result_t result);
+    case (request.op)
+      OP_PASS: begin
+        if (result.outcome != OUTCOME_PASS) begin
+          fail("pass operation without the pass outcome");
+        end
+      end
+      OP_OUTBOUND: begin
+        case (result.outcome)
+          OUTCOME_HIT: begin
+            if (!bound_index.exists(request.key)) begin
+              fail($sformatf("hit on an unbound key, index %0d", result.index));
+            end else if (bound_index[request.key] != result.index) begin
+              fail($sformatf("hit with index %0d, bound to %0d", result.index, bound_index[request.key]));
+            end
+          end
+          OUTCOME_NEW: begin
+            new_seen++;
+            if (bound_in_bucket(bucket_of(request.key)) >= 4) begin
+              fail($sformatf("fifth binding in bucket %0d", bucket_of(request.key)));
+            end
+            if (bound_index.exists(request.key)) begin
+              fail($sformatf("second binding of a key: %0d, already %0d", result.index, bound_index[request.key]));
+            end
+            if (index_owner.exists(int'(result.index))) begin
+              fail($sformatf("index %0d bound twice", result.index));
+            end
+            bound_index[request.key] = result.index;
+            index_owner[int'(result.index)] = request.key;
+            bucket_bindings[bucket_of(request.key)]++;
+          end
+          OUTCOME_NO_BINDING: begin
+            if (bound_index.exists(request.key)) begin
+              fail("no binding for a bound key");
+            end
+            if (result.reason == SLICE_REASON_BUCKET_FULL && bound_in_bucket(bucket_of(request.key)) != 4) begin
+              bit freed_since;
+              freed_since = 1'b0;
+              if (last_free.exists(int'(bucket_of(request.key)))) begin
+                freed_since = last_free[int'(bucket_of(request.key))] >= request.sent;
+              end
+              if (!freed_since) begin
+                fail($sformatf("bucket full with %0d bindings", bound_in_bucket(bucket_of(request.key))));
+              end
+            end
+            if (result.reason == SLICE_REASON_NO_MAPPING) begin
+              fail("no mapping on an outbound lookup");
+            end
+          end
+          default: begin
+            fail("pass outcome on an outbound lookup");
+          end
+        endcase
+      end
+      OP_INBOUND: begin
+        bit expected_hit;
+        int slot;
+        slot = int'(request.index);
+        expected_hit = 1'b0;
+        if (index_owner.exists(slot) && committed_bucket.exists(slot)) begin
+          if (committed_bucket[slot] == request.bucket && committed_way[slot] == request.way && index_owner[slot][1:0] == request.key[1:0]) begin
+            expected_hit = 1'b1;
+          end
+        end
+        if (result.outcome == OUTCOME_HIT) begin
+          if (!expected_hit) begin
+            fail($sformatf("inbound hit on index %0d, which is not bound there", request.index));
+          end else if (resp_address != index_owner[slot][145:18] || resp_port != index_owner[slot][17:2]) begin
+            fail("inbound hit with the wrong address or port");
+          end
+        end else if (result.outcome == OUTCOME_NO_BINDING && result.reason == SLICE_REASON_NO_MAPPING) begin
+          if (expected_hit) begin
+            fail($sformatf("inbound miss on bound index %0d", request.index));
+          end
+        end else begin
+          fail("inbound lookup with an outcome other than hit or no mapping");
+        end
+      end
+      default: begin
+        fail("unknown operation");
+      end
+    endcase
+  endtask
+
+  // Drive one request in the next cycle, waiting for a credit
+  task automatic send(
+    input  logic [1:0]             op,
+    input  logic [KEY_BITS-1:0]    key,
+    output int unsigned            id,
+    input  logic [INDEX_BITS-1:0]  index = '0,
+    input  logic [BUCKET_BITS-1:0] bucket = '0,
+    input  logic [1:0]             way = '0
+  );
+    request_t request;
+    while (credits - int'(req_valid) <= 0) begin
+      @(negedge clk);
+      req_valid = 1'b0;
+    end
+    req_valid = 1'b1;
+    req_op = op;
+    req_tag = next_tag;
+    req_key = key;
+    req_index = index;
+    req_bucket = bucket;
+    req_way = way;
+    request.id = next_id;
+    request.op = op;
+    request.tag = next_tag;
+    request.key = key;
+    request.index = index;
+    request.bucket = bucket;
+    request.way = way;
+    request.sent = cycle;
+    in_flight.push_back(request);
+    id = next_id;
+    next_id++;
+    next_tag++;
+    @(negedge clk);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic idle(input int count);
+    req_valid = 1'b0;
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Wait until every request has its response and the table is empty
+  task automatic drain();
+    int guard = 0;
+    idle(1);
+    while ((in_flight.size() != 0 || |valid_vector || commit_valid || free_ack_timer >= 0) && guard < 5000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 5000) begin
+      fail("the slice did not drain");
+    end
+    idle(2);
+  endtask
+
+  task automatic expect_result(input int unsigned id, input logic [1:0] outcome, input logic [1:0] reason = '0);
+    if (!results.exists(id)) begin
+      fail($sformatf("request %0d has no response", id));
+    end else if (results[id].outcome != outcome || (outcome == OUTCOME_NO_BINDING && results[id].reason != reason)) begin
+      fail($sformatf("request %0d: outcome %0d reason %0d, expected %0d reason %0d", id, results[id].outcome, results[id].reason, outcome, reason));
+    end
+  endtask
+
+  task automatic expect_latency(input int unsigned id, input int unsigned latency);
+    if (results.exists(id) && results[id].latency != latency) begin
+      fail($sformatf("request %0d answered after %0d cycles, expected %0d", id, results[id].latency, latency));
+    end
+  endtask
+
+  // Clear the slice and the scoreboard with a flush
+  task automatic flush_slice();
+    drain();
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
+    while (busy) begin
+      @(negedge clk);
+    end
+    idle(8);
+    foreach (index_owner[index]) begin
+      pool.push_back(INDEX_BITS'(index));
+    end
+    foreach (bucket_bindings[bucket]) begin
+      bucket_bindings[bucket] = 0;
+    end
+    bound_index.delete();
+    index_owner.delete();
+    committed_bucket.delete();
+    committed_way.delete();
+  endtask
+
+  // Fill the pool with fresh indices; the buffered ones count as the pool's too
+  int pool_total = 0;
+
+  task automatic refill_pool(input int count, input int first);
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      pool.push_back(INDEX_BITS'(first + i));
+    end
+    pool_total = count + outstanding;
+  endtask
+
+  // Every index is free, buffered or bound
+  task automatic check_accounting();
+    if (pool.size() + outstanding + index_owner.size() != pool_total) begin
+      fail($sformatf("indices lost: %0d free, %0d buffered, %0d bound, of %0d", pool.size(), outstanding, index_owner.size(), pool_total));
+    end
+  endtask
+
+  task automatic start_test(input string name);
+    $display("[%0d] %s", cycle, name);
+    test_errors = 0;
+  endtask
+
+  task automatic end_test(input string name);
+    if (test_errors == 0) begin
+      passed++;
+      $display("[%0d] %s: passed", cycle, name);
+    end else begin
+      failed++;
+      $display("[%0d] %s: FAILED with %0d errors", cycle, name, test_errors);
+    end
+  endtask
+
+  // Probe of the table for the assertions
+  logic [ENTRIES-1:0] valid_vector;
+  logic [ENTRIES-1:0] evict_vector;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      valid_vector[i] = u_dut.u_table.entries[i].valid;
+      evict_vector[i] = u_dut.u_table.entries[i].valid && u_dut.u_table.entries[i].op == OP_EVICT;
+    end
+  end
+
+  // No table overflow: requests stay within the credits, and one entry is left for an eviction
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(valid_vector & ~evict_vector) <= TRACK_DEPTH)
+    else fail("more request entries than credits");
+  assert property (@(posedge clk) disable iff (!rst_n) !(u_dut.u_table.a_valid && |(u_dut.u_table.a_entry & valid_vector)))
+    else fail("allocation over a live entry");
+
+  // At most one evict op in flight
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(evict_vector) <= 1)
+    else fail("two evict ops in flight");
+
+  // Responses in request order
+  assert property (@(posedge clk) disable iff (!rst_n) resp_valid && resp_ready |-> in_flight.size() > 0 && resp_tag == in_flight[0].tag)
+    else fail("response out of request order");
+
+  // A response stays offered, unchanged, until taken
+  assert property (@(posedge clk) disable iff (!rst_n) resp_valid && !resp_ready |=> resp_valid && $stable(resp_tag) && $stable(resp_outcome) && $stable(resp_index))
+    else fail("response changed before it was taken");
+  assert property (@(posedge clk) disable iff (!rst_n) commit_valid && !commit_ready |=> commit_valid && $stable(commit_index) && $stable(commit_bucket) && $stable(commit_way))
+    else fail("commit changed before it was taken");
+
+  // Credits come back once for each request
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= TRACK_DEPTH)
+    else fail("more credits returned than requests sent");
+
+  // No request while the tables are cleared
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && busy))
+    else fail("request sent while busy");
+
+  // Port buffer holds five indices at most
+  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= BUFFER_DEPTH)
+    else fail("port buffer overflow");
+
+  // A free is sent only with the free credit
+  assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> free_ack_timer < 0)
+    else fail("free without the credit");
+
+  // Age word of a bucket lane in the age memory
+  function automatic logic [7:0] stamp_of(input logic [BUCKET_BITS-1:0] bucket, input logic [1:0] way);
+    logic [63:0] word;
+    word = u_dut.u_age.u_macro.memory[bucket[7:1]];
+    return word[8 * {bucket[0], way} +: 8];
+  endfunction
+
+  function automatic logic way_valid(input logic [BUCKET_BITS-1:0] bucket, input logic [1:0] way);
+    logic [127:0] word;
+    if (way[1]) begin
+      word = u_dut.u_oth23.u_macro.memory[bucket];
+    end else begin
+      word = u_dut.u_oth01.u_macro.memory[bucket];
+    end
+    return word[64 * way[0] + 63];
+  endfunction
+
+  // Compare the bucket memories with the scoreboard
+  task automatic check_memory();
+    foreach (index_owner[index]) begin
+      logic [KEY_BITS-1:0] key;
+      logic [BUCKET_BITS-1:0] bucket;
+      logic [1:0] way;
+      logic [127:0] fields;
+      key = index_owner[index];
+      bucket = bucket_of(key);
+      if (!committed_way.exists(index)) begin
+        fail($sformatf("index %0d bound but never committed", index));
+        continue;
+      end
+      way = committed_way[index];
+      fields = way[1] ? u_dut.u_oth23.u_macro.memory[bucket] : u_dut.u_oth01.u_macro.memory[bucket];
+      if (fields[64 * way[0] + 33 +: 31] != {1'b1, key[1:0], key[17:2], INDEX_BITS'(index)}) begin
+        fail($sformatf("bucket %0d way %0d holds %h, expected index %0d", bucket, way, fields[64 * way[0] + 33 +: 31], index));
+      end
+    end
+  endtask
+
+  `include "tb_slice_tests.svh"
+
+  // Run the tests
+  initial begin
+    int unsigned id;
+    refill_pool(256, 0);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    test_sweep();
+    test_latency();
+    test_credit_rate();
+    test_same_flow();
+    test_bucket_full();
+    test_pool_empty();
+    test_pool_exhausted();
+    test_index_wait();
+    test_insert_pairs();
+    test_evict_insert();
+    test_commit_backpressure();
+    test_evict_hit_race();
+    test_aging();
+    test_flush_eviction();
+    test_stray_stamp();
+    test_response_backpressure();
+    test_random();
+    drain();
+    $display("checked %0d responses, %0d new bindings, %0d commits, %0d frees, longest latency %0d", checks, new_seen, commits_seen, frees_seen, max_latency);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || errors != 0) begin
+      $fatal(1, "slice unit bench failed");
+    end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #4000000;
+    $fatal(1, "timeout");
+  end
+
+endmodule
