@@ -90,9 +90,11 @@ A fabric reset alone:
   has seen low since its own reset ended,
 * leaves the core and its traffic running undisturbed.
 
-After both resets have released, the first AHB access is accepted in the
-first fabric cycle; it completes once the core side is out of reset (ERROR
-while the core is still in reset).
+``ahb_hreadyout`` is low while the fabric side is in reset, so no address
+phase is taken then. It rises within three fabric cycles after
+``fabric_rst_n`` releases, and the first access offered then is taken. It
+completes once the core side is out of reset, and ends with ERROR while the
+core is still in reset.
 
 Ingress stream
 --------------
