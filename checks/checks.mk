@@ -1,0 +1,218 @@
+# Project's own checks beside sign-off
+
+include tools/checks_tools.mk
+
+PYTHON ?= python3
+BUILD ?= build
+CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+
+# Database under judgement, and the stage whose stitch report lists the chains.
+# The checks read what the layout has built and never build it themselves.
+CHECK_STAGE ?= final
+SCAN_CHAIN_STAGE ?= place
+
+# ECO databases, and the stage before hold repair where one is kept
+ECO_FROM_STAGE ?= final
+ECO_STAGE ?= eco
+HOLD_BEFORE_STAGE ?=
+
+# The specification's targets
+CHAIN_LIMIT := 1500
+CLOCK_SLEW_LIMIT_PS := 90
+INSERTION_DELAY_LIMIT_PS := 595
+CLOCK_SKEW_LIMIT_PS := 100
+SLVT_LIMIT ?= 25
+HOLD_BUFFER_LIMIT := 10
+ECO_ADDED_LIMIT := 2
+ECO_MOVED_LIMIT := 3
+nat64_slice_UTILIZATION := 53
+nat64_engine_UTILIZATION := 52
+
+# Clocks are ideal before the tree is built. Wires are estimated before
+# routing and read from sign-off's extraction after it.
+CHECK_CLOCKS ?= $(if $(filter floorplan grid place groute,$(CHECK_STAGE)),ideal,propagated)
+check_estimated = $(filter floorplan grid place groute clock_tree global_route,$(CHECK_STAGE))
+CHECK_ESTIMATE ?= $(if $(filter groute global_route,$(CHECK_STAGE)),global_routing,placement)
+
+# Stage views of a level: $(1) is the level. An estimate comes with a netlist
+# written from the database; sign-off's extraction with its own netlist.
+define check_views
+$(1)_CHECK_DATABASE ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb
+$(1)_CHECK_PARASITICS ?= $(if $(check_estimated),estimate,$(BUILD)/signoff/$(1)/parasitics/{corner}.spef)
+$(1)_CHECK_VIEWS := $(BUILD)/$(1)/checks/views/$(CHECK_STAGE)
+$(1)_CHECK_ESTIMATED = $$(filter estimate,$$($(1)_CHECK_PARASITICS))
+$(1)_CHECK_NETLIST ?= $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).v,$(BUILD)/signoff/$(1)/layout/final.v)
+$(1)_CHECK_SPEF = $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).spef,$$($(1)_CHECK_PARASITICS))
+$(1)_CHECK_DEF ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).def
+$(1)_CHECK_FLOORPLAN_DEF ?= $(BUILD)/$(1)/floorplan/$(1).def
+$(1)_CHECK_CHAINS ?= $(BUILD)/$(1)/$(SCAN_CHAIN_STAGE)/scan_chains.txt
+$(1)_ECO_START_DEF ?= $(BUILD)/$(1)/$(ECO_FROM_STAGE)/$(1).def
+$(1)_ECO_END_DEF ?= $(BUILD)/$(1)/$(ECO_STAGE)/$(1).def
+
+.PHONY: check-views-$(1)
+check-views-$(1):
+ifeq ($$($(1)_CHECK_ESTIMATED),)
+	@test -f $$($(1)_CHECK_NETLIST) || { echo "checks: FAIL, $(1) has no netlist $$($(1)_CHECK_NETLIST)"; exit 1; }
+else
+	@test -f $$($(1)_CHECK_DATABASE) || { echo "checks: FAIL, $(1) has no database $$($(1)_CHECK_DATABASE)"; exit 1; }
+	@mkdir -p $$($(1)_CHECK_VIEWS)
+	@if [ $$($(1)_CHECK_NETLIST) -nt $$($(1)_CHECK_DATABASE) ] && [ $$($(1)_CHECK_NETLIST) -nt checks/stage_views.tcl ] \
+	  && [ -f $$($(1)_CHECK_SPEF) ]; then \
+	  echo "checks: $(1) views of $$($(1)_CHECK_DATABASE) are up to date"; \
+	else \
+	  echo "checks: $(1) netlist and parasitic estimate of $$($(1)_CHECK_DATABASE)"; \
+	  CHECK_LEVEL=$(1) CHECK_DATABASE=$$($(1)_CHECK_DATABASE) CHECK_NETLIST=$$($(1)_CHECK_NETLIST) \
+	    CHECK_PARASITICS=$$($(1)_CHECK_SPEF) CHECK_ESTIMATE=$$(CHECK_ESTIMATE) \
+	    $$(CHECK_LAYOUT_RUN) checks/stage_views.tcl > $$($(1)_CHECK_VIEWS)/views.log 2>&1 \
+	    || { tail -n 20 $$($(1)_CHECK_VIEWS)/views.log; echo "checks: FAIL, no views of $$($(1)_CHECK_DATABASE)"; \
+	         rm -f $$($(1)_CHECK_NETLIST); exit 1; }; \
+	fi
+endif
+endef
+$(foreach level,nat64_slice nat64_engine,$(eval $(call check_views,$(level))))
+
+# Arguments of the flat sessions
+check_modes = --mode func=constraints/$(1).func.sdc --mode shift=constraints/$(1).shift.sdc
+check_slice_block = --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETLIST) --block-parasitics '$(nat64_slice_CHECK_SPEF)'
+CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views/nat64_slice.lef
+
+OWN_CHECK_TARGETS := scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
+  clock-tree-nat64_slice clock-tree-nat64_engine flat-timing \
+  slvt-share-nat64_slice slvt-share-nat64_engine utilization-nat64_slice utilization-nat64_engine \
+  hold-buffers-nat64_slice hold-buffers-nat64_engine eco-changes-nat64_slice eco-changes-nat64_engine
+OWN_CHECKS := own-checks
+
+.PHONY: own-checks own-check-cases $(OWN_CHECK_TARGETS)
+
+# Run every check, each to its end, and list the misses
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL,$$failed"; exit 1; fi; \
+	echo "own checks: PASS, $(words $(OWN_CHECK_TARGETS)) checks"
+
+# Scan shift through every chain
+scan-shift-nat64_slice: check-views-nat64_slice
+	CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level nat64_slice \
+	  --netlist $(nat64_slice_CHECK_NETLIST) --chains $(nat64_slice_CHECK_CHAINS) \
+	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
+	  --output $(BUILD)/nat64_slice/checks/scan_shift --report $(BUILD)/nat64_slice/checks/scan_shift.log
+
+scan-shift-nat64_engine: check-views-nat64_engine check-views-nat64_slice
+	CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level nat64_engine \
+	  --netlist $(nat64_engine_CHECK_NETLIST) --chains $(nat64_engine_CHECK_CHAINS) \
+	  --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETLIST) \
+	  --block-chains $(nat64_slice_CHECK_CHAINS) \
+	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
+	  --output $(BUILD)/nat64_engine/checks/scan_shift --report $(BUILD)/nat64_engine/checks/scan_shift.log
+
+# Control outputs after reset, on the RTL in four states
+reset-x:
+	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py --design signoff/designs/nat64_engine.json \
+	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) \
+	  --output $(BUILD)/nat64_engine/checks/reset_x --report $(BUILD)/nat64_engine/checks/reset_x.log
+
+# Insertion delay, skew and clock-net slew, flat across the hierarchy
+clock_tree_limits := --slew-limit $(CLOCK_SLEW_LIMIT_PS) --latency-limit $(INSERTION_DELAY_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS)
+
+clock-tree-nat64_slice: check-views-nat64_slice
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_slice \
+	  --netlist $(nat64_slice_CHECK_NETLIST) --parasitics '$(nat64_slice_CHECK_SPEF)' $(call check_modes,nat64_slice) \
+	  --clocks $(CHECK_CLOCKS) $(clock_tree_limits) $(CLOCK_TREE_OPTIONS) \
+	  --output $(BUILD)/nat64_slice/checks/clock_tree --report $(BUILD)/nat64_slice/checks/clock_tree.log
+
+clock-tree-nat64_engine: check-views-nat64_engine check-views-nat64_slice
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_engine \
+	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
+	  $(call check_modes,nat64_engine) --clocks $(CHECK_CLOCKS) $(clock_tree_limits) $(CLOCK_TREE_OPTIONS) \
+	  --output $(BUILD)/nat64_engine/checks/clock_tree --report $(BUILD)/nat64_engine/checks/clock_tree.log
+
+# Setup and hold of the top with its four slices, flat
+flat-timing: check-views-nat64_engine check-views-nat64_slice
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/flat_timing.py --level nat64_engine \
+	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
+	  $(call check_modes,nat64_engine) --clocks $(CHECK_CLOCKS) $(FLAT_TIMING_OPTIONS) \
+	  --output $(BUILD)/nat64_engine/checks/flat_timing --report $(BUILD)/nat64_engine/checks/flat_timing.log
+
+# SLVT share, of each level and of the whole engine
+slvt-share-nat64_slice:
+	$(PYTHON) checks/slvt_share.py --level nat64_slice --def $(nat64_slice_CHECK_DEF) --limit $(SLVT_LIMIT) \
+	  --report $(BUILD)/nat64_slice/checks/slvt_share.log
+
+slvt-share-nat64_engine:
+	$(PYTHON) checks/slvt_share.py --level nat64_engine --def $(nat64_engine_CHECK_DEF) \
+	  --block nat64_slice=$(nat64_slice_CHECK_DEF) --limit $(SLVT_LIMIT) --report $(BUILD)/nat64_engine/checks/slvt_share.log
+
+# Starting utilization, and its growth up to the stage under judgement
+utilization-nat64_slice:
+	$(PYTHON) checks/utilization.py --level nat64_slice --start $(nat64_slice_CHECK_FLOORPLAN_DEF) \
+	  --stage $(CHECK_STAGE)=$(nat64_slice_CHECK_DEF) --target $(nat64_slice_UTILIZATION) \
+	  --report $(BUILD)/nat64_slice/checks/utilization.log
+
+utilization-nat64_engine:
+	$(PYTHON) checks/utilization.py --level nat64_engine --start $(nat64_engine_CHECK_FLOORPLAN_DEF) \
+	  --stage $(CHECK_STAGE)=$(nat64_engine_CHECK_DEF) --target $(nat64_engine_UTILIZATION) --block-lef $(CHECK_SLICE_LEF) \
+	  --report $(BUILD)/nat64_engine/checks/utilization.log
+
+# Hold buffers against the cell area
+hold_before = $(if $(HOLD_BEFORE_STAGE),--before $(BUILD)/$(1)/$(HOLD_BEFORE_STAGE)/$(1).def)
+
+hold-buffers-nat64_slice:
+	$(PYTHON) checks/hold_buffers.py --level nat64_slice --def $(nat64_slice_CHECK_DEF) $(call hold_before,nat64_slice) \
+	  --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_slice/checks/hold_buffers.log
+
+hold-buffers-nat64_engine:
+	$(PYTHON) checks/hold_buffers.py --level nat64_engine --def $(nat64_engine_CHECK_DEF) $(call hold_before,nat64_engine) \
+	  --block-lef $(CHECK_SLICE_LEF) --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_engine/checks/hold_buffers.log
+
+# Cells that the ECO added and moved
+eco_limits := --added-limit $(ECO_ADDED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)
+
+eco-changes-nat64_slice:
+	$(PYTHON) checks/eco_changes.py --level nat64_slice --start $(nat64_slice_ECO_START_DEF) \
+	  --end $(nat64_slice_ECO_END_DEF) $(eco_limits) --report $(BUILD)/nat64_slice/checks/eco_changes.log
+
+eco-changes-nat64_engine:
+	$(PYTHON) checks/eco_changes.py --level nat64_engine --start $(nat64_engine_ECO_START_DEF) \
+	  --end $(nat64_engine_ECO_END_DEF) --block-lef $(CHECK_SLICE_LEF) $(eco_limits) \
+	  --report $(BUILD)/nat64_engine/checks/eco_changes.log
+
+# Run each check on its bad input in tests/cases, where it must report a
+# miss (exit 1) rather than pass or fail to run (exit 2). The clock tree and
+# flat timing cases need a stage with a clock tree.
+check_cases := tests/cases
+own-check-cases: check-views-nat64_slice check-views-nat64_engine
+	@missed=""; \
+	expect_failure() { label=$$1; shift; echo "==== $$label"; "$$@"; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "case $$label: failed as it must"; \
+	  elif [ $$status -eq 0 ]; then echo "case $$label: the check passed a bad input"; missed="$$missed $$label"; \
+	  else echo "case $$label: the check could not run"; missed="$$missed $$label"; fi; }; \
+	expect_failure scan-shift env CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level scan_case \
+	  --netlist $(check_cases)/scan_shift/stuck_enable.v --chains $(check_cases)/scan_shift/stuck_enable_chains.txt \
+	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
+	  --output $(BUILD)/nat64_slice/checks/cases/scan_shift; \
+	expect_failure reset-x env CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py \
+	  --design signoff/designs/nat64_engine.json --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) \
+	  --settings $(check_cases)/reset_x/short_reset.args --output $(BUILD)/nat64_engine/checks/cases/reset_x; \
+	expect_failure clock-tree env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_slice \
+	  --netlist $(nat64_slice_CHECK_NETLIST) --parasitics '$(nat64_slice_CHECK_SPEF)' \
+	  --mode func=constraints/nat64_slice.func.sdc --corners SS --clocks $(CHECK_CLOCKS) $(clock_tree_limits) \
+	  --extra-sdc $(check_cases)/clock_tree/slow_clock_entry.sdc --output $(BUILD)/nat64_slice/checks/cases/clock_tree; \
+	expect_failure flat-timing env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/flat_timing.py --level nat64_engine \
+	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
+	  --mode func=constraints/nat64_engine.func.sdc --corners FF --clocks $(CHECK_CLOCKS) \
+	  --extra-sdc $(check_cases)/flat_timing/large_uncertainty.sdc --output $(BUILD)/nat64_engine/checks/cases/flat_timing; \
+	expect_failure slvt-share $(PYTHON) checks/slvt_share.py --level case --def $(check_cases)/slvt_share/slvt_heavy.def \
+	  --limit $(SLVT_LIMIT); \
+	expect_failure utilization $(PYTHON) checks/utilization.py --level case \
+	  --start $(check_cases)/utilization/sparse_floorplan.def --target $(nat64_slice_UTILIZATION); \
+	expect_failure hold-buffers $(PYTHON) checks/hold_buffers.py --level case \
+	  --def $(check_cases)/hold_buffers/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); \
+	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
+	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \
+	if [ -n "$$missed" ]; then echo "own check cases: FAIL,$$missed"; exit 1; fi; \
+	echo "own check cases: PASS, every check failed on its bad input"
