@@ -137,34 +137,28 @@ module engine_registers (
     end
   end
 
-  // Register the events
-  logic [COUNTERS-2:0] event_pulse;
-  logic [2:0]          expired_count;
+  // Count binding expiries, up to one from each slice
+  // Every event arrives from a register of its own unit, so the counters
+  // take the pulses as they come.
+  logic [2:0] expired_count;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      event_pulse <= '0;
-      expired_count <= 3'd0;
-    end else begin
-      event_pulse <= {binding_made_event, no_mapping_event, pool_empty_event, bucket_full_event, slow_event, translated_in_event, translated_out_event, tx_event, rx_event};
-      expired_count <= 3'(binding_expired_events[0]) + 3'(binding_expired_events[1]) + 3'(binding_expired_events[2]) + 3'(binding_expired_events[3]);
-    end
-  end
+  assign expired_count = 3'(binding_expired_events[0]) + 3'(binding_expired_events[1]) + 3'(binding_expired_events[2]) + 3'(binding_expired_events[3]);
 
   // Event counters
   // A clearing write wins over an event of the same cycle.
-  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-2:0]       event_pulse;
+  logic [COUNTERS-1:0][31:0] counter;
+
+  assign event_pulse = {binding_made_event, no_mapping_event, pool_empty_event, bucket_full_event, slow_event, translated_in_event, translated_out_event, tx_event, rx_event};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        counter[k] <= 32'd0;
-      end
+      counter <= '0;
     end else begin
       for (int k = 0; k < COUNTERS; k++) begin
         if (write_strobe && select_counter && counter_index == 4'(k)) begin
           counter[k] <= 32'd0;
-        end else if (k == COUNTERS - 1 && expired_count != 3'd0) begin
+        end else if (k == COUNTERS - 1) begin
           counter[k] <= counter[k] + 32'(expired_count);
         end else if (event_pulse[k]) begin
           counter[k] <= counter[k] + 32'd1;
@@ -173,43 +167,36 @@ module engine_registers (
     end
   end
 
-  // Select the read data
+  // Select the read data by group
+  // An unmapped word ends with ERROR whatever its data, so each group
+  // selects by its own address bits alone.
+  logic [31:0] misc_read;
+  logic [31:0] pool_read;
+  logic [3:0]  counter_pick;
+  logic [31:0] counter_read;
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
-    if (select_control) begin
-      read_value = {31'd0, enable};
-    end
-    if (select_status) begin
-      read_value = {28'd0, pool_empty, init_busy, running, flushed};
-    end
-    if (select_tick) begin
-      read_value = tick_period;
-    end
-    if (select_timeout) begin
-      read_value = {18'd0, udp_timeout, 2'd0, tcp_timeout};
-    end
-    if (select_now) begin
-      read_value = {25'd0, now};
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (select_prefix[i]) begin
-        read_value = prefix[95 - 32 * i -: 32];
-      end
-    end
-    if (select_pool && !pool_port_word) begin
-      read_value = pool_address[pool_entry];
-    end
-    if (select_pool && pool_port_word) begin
-      read_value = {pool_enable[pool_entry], 15'd0, pool_block[pool_entry], 8'd0};
-    end
-    for (int k = 0; k < COUNTERS; k++) begin
-      if (select_counter && counter_index == 4'(k)) begin
-        read_value = counter[k];
-      end
-    end
+    case (word[3:0])
+      4'h0: misc_read = {31'd0, enable};
+      4'h1: misc_read = {28'd0, pool_empty, init_busy, running, flushed};
+      4'h2: misc_read = tick_period;
+      4'h3: misc_read = {18'd0, udp_timeout, 2'd0, tcp_timeout};
+      4'h4: misc_read = {25'd0, now};
+      4'h8: misc_read = prefix[95:64];
+      4'h9: misc_read = prefix[63:32];
+      4'hA: misc_read = prefix[31:0];
+      default: misc_read = 32'd0;
+    endcase
   end
+
+  assign pool_read = pool_port_word ? {pool_enable[pool_entry], 15'd0, pool_block[pool_entry], 8'd0} : pool_address[pool_entry];
+
+  // Fold the refused indices 10 to 15 onto 8 and 9
+  assign counter_pick = counter_index[3] ? {3'b100, counter_index[0]} : counter_index;
+  assign counter_read = counter[counter_pick];
+
+  assign read_value = word[7] ? counter_read : (word[6] ? pool_read : misc_read);
 
   // Answer one cycle after the access
   always_ff @(posedge core_clk) begin

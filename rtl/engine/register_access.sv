@@ -59,8 +59,6 @@ module register_access (
   logic        hold_write;
   logic [11:0] hold_address;
   logic [31:0] hold_write_data;
-  logic [31:0] hold_read_data;
-  logic        hold_error;
   logic        answer_error;
 
   // Synchronize the handshake
@@ -157,11 +155,13 @@ module register_access (
   end
 
   // Capture the core's answer
-  // The read data and error hold still while the acknowledge is high.
+  // The core side's read data and error hold from access_done until its
+  // next access, which cannot start before the request falls, so they are
+  // still while the acknowledge is high.
   always_ff @(posedge fabric_clk) begin
     if (bus_state == BUS_WAIT && acknowledge_seen) begin
-      ahb_hrdata <= hold_read_data;
-      answer_error <= hold_error;
+      ahb_hrdata <= access_read_data;
+      answer_error <= access_error;
     end
   end
 
@@ -226,14 +226,6 @@ module register_access (
       access_write <= hold_write;
       access_address <= hold_address;
       access_write_data <= hold_write_data;
-    end
-  end
-
-  // Hold the answer while the acknowledge is low
-  always_ff @(posedge core_clk) begin
-    if (core_state == CORE_BUSY && access_done && !acknowledge) begin
-      hold_read_data <= access_read_data;
-      hold_error <= access_error;
     end
   end
 

@@ -8,8 +8,9 @@ module tick_counter (
 
   logic [9:0]  cycle_count;
   logic        unit_end;
-  logic [31:0] units_left;
-  logic        period_shortened;
+  logic [31:0] units_done;
+  logic [31:0] units_counted;
+  logic        period_reached;
 
   // Count 1024 cycles a unit
   assign unit_end = &cycle_count;
@@ -24,29 +25,31 @@ module tick_counter (
 
   // Compare with the period ahead of the unit end
   // The count changes only at a unit end, so the registered compare is
-  // never more than one cycle behind a new TICK_PERIOD.
+  // never more than one cycle behind a new TICK_PERIOD. The count stays
+  // below every period it has run under, so the sum cannot wrap.
+  assign units_counted = units_done + 32'd1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      period_shortened <= 1'b0;
+      period_reached <= 1'b0;
     end else begin
-      period_shortened <= units_left > tick_period;
+      period_reached <= units_counted >= tick_period;
     end
   end
 
-  // Count units down to the tick
-  // A period made shorter than the units left restarts the count at once.
+  // Count units up to the tick
+  // A period made shorter than the units counted ends the tick at the next
+  // unit end.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      units_left <= 32'd1;
+      units_done <= 32'd0;
       now <= 7'd0;
     end else if (unit_end) begin
-      if (units_left[31:1] == 31'd0) begin
-        units_left <= tick_period;
+      if (period_reached) begin
+        units_done <= 32'd0;
         now <= now + 7'd1;
-      end else if (period_shortened) begin
-        units_left <= tick_period;
       end else begin
-        units_left <= units_left - 32'd1;
+        units_done <= units_counted;
       end
     end
   end

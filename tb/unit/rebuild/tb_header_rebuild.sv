@@ -450,6 +450,7 @@ module tb_header_rebuild;
   // Monitor the egress
   logic         last_valid = 1'b0;
   logic         last_ready = 1'b0;
+  logic         last_reset_n = 1'b0;
   logic [511:0] last_data;
   logic [511:0] expected_head;
   logic [5:0]   expected_tag;
@@ -459,6 +460,10 @@ module tb_header_rebuild;
       if (last_valid && !last_ready && (!out_tvalid_raw || out_tdata !== last_data)) begin
         errors++;
         $display("FAIL: beat changed or dropped while waiting at %0t", $time);
+      end
+      if (last_ready && last_reset_n && !result_ready) begin
+        errors++;
+        $display("FAIL: result stream held after a cycle with out_tready high at %0t", $time);
       end
       if (out_tvalid_raw && out_tready) begin
         if (expected_beats.size() == 0) begin
@@ -503,6 +508,7 @@ module tb_header_rebuild;
     end
     last_valid <= out_tvalid_raw;
     last_ready <= out_tready;
+    last_reset_n <= rst_n;
     last_data <= out_tdata;
   end
 

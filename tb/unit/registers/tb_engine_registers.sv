@@ -266,8 +266,8 @@ module tb_engine_registers;
       expect_read(12'(12'h200 + 4 * k), 32'(expected_count[k]));
     end
 
-    // Clear each counter with an event in the access cycle, which counts
-    // after the clear, then with one a cycle earlier, which the clear loses
+    // Clear each counter with an event in the access cycle, which the clear
+    // loses, then with one in the cycle after, which counts after the clear
     for (int k = 0; k < 10; k++) begin
       @(negedge core_clk);
       if (k < 9) events[k] = 1'b1; else expired = 4'b1011;
@@ -280,19 +280,19 @@ module tb_engine_registers;
       events = '0;
       expired = '0;
       repeat (2) @(negedge core_clk);
-      expect_read(12'(12'h200 + 4 * k), k < 9 ? 32'd1 : 32'd3);
+      expect_read(12'(12'h200 + 4 * k), 32'd0);
       @(negedge core_clk);
-      if (k < 9) events[k] = 1'b1; else expired = 4'b1011;
-      @(negedge core_clk);
-      events = '0;
-      expired = '0;
       access_valid = 1'b1;
       access_write = 1'b1;
       access_address = 12'(12'h200 + 4 * k);
       @(negedge core_clk);
       access_valid = 1'b0;
+      if (k < 9) events[k] = 1'b1; else expired = 4'b1011;
+      @(negedge core_clk);
+      events = '0;
+      expired = '0;
       repeat (2) @(negedge core_clk);
-      expect_read(12'(12'h200 + 4 * k), 32'd0);
+      expect_read(12'(12'h200 + 4 * k), k < 9 ? 32'd1 : 32'd3);
     end
 
     $display("tick counter");
