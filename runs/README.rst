@@ -1,12 +1,16 @@
 Runs
 ====
 
-Each row is one layout run of a level. Slack is at SS with scan flops, clock
-gates, 5% OCV and the constraints' uncertainty, by ideal clocks before the
-clock tree. Placed figures use placement parasitics, and global-route figures
-the routes' parasitics. Overflow is the global router's final overflow in
-tracks. Area is the standard-cell area without taps, after placement and
-repair. Detailed routing has not run yet, so no run has a DRC count.
+Each row is one synthesis or layout run of a level. Synthesis slack is the
+synthesis estimate of the layout at SS. Layout slack is at SS with scan
+flops, clock gates, 5% OCV and the constraints' uncertainty, by ideal clocks
+before the clock tree and propagated clocks behind it, where hold is the
+worst of SS and FF. Placed and tree figures use placement parasitics,
+global-route figures the routes' parasitics, and routed figures extracted
+wires. Overflow is the global router's final overflow in tracks, and DRC the
+router's count of markers. Area is the standard-cell area after placement and
+repair, without taps up to placement and with them behind it, or the Liberty
+area of the synthesized netlist's cells.
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +150,131 @@ repair. Detailed routing has not run yet, so no run has a DRC count.
      - 0
      - not run
      - 7,661
+   * - :doc:`synth_slice_1`
+     - nat64_slice
+     - synthesis, XOR chains in text order
+     - -170
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 2,820
+   * - :doc:`synth_slice_1`
+     - nat64_slice
+     - synthesis, XOR trees
+     - +4
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 2,769
+   * - :doc:`synth_levels_1`
+     - nat64_slice
+     - synthesis, depth 8
+     - +4
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 2,796
+   * - :doc:`synth_levels_1`
+     - nat64_engine
+     - synthesis, depth 8
+     - +2
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 5,129
+   * - :doc:`synth_levels_1`
+     - nat64_slice
+     - synthesis, depth 10
+     - +2
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 3,282
+   * - :doc:`synth_levels_1`
+     - nat64_engine
+     - synthesis, depth 10
+     - +18
+     - not given
+     - not timed
+     - not run
+     - not run
+     - 5,330
+   * - :doc:`slice_route_1`
+     - nat64_slice
+     - clock_tree
+     - 0.0
+     - 0.0
+     - 0.1
+     - not run
+     - not run
+     - 4,249
+   * - :doc:`slice_route_1`
+     - nat64_slice
+     - global_route
+     - -15.6
+     - -18.3
+     - -2.0
+     - 0
+     - not run
+     - 4,264
+   * - :doc:`slice_route_1`
+     - nat64_slice
+     - detail_route, final
+     - 0.0
+     - 0.0
+     - -23.5
+     - 0
+     - 202
+     - 4,264
+   * - :doc:`top_clock_1`
+     - nat64_engine
+     - clock_tree
+     - 0.0
+     - 0.0
+     - 2.6
+     - not run
+     - not run
+     - 8,369
+   * - :doc:`top_route_1`
+     - nat64_engine
+     - global_route, split by a wall
+     - -6.1
+     - -31.1
+     - -7.5
+     - GRT-0116
+     - not run
+     - first netlist
+   * - :doc:`top_route_1`
+     - nat64_engine
+     - global_route
+     - -41.0
+     - -2,372.0
+     - -3.8
+     - 0
+     - not run
+     - 8,504
+   * - :doc:`top_route_1`
+     - nat64_engine
+     - detail_route, final
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - 8,504
 
-Hold is listed for the record only, because the clocks stay ideal until the
-tree is built.
+Hold before the tree is listed for the record only, because the clocks stay
+ideal until the tree is built.
 
 The floorplan check (``checks/floorplan_targets.py``) passes every target
-of the slice. On the top it fails the starting utilization (23.7% against
-52%, fixed by the outline) and chains 16 to 22 (1,506 to 1,507 flops against
-1,500). Its bad input ``tests/cases/floorplan_targets/slice_bad.def`` fails
-22 targets, as it should.
+of the slice. The turned age macro is held to the track grid instead of the
+row grid, since the floorplan moves it off the rows onto the tracks of its
+pins (see :doc:`slice_route_1`). On the top it fails only the starting
+utilization (23.1% against 52%, fixed by the outline), since the third top
+netlist puts 1,479 to 1,480 flops on each of chains 16 to 22. Its bad input ``tests/cases/floorplan_targets/slice_bad.def`` fails
+20 targets against the current floorplan, as it should.
