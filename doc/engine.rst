@@ -33,16 +33,16 @@ slice sees it one cycle later.
        pool entry, and hashes the key to a slice. A pop writes bytes 0 to 47
        into the header park at the tag on offer.
    * - Classify
-     - 223 bits
+     - 215 bits
      - Chooses the lowest matching pool entry, gives the lowest reason code,
        sorts keyless from keyed packets and starts the reverse-map read of a
        keyed inbound packet.
    * - Map
-     - 207 bits
+     - 192 bits
      - Picks the 16-bit map entry out of the word read, forwards a queued
-       commit of the same index, and chooses the destination and operation.
+       commit of the same index, and chooses the destination.
    * - Dispatch queue
-     - four entries of 195 bits
+     - four entries of 193 bits
      - Sends the oldest entry when its destination can take it.
    * - Request
      - the request bus, 154 bits and a valid for each slice
@@ -57,6 +57,45 @@ slice sees it one cycle later.
      - none
      - Grants the four skids and the slow-path FIFO round robin, one result a
        cycle, and joins each response with its sideband.
+
+Skid buffers and FIFOs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every skid buffer and register FIFO keeps the select of its head in one copy
+for each group of about 32 head bits, and each copy drives only the
+multiplexers of its own group. The number of copies is the head width divided
+by 32 and rounded, so a head of up to 47 bits has one. No select net therefore
+spans a whole buffer, however far its registers are spread toward the pins
+that feed them. The copies are one state: they are loaded together and always
+hold the same value, which every unit test checks in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Structure
+     - Select copies
+   * - ingress skid, 421 bits
+     - head register and spare
+     - 13, of the spare's full flag
+   * - response skid, 166 bits each
+     - two alternating entries, no head register
+     - 5, of the entry that holds the head
+   * - dispatch queue, 4 x 193 bits
+     - register FIFO
+     - 6, of the read pointer
+   * - sideband FIFOs, ``TRACK_DEPTH`` x 36 bits, and slow-path FIFO, 16 x 43
+       bits
+     - register FIFO
+     - 1
+
+The ingress skid keeps its head register, because the head feeds the deep
+logic of the head stage. A beat reaches the head register through one
+multiplexer, or the spare with none. The response skids have no head register.
+Their two entries take responses in turn straight from the slice's pins, with
+no logic in between, and the merge reads the head through a multiplexer that
+synthesis folds into its own grant multiplexer. Their clock gates then depend
+only on the slice's valid and the skid's registered ready, not on the grant.
 
 Admission
 ~~~~~~~~~
@@ -120,6 +159,14 @@ An inbound request carries its pool index, bucket and way in key bits 23 to 2,
 above the protocol in bits 1 and 0. The slice reads only the protocol from
 the key of an inbound request, so ``req_index``, ``req_bucket`` and
 ``req_way`` are wired to those key bits and need no registers of their own.
+The same bits carry the destination port offset through the classify stage
+and the pool index through the map stage, which have no index registers
+either.
+
+The queue entry holds no operation. A request with a reason, which is always
+8 to 12 here, is a pass, and any other request is an outbound or inbound
+lookup by its direction. The map stage likewise decodes the sort of a packet
+from its reason, in which 1 to 7 is keyless and 8 to 12 is keyed.
 
 The queue is sent in order. Its oldest entry goes when all of these hold:
 
@@ -128,9 +175,9 @@ The queue is sent in order. Its oldest entry goes when all of these hold:
 * Its slice is not due an idle cycle. While a slice asserts ``slot_want``,
   dispatch leaves it one idle cycle after 15 requests in a row.
 * The slice's sideband FIFO has room. Each slice has a FIFO of
-  ``TRACK_DEPTH`` entries holding the reason, the direction, the L4 checksum
-  and the context of every request in flight. The merge pops it with the
-  slice's response.
+  ``TRACK_DEPTH`` entries holding the low three bits of a pass reason, the
+  direction, the L4 checksum and the context of every request in flight. The
+  merge pops it with the slice's response.
 * For the slow path, the slow-path FIFO of 16 entries has room.
 * It is not held by the order rule below.
 
@@ -228,7 +275,7 @@ Each slice answers into its own two-entry skid buffer. Its ready is a register,
 so the long response buses stay register to register. The merge grants the
 four skids and the slow-path FIFO round robin and drives the result stream
 without a register, because the rebuild registers it. A response of outcome
-pass takes the slow flag and the reason from its sideband, a no-binding
+pass is slow, with its sideband's reason bits and bit 3 set, a no-binding
 outcome takes reason 13 plus ``resp_reason``, and a hit or new binding is
 translated.
 
@@ -300,9 +347,9 @@ Size and timing
 
 The figures below come from a synthesis of the whole top at the slow corner
 with the slices as black boxes, 1111 ps on the core clock and 30 ps of
-uncertainty. They rest on the register files' and RAM's typical-only timing
-views, so the timing figures are estimates. Buffers that synthesis leaves to
-layout are not counted.
+uncertainty, at ``TRACK_DEPTH`` 10. They rest on the register files' and
+RAM's typical-only timing views, so the timing figures are estimates. Buffers
+that synthesis leaves to layout are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -311,57 +358,58 @@ layout are not counted.
      - Cells
      - Flops
    * - ingress skid buffer
-     - 2,148
-     - 846
+     - 2,147
+     - 857
    * - response skid buffers (four)
-     - 2,789
-     - 1,344
+     - 1,422
+     - 1,360
    * - dispatch queue
-     - 1,291
-     - 788
+     - 1,278
+     - 790
    * - sideband FIFOs (four)
-     - 1,486
-     - 1,232
+     - 1,853
+     - 1,500
    * - slow-path FIFO
      - 808
      - 704
    * - order records
-     - 1,313
+     - 1,311
      - 1,024
    * - dispatch decision, credits and request bus
-     - 2,631
+     - 2,513
      - 204
    * - classify, key, slice hash and pool match
-     - 1,896
-     - 430
+     - 1,837
+     - 407
    * - port allocator
-     - 1,934
+     - 1,917
      - 246
    * - reverse map and commit queue
-     - 1,106
+     - 1,082
      - 385
    * - tag allocator
-     - 602
+     - 593
      - 80
    * - header park, engine control, resets and merge
-     - 177
+     - 184
      - 19
    * - top level (mostly port buffers)
-     - 2,313
+     - 2,289
      - 6
    * - total of these units
-     - 20,494
-     - 7,308
+     - 19,234
+     - 7,582
 
-The storage that carries beats, responses and sidebands comes to 9,835 of
-these cells. The whole top, with the header rebuild and the registers, comes
-to 35,167 cells, against the specification's ceiling of 32,000.
+The whole top, with the header rebuild and the registers, comes to 32,854
+cells, against the specification's ceiling of 32,000. The response skids are
+smaller than their two entries suggest, because their head multiplexers are
+counted in the rebuild, into whose grant multiplexer synthesis folds them.
 
-Every path of these units meets the clock. Synthesized at 1000 ps, the same
-units still meet it, so they hold 10% in hand at this estimate. The tightest
-paths run from the dispatch queue's read pointer through the order-record
-compare to the credit and sideband counters, and through the pool compare and
-slice hash of the skid head.
+Every path of these units meets the clock by the estimate of the layout, also
+when synthesis reads the placed top as a placement. The tightest paths run
+from the dispatch queue's read pointer through the order-record compare to
+the credit and FIFO counters, and through the slice hash of the ingress skid's
+head. The largest select net of any skid or FIFO drives 34 head bits.
 
 Unit tests
 ----------
@@ -375,6 +423,12 @@ anywhere, with the test names as arguments or none for all of them.
    * - Test
      - What it checks
      - Result
+   * - ``buffers``
+     - skid buffers of 8, 37, 166 and 421 bits with a head register and of
+       37 and 166 bits without, and register FIFOs of the sideband, slow-path
+       and dispatch queue sizes, against a queue model while filling,
+       draining, mixed, at one beat a cycle and after a reset in mid-traffic
+     - 180,900 checks pass
    * - ``classify``
      - every record of ``tests/cases/translate.hex`` against its expected
        reason, key, slice and pool index, the same beats while disabled, and
@@ -395,21 +449,29 @@ anywhere, with the test names as arguments or none for all of them.
        at most ``TRACK_DEPTH`` requests per slice, 15 requests in a row
        while a slot is wanted, sideband and slow-path contents, and the
        order of inbound packets whose binding moves
-     - 19,140 checks pass
+     - 19,381 checks pass
    * - ``engine``
-     - the whole top with the slices: keyless records byte for byte,
-       outbound bindings, inbound translations to the right host, disable,
-       pool change and enable in mid-traffic, a core reset alone, and the
-       sustained rate
-     - 12,810 checks pass
+     - the whole top with the slices: keyless records byte for byte and in
+       order, keyed slow-path records byte for byte, outbound bindings,
+       inbound translations to the right host, egress stalls that fill every
+       skid, disable, pool change and enable in mid-traffic, a core reset
+       alone, and the sustained rate
+     - 15,006 checks pass
 
-Each test was also run against a changed copy of its unit (a reason order, the
-collision fix, the forwarding, the order hold, the idle slot and the credit
-check) and failed each time.
+The results are those of seed 1. Seeds 1 to 5 (``SEED=n``) all pass. In every
+test, each skid buffer and register FIFO carries a check, bound from
+``tb/unit/engine/select_copies.sv``, that fails in the first cycle in which a
+copy of its select differs from the first copy.
+
+Each test was also run against a changed copy of its unit and failed each
+time: a reason order, the collision fix, the forwarding, the order hold, the
+idle slot, the credit check, a select copy that stops following in either kind
+of skid and in a FIFO, a wrong head flag, a pass reason without bit 3, an
+operation that ignores the direction, and a pool index left out of the key.
 
 The ``engine`` test offers one beat a cycle with ``out_tready`` high. Its
 workload has uniform flows, with 10% of the beats opening a new flow, the
-given share inbound to bound flows, and the rest hits, at ``TRACK_DEPTH`` 8:
+given share inbound to bound flows, and the rest hits, at ``TRACK_DEPTH`` 10:
 
 .. list-table::
    :header-rows: 1
@@ -417,13 +479,13 @@ given share inbound to bound flows, and the rest hits, at ``TRACK_DEPTH`` 8:
    * - Inbound share
      - Headers per 1,000 cycles
    * - 0%
-     - 994
+     - 999
    * - 50%
-     - 993
+     - 998
    * - 75%
      - 983
    * - 90%
-     - 875
+     - 874
 
 Above about 80% inbound the reverse map's port limits the rate, because each
 inbound header takes one port cycle and each commit two.

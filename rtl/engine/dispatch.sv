@@ -104,12 +104,10 @@ module dispatch
     entry.packet_context = map_context;
     entry.ordered = map_lookup;
     entry.reason = map_reason;
-    entry.op = map_keyed_slow ? OP_PASS : OP_OUTBOUND;
     entry.destination = {1'b0, map_slice};
     if (map_keyless) begin
       entry.destination = DESTINATION_SLOW;
     end else if (map_inbound & lookup_valid) begin
-      entry.op = map_keyed_slow ? OP_PASS : OP_INBOUND;
       entry.destination = {1'b0, lookup_slice};
     end else if (map_inbound) begin
       entry.destination = DESTINATION_SLOW;
@@ -244,8 +242,9 @@ module dispatch
     .gated_clk(request_clock)
   );
 
+  // Derive the operation: a request with a reason, always 8 to 12 here, is a pass
   always_ff @(posedge request_clock) begin
-    req_op <= head.op;
+    req_op <= head.reason[3] ? OP_PASS : (head.inbound ? OP_INBOUND : OP_OUTBOUND);
     req_tag <= head.tag;
     req_key <= head.key;
   end
@@ -257,7 +256,7 @@ module dispatch
   // Keep each request's sideband until its response
   sideband_t push_sideband;
 
-  assign push_sideband.reason = head.reason;
+  assign push_sideband.pass_reason = head.reason[2:0];
   assign push_sideband.inbound = head.inbound;
   assign push_sideband.l4_checksum = head.l4_checksum;
   assign push_sideband.packet_context = head.packet_context;
@@ -288,7 +287,10 @@ module dispatch
   logic [SLOW_BITS-1:0] head_slow_bits;
 
   assign push_slow.tag = head.tag;
-  assign push_slow.sideband = push_sideband;
+  assign push_slow.reason = head.reason;
+  assign push_slow.inbound = head.inbound;
+  assign push_slow.l4_checksum = head.l4_checksum;
+  assign push_slow.packet_context = head.packet_context;
 
   register_fifo #(
     .WIDTH(SLOW_BITS),

@@ -18,10 +18,9 @@ package engine_pkg;
   localparam int KEY_BUCKET = 4;
   localparam int KEY_INDEX = 12;
 
-  // Dispatch queue entry
+  // Dispatch queue entry, whose slice operation follows from the reason and direction
   typedef struct packed {
     logic [2:0]             destination;
-    logic [1:0]             op;
     logic                   ordered;
     logic [TAG_BITS-1:0]    tag;
     logic [KEY_BITS-1:0]    key;
@@ -31,25 +30,30 @@ package engine_pkg;
     logic [15:0]            packet_context;
   } dispatch_entry_t;
 
-  localparam int DISPATCH_BITS = 3 + 2 + 1 + TAG_BITS + KEY_BITS + 4 + 1 + 16 + 16;
+  localparam int DISPATCH_BITS = 3 + 1 + TAG_BITS + KEY_BITS + 4 + 1 + 16 + 16;
 
   // Sideband kept per request until its response
+  // Only a pass reads the reason, and every pass reason lies in 8 to 12, so
+  // bit 3 is left out.
   typedef struct packed {
-    logic [3:0]  reason;
+    logic [2:0]  pass_reason;
     logic        inbound;
     logic [15:0] l4_checksum;
     logic [15:0] packet_context;
   } sideband_t;
 
-  localparam int SIDEBAND_BITS = 4 + 1 + 16 + 16;
+  localparam int SIDEBAND_BITS = 3 + 1 + 16 + 16;
 
   // Slow-path entry
   typedef struct packed {
     logic [TAG_BITS-1:0] tag;
-    sideband_t           sideband;
+    logic [3:0]          reason;
+    logic                inbound;
+    logic [15:0]         l4_checksum;
+    logic [15:0]         packet_context;
   } slow_entry_t;
 
-  localparam int SLOW_BITS = TAG_BITS + SIDEBAND_BITS;
+  localparam int SLOW_BITS = TAG_BITS + 4 + 1 + 16 + 16;
 
   // Slice response
   typedef struct packed {
@@ -64,6 +68,14 @@ package engine_pkg;
   localparam int RESPONSE_BITS = TAG_BITS + 2 + 2 + INDEX_BITS + 128 + 16;
 
   localparam int SLOW_DEPTH = 16;
+
+  // Head bits for each copy of a buffer's select, roughly
+  localparam int SELECT_GROUP_BITS = 32;
+
+  // Count the copies of a select for a head of so many bits, rounding to the nearest
+  function automatic int select_groups(input int width);
+    return width < SELECT_GROUP_BITS ? 1 : (width + SELECT_GROUP_BITS / 2) / SELECT_GROUP_BITS;
+  endfunction
 
   // Count the bits that index a number of entries
   function automatic int bits_for(input int entries);

@@ -75,8 +75,8 @@ module ingress_classify
   logic [10:0]           classify_conditions;
   logic [15:0]           classify_pool_hits;
   logic [1:0]            classify_slice;
-  logic [7:0]            classify_port_offset;
   logic [KEY_BITS-1:0]   classify_key;
+  logic [KEY_BITS-1:0]   inbound_key;
   logic [15:0]           classify_l4_checksum;
   logic [15:0]           classify_context;
 
@@ -84,8 +84,8 @@ module ingress_classify
   logic                  pool_found;
   logic [3:0]            pool_entry;
   logic                  keyless;
-  logic                  keyed_slow;
   logic [3:0]            reason;
+  logic [INDEX_BITS-1:0] pool_index;
   logic                  map_clock;
 
   // Condition bits, by reason code
@@ -177,6 +177,13 @@ module ingress_classify
     head_conditions[C_LENGTH] = (is_outbound & payload_length > 16'd65515) | (is_inbound & total_length < 16'd28);
   end
 
+  // Carry an inbound packet's port offset, and later its pool index, in key bits that its request ignores
+  always_comb begin
+    inbound_key = '0;
+    inbound_key[1:0] = protocol_code;
+    inbound_key[KEY_INDEX +: 8] = destination_port[7:0];
+  end
+
   // Register the popped beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,8 +206,7 @@ module ingress_classify
     classify_conditions <= head_conditions;
     classify_pool_hits <= pool_hits;
     classify_slice <= key_slice;
-    classify_port_offset <= destination_port[7:0];
-    classify_key <= is_outbound ? outbound_key : {{(KEY_BITS - 2){1'b0}}, protocol_code};
+    classify_key <= is_outbound ? outbound_key : inbound_key;
     classify_l4_checksum <= l4_checksum;
     classify_context <= packet_context;
   end
@@ -208,10 +214,10 @@ module ingress_classify
   // Choose the lowest matching pool entry
   assign pool_found = |classify_pool_hits;
   assign pool_entry = lowest_of_16(classify_pool_hits);
+  assign pool_index = {pool_entry, classify_key[KEY_INDEX +: 8]};
 
   // Sort keyless from keyed packets
   assign keyless = |classify_conditions[C_OUTSIDE_PREFIX:C_DISABLED] | (classify_inbound & ~pool_found);
-  assign keyed_slow = |classify_conditions[C_LENGTH:C_FIRST_FRAGMENT];
 
   // Give the lowest reason code that holds
   always_comb begin
@@ -246,7 +252,7 @@ module ingress_classify
 
   // Read the reverse map for keyed inbound packets
   assign map_read = classify_valid & classify_inbound & ~keyless;
-  assign map_read_index = {pool_entry, classify_port_offset};
+  assign map_read_index = pool_index;
 
   // Register the map stage
   always_ff @(posedge clk) begin
@@ -267,15 +273,20 @@ module ingress_classify
   always_ff @(posedge map_clock) begin
     map_tag <= classify_tag;
     map_inbound <= classify_inbound;
-    map_lookup <= classify_inbound & ~keyless;
-    map_keyless <= keyless;
-    map_keyed_slow <= keyed_slow;
     map_reason <= reason;
     map_slice <= classify_slice;
-    map_index <= {pool_entry, classify_port_offset};
     map_key <= classify_key;
+    if (classify_inbound) begin
+      map_key[KEY_INDEX +: INDEX_BITS] <= pool_index;
+    end
     map_l4_checksum <= classify_l4_checksum;
     map_context <= classify_context;
   end
+
+  // Decode the sort from the reason: keyless reasons are 1 to 7 and keyed ones 8 to 12
+  assign map_keyless = map_reason != REASON_NONE & ~map_reason[3];
+  assign map_keyed_slow = map_reason[3];
+  assign map_lookup = map_inbound & ~map_keyless;
+  assign map_index = map_key[KEY_INDEX +: INDEX_BITS];
 
 endmodule

@@ -24,13 +24,22 @@ module register_fifo
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [POINTER_BITS:0] NEAR_FULL_COUNT = (POINTER_BITS + 1)'(DEPTH - 2);
   localparam logic [POINTER_BITS:0] ONE = (POINTER_BITS + 1)'(1);
+  localparam int GROUPS = select_groups(WIDTH);
+  localparam int SPAN = (WIDTH + GROUPS - 1) / GROUPS;
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic                    almost_full;
-  logic [DEPTH-1:0]        entry_clock;
-  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS-1:0]             write_pointer;
+  logic [GROUPS-1:0][POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0]             read_next;
+  logic [POINTER_BITS:0]               count;
+  logic                                almost_full;
+  logic [DEPTH-1:0]                    entry_clock;
+  logic [WIDTH-1:0]                    entry [DEPTH];
+
+  // Step the read pointer
+  // It is kept in one copy for each group of about 32 head bits, and each copy
+  // drives only its group's read multiplexers. The copies always hold the
+  // same value.
+  assign read_next = read_pointer[0] == LAST ? '0 : read_pointer[0] + 1'b1;
 
   // Move the pointers and count the entries, with the flags chosen from compares of the count
   always_ff @(posedge clk) begin
@@ -46,7 +55,7 @@ module register_fifo
         write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == LAST ? '0 : read_pointer + 1'b1;
+        read_pointer <= {GROUPS{read_next}};
       end
       if (push & ~pop) begin
         count <= count + 1'b1;
@@ -80,6 +89,11 @@ module register_fifo
     assign entry[i] = data;
   end
 
-  assign head_data = entry[read_pointer];
+  // Read the head, each group of bits under its own pointer copy
+  always_comb begin
+    for (int b = 0; b < WIDTH; b++) begin
+      head_data[b] = entry[read_pointer[b / SPAN]][b];
+    end
+  end
 
 endmodule

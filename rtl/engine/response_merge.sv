@@ -48,11 +48,15 @@ module response_merge
   sideband_t          chosen_sideband;
 
   // Hold each slice's responses in a skid buffer behind a registered ready
+  // The skid has no head register. Its entries take the response straight
+  // from the pins, and the grant below reads them through its own
+  // multiplexer.
   for (genvar k = 0; k < 4; k++) begin : g_skid
     logic [RESPONSE_BITS-1:0] head_bits;
 
     skid_buffer #(
-      .WIDTH(RESPONSE_BITS)
+      .WIDTH(RESPONSE_BITS),
+      .HEAD_REGISTER(1'b0)
     ) u_skid (
       .clk(clk),
       .rst_n(rst_n),
@@ -116,11 +120,11 @@ module response_merge
     result_port = chosen.port;
     if (grant == SLOW_SOURCE) begin
       result_tag = slow_head.tag;
-      result_inbound = slow_head.sideband.inbound;
+      result_inbound = slow_head.inbound;
       result_slow = 1'b1;
-      result_reason = slow_head.sideband.reason;
-      result_l4_checksum = slow_head.sideband.l4_checksum;
-      result_context = slow_head.sideband.packet_context;
+      result_reason = slow_head.reason;
+      result_l4_checksum = slow_head.l4_checksum;
+      result_context = slow_head.packet_context;
     end else begin
       result_tag = chosen.tag;
       result_inbound = chosen_sideband.inbound;
@@ -128,7 +132,7 @@ module response_merge
       result_l4_checksum = chosen_sideband.l4_checksum;
       result_context = chosen_sideband.packet_context;
       case (chosen.outcome)
-        OUTCOME_PASS: result_reason = chosen_sideband.reason;
+        OUTCOME_PASS: result_reason = {1'b1, chosen_sideband.pass_reason};
         OUTCOME_NO_BINDING: result_reason = REASON_BUCKET_FULL + {2'b00, chosen.reason};
         default: result_reason = REASON_NONE;
       endcase

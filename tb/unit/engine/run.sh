@@ -1,12 +1,12 @@
 #!/bin/bash
-# Run the engine top's unit tests in Verilator: run.sh [classify allocator reverse_map dispatch engine]
+# Run the engine top's unit tests in Verilator: run.sh [buffers classify allocator reverse_map dispatch engine]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/engine}
 seed=${SEED:-1}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(classify allocator reverse_map dispatch engine)
+  tests=(buffers classify allocator reverse_map dispatch engine)
 fi
 
 # Sources of the units under test
@@ -29,6 +29,7 @@ unit_sources=(
   "$root/rtl/engine/order_hold.sv"
   "$root/rtl/engine/dispatch.sv"
   "$root/rtl/engine/port_allocator.sv"
+  "$root/tb/unit/engine/select_copies.sv"
 )
 
 # Sources of the whole top, in the order of doc/engine.rst
@@ -55,6 +56,7 @@ engine_sources+=(
   "$root"/rtl/engine/{skid_buffer,register_fifo,shift_queue,tag_allocator,header_park,pool_match,slice_hash}.sv
   "$root"/rtl/engine/{ingress_classify,reverse_map,order_hold,dispatch,response_merge,port_allocator}.sv
   "$root"/rtl/engine/{engine_control,header_rebuild,register_access,engine_registers,tick_counter,nat64_engine}.sv
+  "$root/tb/unit/engine/select_copies.sv"
 )
 
 status=0

@@ -250,7 +250,7 @@ module tb_dispatch;
         if (in_flight[k].size() > 0 && packets[in_flight[k][0]].due <= cycle) begin
           int tag;
           tag = in_flight[k].pop_front();
-          if (sideband_head[k] !== {packets[tag].reason, packets[tag].inbound, packets[tag].l4_checksum,
+          if (sideband_head[k] !== {packets[tag].reason[2:0], packets[tag].inbound, packets[tag].l4_checksum,
                                     packets[tag].packet_context}) begin
             $error("slice %0d: sideband of tag %0d differs", k, tag);
             failed++;
@@ -266,8 +266,9 @@ module tb_dispatch;
       if (slow_valid && $urandom_range(99) < slow_percent) begin
         int tag;
         tag = slow_head.tag;
-        if (packets[tag].destination != 4 || slow_head.sideband !== {packets[tag].reason, packets[tag].inbound,
-            packets[tag].l4_checksum, packets[tag].packet_context}) begin
+        if (packets[tag].destination != 4 || {slow_head.reason, slow_head.inbound, slow_head.l4_checksum,
+            slow_head.packet_context} !== {packets[tag].reason, packets[tag].inbound, packets[tag].l4_checksum,
+            packets[tag].packet_context}) begin
           $error("slow path: entry of tag %0d differs", tag);
           failed++;
         end

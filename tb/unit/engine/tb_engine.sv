@@ -40,10 +40,11 @@ module tb_engine;
   always #0.5555 core_clk = ~core_clk;
   always #1.25 fabric_clk = ~fabric_clk;
 
-  // Case records and expected keyless beats, which leave in arrival order
+  // Case records and expected slow-path beats: keyless ones leave in arrival order, keyed ones in any
   logic [511:0] cases [8192];
   string        folder;
   logic [511:0] expect_keyless [$];
+  logic [511:0] expect_keyed [$];
   logic         keyless_phase = 1'b1;
 
   // Flows
@@ -206,14 +207,26 @@ module tb_engine;
       end
       out_count++;
       if (keyless_phase) begin
-        if (expect_keyless.size() > 0) begin
-          if (out_tdata !== expect_keyless[0]) begin
-            $error("keyless egress differs: reason %0d, expected %0d", bytes[53], expect_keyless[0][8*53 +: 8]);
-            failed++;
-          end
+        int found;
+        found = -1;
+        if (expect_keyless.size() > 0 && out_tdata === expect_keyless[0]) begin
           void'(expect_keyless.pop_front());
-          checked++;
+          found = 0;
+        end else begin
+          foreach (expect_keyed[i]) begin
+            if (found < 0 && out_tdata === expect_keyed[i]) begin
+              found = i;
+            end
+          end
+          if (found >= 0) begin
+            expect_keyed.delete(found);
+          end
         end
+        if (found < 0) begin
+          $error("slow-path egress with reason %0d matches no expected beat in order", bytes[53]);
+          failed++;
+        end
+        checked++;
       end else if (bytes[52] == 8'h00) begin
         flow = {bytes[50], bytes[51]};
         index = {4'(bytes[15] - 8'd1), bytes[21]};
@@ -298,6 +311,18 @@ module tb_engine;
     end
   end
 
+  // Count the cycles in which each skid buffer holds two beats
+  int skid_full [5];
+  always @(posedge core_clk) begin
+    if (dut.core_reset_n === 1'b1) begin
+      skid_full[0] += int'(!dut.u_response_merge.g_skid[0].u_skid.room);
+      skid_full[1] += int'(!dut.u_response_merge.g_skid[1].u_skid.room);
+      skid_full[2] += int'(!dut.u_response_merge.g_skid[2].u_skid.room);
+      skid_full[3] += int'(!dut.u_response_merge.g_skid[3].u_skid.room);
+      skid_full[4] += int'(!dut.u_ingress_skid.room);
+    end
+  end
+
   // Offer queued beats, one a cycle, and stall the egress at random
   always @(posedge core_clk) begin
     if (in_tvalid & in_tready) begin
@@ -332,6 +357,7 @@ module tb_engine;
     int records;
     longint start_accepted;
     logic [31:0] value;
+    int saved_stall;
 
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases";
@@ -341,6 +367,9 @@ module tb_engine;
     $readmemh({folder, "/translate.hex"}, cases);
     for (int i = 0; i < 4096; i++) begin
       index_flow[i] = -1;
+    end
+    for (int k = 0; k < 5; k++) begin
+      skid_full[k] = 0;
     end
     for (int f = 0; f < FLOWS; f++) begin
       flow_address[f] = {32'h20010DB8, 32'($urandom), 32'($urandom), 32'($urandom)};
@@ -398,6 +427,40 @@ module tb_engine;
              held_by_credit, held_by_order, held_by_slot, held_by_slow);
     wait (offer.size() == 0);
     repeat (200) @(posedge core_clk);
+
+    // Stall the egress at random, so that every skid buffer fills
+    saved_stall = stall_percent;
+    stall_percent = 40;
+    repeat (4000) begin
+      offer_mixed(10, inbound_share);
+    end
+    wait (offer.size() == 0);
+    repeat (200) @(posedge core_clk);
+    stall_percent = saved_stall;
+    $display("engine: skids full for %0d %0d %0d %0d cycles (slices) and %0d (ingress) under egress stalls",
+             skid_full[0], skid_full[1], skid_full[2], skid_full[3], skid_full[4]);
+    for (int k = 0; k < 5; k++) begin
+      if (skid_full[k] == 0) begin
+        $error("skid %0d never filled", k);
+        failed++;
+      end
+    end
+
+    // Send the keyed slow-path records, which visit a slice as passes or take the slow path, and leave
+    // unchanged with their reason in any order
+    keyless_phase = 1'b1;
+    records = 0;
+    while (cases[3 * records] != '0) begin
+      if (cases[3 * records + 2][416] && cases[3 * records + 2][8*53 +: 8] inside {[8:12]}) begin
+        expect_keyed.push_back(cases[3 * records + 2]);
+        offer.push_back(cases[3 * records]);
+      end
+      records++;
+    end
+    $display("engine: %0d keyed slow-path records offered", expect_keyed.size());
+    wait (offer.size() == 0 && expect_keyed.size() == 0);
+    repeat (50) @(posedge core_clk);
+    keyless_phase = 1'b0;
 
     // Disable in mid-traffic, keep two pool entries, enable again
     repeat (3000) begin
