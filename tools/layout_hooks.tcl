@@ -1,0 +1,26 @@
+# Layout hooks
+
+# Walk the timing graph forward from pins, ports or nets
+proc layout_fanout {from args} {
+  get_fanout -from $from {*}$args
+}
+
+# Bound the tree's slew at the registers and its skew, and build it of
+# buffers alone
+proc layout_tree_options {} {
+  return [list -max_slew $::clock_slew_target -max_skew $::clock_skew_limit -no_inverters]
+}
+
+# Take instances as leaves of the register tree
+proc layout_tree_leaves {instances} {
+  set_cts_config -leaf_gates $instances
+}
+
+# Mend only the misses that the global routes bring
+set layout_route_setup_options {-few_cells}
+set layout_route_hold_options {-hold_missed_only}
+
+# Count the router's markers on a routed design without routing
+proc layout_route_check {marker_file} {
+  detailed_route -check_only -output_drc $marker_file -verbose 1
+}
