@@ -302,11 +302,19 @@ def check_macros(level, settings, design, macros, expected, results):
         if component["x"] is None:
             results.report(f"macro {name}", False, "not placed")
             continue
-        on_rows = (component["y"] - core[1]) % 270 == 0 and component["x"] % 54 == 0
         wanted = ORIENTATIONS[orientation]
-        results.report(f"macro {name}", component["orient"] == wanted and on_rows and component["status"] in ("FIXED", "FIRM"),
+        if wanted in ("E", "W", "FE", "FW"):
+            # A turned macro stands where its upright M4 pins, 0.012 um in
+            # from its edge and 0.060 um up its side, fall on the M5 and M4
+            # tracks (0.048 um steps from 0.012 um), off the rows
+            on_grid = component["x"] % 48 == 0 and component["y"] % 48 == 16
+            grid = "track"
+        else:
+            on_grid = (component["y"] - core[1]) % 270 == 0 and component["x"] % 54 == 0
+            grid = "row"
+        results.report(f"macro {name}", component["orient"] == wanted and on_grid and component["status"] in ("FIXED", "FIRM"),
                        f"{component['orient']} (want {wanted}), at {microns(component['x'], design):.3f} "
-                       f"{microns(component['y'], design):.3f} um, {'on' if on_rows else 'off'} the row grid, {component['status']}")
+                       f"{microns(component['y'], design):.3f} um, {'on' if on_grid else 'off'} the {grid} grid, {component['status']}")
 
 
 def check_keepouts(level, settings, design, macros, results):

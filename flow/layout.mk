@@ -2,9 +2,14 @@
 
 # Keep a run to four threads, so that both levels can run side by side
 LAYOUT_THREADS ?= 4
-LAYOUT_STAGES := floorplan grid place groute
-LAYOUT_VIEWS_FROM ?= place
+LAYOUT_STAGES := floorplan grid place groute clock_tree global_route detail_route final
+LAYOUT_VIEWS_FROM ?= final
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The router's own commands and options, which the stage scripts call
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 IMAGE_FOLDER ?= doc/images
+KIT := $(FLOW_HOME)/platforms/asap7
 
 # Scripts that each stage reads
 layout_common := flow/scripts/open.tcl flow/scripts/liberty.tcl flow/scripts/save.tcl
@@ -13,14 +18,25 @@ floorplan_scripts = $(layout_common) flow/scripts/views.tcl flow/scripts/floorpl
 grid_scripts = $(layout_common) flow/scripts/grid.tcl flow/$(1)/views.tcl flow/$(1)/grid.tcl
 place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl
-groute_scripts = $(layout_common) flow/scripts/groute.tcl flow/scripts/timing.tcl flow/$(1)/views.tcl \
-  flow/$(1)/place.tcl flow/$(1)/groute.tcl
+groute_scripts = $(layout_common) flow/scripts/groute.tcl flow/scripts/channels.tcl flow/scripts/timing.tcl \
+  flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/groute.tcl
+tree_scripts = $(layout_common) flow/scripts/margins.tcl flow/scripts/clock_report.tcl flow/scripts/timing.tcl \
+  flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/clock_tree.tcl
+clock_tree_scripts = $(tree_scripts) flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl flow/$(1)/tree.tcl
+global_route_scripts = $(tree_scripts) flow/scripts/global_route.tcl flow/scripts/channels.tcl \
+  flow/$(1)/groute.tcl flow/$(1)/route.tcl
+detail_route_scripts = $(tree_scripts) flow/scripts/detail_route.tcl flow/$(1)/route.tcl
+final_scripts = $(tree_scripts) flow/scripts/final.tcl
 
 # Inputs of each stage besides its scripts
 floorplan_inputs = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc
 grid_inputs = $(BUILD)/$(1)/floorplan/$(1).odb
 place_inputs = $(BUILD)/$(1)/grid/$(1).odb
 groute_inputs = $(BUILD)/$(1)/place/$(1).odb
+clock_tree_inputs = $(BUILD)/$(1)/place/$(1).odb
+global_route_inputs = $(BUILD)/$(1)/clock_tree/$(1).odb
+detail_route_inputs = $(BUILD)/$(1)/global_route/$(1).odb
+final_inputs = $(BUILD)/$(1)/detail_route/$(1).odb
 
 # The top reads the slice's views from its latest stage
 slice_views := $(BUILD)/nat64_slice/views/nat64_slice.lef \
@@ -32,30 +48,62 @@ define layout_stage
 $(BUILD)/$(1)/$(2)/$(1).odb: $$(call $(2)_inputs,$(1)) $$(call $(2)_scripts,$(1)) $$($(1)_$(2)_extra)
 	@mkdir -p $$(@D)
 	@echo "layout: $(1) $(2), log in $$(@D)/$(2).log"
+	@start=$$$$(date +%s); \
 	LAYOUT_LEVEL=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) $$(LAYOUT_RUN) flow/scripts/$(2).tcl > $$(@D)/$(2).log 2>&1 \
-	  || { tail -n 30 $$(@D)/$(2).log; exit 1; }
-	@grep -h -E "^(slice outline|top outline|top utilization|scan chain|channel|wns|tns|hold)" $$(@D)/$(2).log || true
+	  || { tail -n 30 $$(@D)/$(2).log; exit 1; }; \
+	echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
+	@grep -h -E "^(slice outline|age macro|top outline|top utilization|scan chain|channel|macro clocks|trunk|tap|clock|repair margins|antenna|drc|overflow|wns|tns|hold)" $$(@D)/$(2).log || true
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb
 	@test -f $$@ || { echo "layout: $$@ is missing"; exit 1; }
 endef
 $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
+# Stream each level's final layout with the kit's cell layouts. The kit's
+# fake memories have no layout and stay empty; the top takes the slice's own.
+kit_cell_lefs := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+kit_cell_layouts := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+nat64_slice_stream_lefs := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+nat64_slice_stream_layouts :=
+nat64_engine_stream_lefs := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/nat64_slice/views/nat64_slice.lef
+nat64_engine_stream_layouts := $(BUILD)/nat64_slice/final/nat64_slice.gds
+nat64_engine_stream_blocks := --blocks nat64_slice
+empty_layouts := fake.*
+
+define layout_stream
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/scripts/gds.py $$($(1)_stream_lefs) $$($(1)_stream_layouts)
+	@echo "layout: $(1) stream, log in $$(@D)/gds.log"
+	$(LAYOUT_PYTHON) flow/scripts/gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(kit_cell_lefs) $$($(1)_stream_lefs) --gds $(kit_cell_layouts) $$($(1)_stream_layouts) \
+	  --allow-empty '$(empty_layouts)' $$($(1)_stream_blocks) --output $$@ > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
+	@tail -n 1 $$(@D)/gds.log
+endef
+$(foreach level,nat64_slice nat64_engine,$(eval $(call layout_stream,$(level))))
+
 # Write the slice's abstract and a timing view of each corner for the top,
-# one session a corner
-$(slice_views) &: $(BUILD)/nat64_slice/$(LAYOUT_VIEWS_FROM)/nat64_slice.odb $(layout_common) flow/scripts/block_views.tcl
+# one session a corner, from constraints without the driving cells
+slice_view_constraints := $(BUILD)/nat64_slice/views/nat64_slice.views.sdc
+$(slice_view_constraints): constraints/nat64_slice.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(slice_views) &: $(BUILD)/nat64_slice/$(LAYOUT_VIEWS_FROM)/nat64_slice.odb $(slice_view_constraints) \
+  $(layout_common) flow/scripts/block_views.tcl flow/nat64_slice/clock_tree.tcl
 	@mkdir -p $(BUILD)/nat64_slice/views
 	@echo "layout: nat64_slice views from $(LAYOUT_VIEWS_FROM)"
 	for corner in SS TT FF; do \
 	  LAYOUT_LEVEL=nat64_slice LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_VIEWS_FROM=$(LAYOUT_VIEWS_FROM) LAYOUT_CORNER=$$corner \
+	    LAYOUT_CONSTRAINTS=$(slice_view_constraints) \
 	    $(LAYOUT_RUN) flow/scripts/block_views.tcl > $(BUILD)/nat64_slice/views/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/nat64_slice/views/views_$$corner.log; exit 1; }; \
+	  grep -h "^views:" $(BUILD)/nat64_slice/views/views_$$corner.log; \
 	done
 
 # Stage targets by level, such as make layout-nat64_slice-place
-.PHONY: layout layout-images $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),layout-$(level)-$(stage)))
+.PHONY: layout layout-estimate layout-images $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),layout-$(level)-$(stage)))
 $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(level)-$(stage): $(BUILD)/$(level)/$(stage)/$(level).def)))
-layout: layout-nat64_slice-groute layout-nat64_engine-groute
+layout-estimate: layout-nat64_slice-groute layout-nat64_engine-groute
+layout: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds) $(slice_views)
 
 # Draw each placed level small enough to keep in the repository
 layout-images: $(IMAGE_FOLDER)/nat64_slice_placed.png $(IMAGE_FOLDER)/nat64_engine_placed.png

@@ -261,11 +261,11 @@ area of the synthesized netlist's cells.
    * - :doc:`top_route_1`
      - nat64_engine
      - detail_route, final
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - 0.0
+     - 0.0
+     - -57.1
      - 0
-     - TOP_DRC
+     - 63
      - 8,504
 
 Hold before the tree is listed for the record only, because the clocks stay

@@ -20,3 +20,6 @@ set channel_cuts [list \
     [list $southwest_x1 $southwest_y2 $die_width $northwest_y1] \
   vertical [list $northwest_x2 $vertical_y $northeast_x1 $vertical_y] \
     [list $northwest_x2 $southwest_y1 $northeast_x1 $northeast_y2]]
+
+# Count the channels' nets by the slice that they reach
+set channel_blocks {u_slice0 u_slice1 u_slice2 u_slice3}

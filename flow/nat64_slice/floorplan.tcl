@@ -92,6 +92,27 @@ set channel_middle [expr {[[$macro_inst(u_oth01) getBBox] xMax] / double($databa
 set age_x [expr {round(($channel_middle - $age_width / 2) / $site_width) * $site_width}]
 place_macro -macro_name [$macro_inst($age_name) getName] -location [list $age_x $row_margin] -orientation R270 -exact
 
+# Turned, its M4 pins stand in one row at 0.048 um steps, which the M4
+# tracks cross only every third pin. Shift the macro by less than a track so
+# that the pins' row lies on an M4 track and each pin on an M5 track, where
+# the router reaches it by a via from above.
+set track_pitch 0.048
+set track_offset 0.012
+foreach iterm [$macro_inst($age_name) getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    break
+  }
+}
+set pin_x [expr {$pin_x / double($database_units)}]
+set pin_y [expr {$pin_y / double($database_units)}]
+set shift_x [expr {$track_offset + round(($pin_x - $track_offset) / $track_pitch) * $track_pitch - $pin_x}]
+set shift_y [expr {$track_offset + ceil(($pin_y - $track_offset) / $track_pitch - 1e-6) * $track_pitch - $pin_y}]
+$macro_inst($age_name) setPlacementStatus PLACED
+place_macro -macro_name [$macro_inst($age_name) getName] -location [list [expr {$age_x + $shift_x}] [expr {$row_margin + $shift_y}]] \
+  -orientation R270 -exact
+puts [format "age macro: shifted by %.3f, %.3f um onto the M5 and M4 tracks" $shift_x $shift_y]
+
 # Fix the macros
 foreach name [array names macro_inst] {
   $macro_inst($name) setPlacementStatus FIRM

@@ -11,3 +11,4 @@ foreach {name west_pattern east_pattern} {src01 u_src0 u_src1 oth u_oth01 u_oth2
   set y2 [expr {[$west_box yMax] / double($database_units)}]
   lappend channel_cuts $name [list $x1 $y1 $x2 $y1] [list $x1 $y1 $x2 $y2]
 }
+set channel_blocks {}

@@ -1,7 +1,8 @@
 # Block views stage
 
 set stage views
-set previous_stage [expr {[info exists ::env(LAYOUT_VIEWS_FROM)] ? $::env(LAYOUT_VIEWS_FROM) : "place"}]
+set previous_stage [expr {[info exists ::env(LAYOUT_VIEWS_FROM)] ? $::env(LAYOUT_VIEWS_FROM) : "final"}]
+set clock_tree_built [expr {$previous_stage ni {place groute}}]
 source flow/scripts/open.tcl
 
 # Write the outline, pins and blockages for the level above
@@ -9,10 +10,18 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $stage_folder $level.lef]
 }
 
-# Write this session's corner with ideal drivers at the pins, because a
-# driving cell would be counted into every arc of the model. Each corner
+# Time this session's corner on the extracted wires, or on estimates before
+# routing. The constraints come without the driving cells, because a
+# driving cell would be counted into every arc of the model, and each corner
 # takes a session of its own, since a session with several gives every view
 # the slow corner's clock to output.
-estimate_parasitics -placement
-set_drive 0 [all_inputs]
+if {$previous_stage in {detail_route final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+} else {
+  source flow/$level/clock_tree.tcl
+  set_wire_rc -clock -layers $clock_wire_layers
+  estimate_parasitics -placement
+}
+read_constraints
 write_timing_model -library_name ${level}_$corner_view [file join $stage_folder ${level}_$corner_view.lib]
+puts "views: $level $corner_view from $previous_stage"

@@ -7,6 +7,37 @@ set build_folder [file join $build_root $level]
 set stage_folder [file join $build_folder $stage]
 file mkdir $stage_folder
 
+# Read the router's own commands and options from the hooks, or fall back
+# on plain ones: a walk of the timing graph, a tree without bounds or
+# leaves, full repairs at global route and no check of a routed design
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands layout_fanout] eq ""} {
+  proc layout_fanout {from args} {
+    all_fanout -from $from {*}$args
+  }
+}
+if {[info commands layout_tree_options] eq ""} {
+  proc layout_tree_options {} {
+    return {}
+  }
+}
+if {[info commands layout_tree_leaves] eq ""} {
+  proc layout_tree_leaves {instances} {
+    puts "clock tree: no leaf gates, the macros' buffers are plain loads"
+  }
+}
+if {![info exists layout_route_setup_options]} {
+  set layout_route_setup_options {}
+  set layout_route_hold_options {}
+}
+if {[info commands layout_route_check] eq ""} {
+  proc layout_route_check {marker_file} {
+    puts "drc: no check of the routed design without the router's own command"
+  }
+}
+
 # Pin the thread count
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
@@ -25,22 +56,29 @@ if {$previous_stage eq "synth"} {
   read_db [file join $build_folder $previous_stage $level.odb]
 }
 
-# Read the constraints, or a trial's own
+# Read the constraints, or a trial's own, and free the scan enable, which
+# the functional constraints hold low, so that its buffer tree and the shift
+# paths get repaired as well. A stage behind the clock tree reads them again
+# once the tree is built, since the port budgets follow the tree.
 if {[info exists ::env(LAYOUT_CONSTRAINTS)]} {
   set constraint_files $::env(LAYOUT_CONSTRAINTS)
 }
-foreach constraint_file $constraint_files {
-  if {![file exists $constraint_file]} {
-    error "missing constraints $constraint_file"
+proc read_constraints {} {
+  global constraint_files
+  foreach constraint_file $constraint_files {
+    if {![file exists $constraint_file]} {
+      error "missing constraints $constraint_file"
+    }
+    read_sdc $constraint_file
   }
-  read_sdc $constraint_file
+  if {[llength [get_ports -quiet scan_en]] > 0} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
-
-# Free the scan enable, which the functional constraints hold low, so that
-# its buffer tree and the shift paths get repaired as well
-if {[llength [get_ports -quiet scan_en]] > 0} {
-  unset_case_analysis [get_ports scan_en]
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set ::clock_tree_built 1
 }
+read_constraints
 source $platform/setRC.tcl
 
 # Bar cells that the kit leaves out of automatic use

@@ -5,7 +5,11 @@ file mkdir $report_folder
 if {![info exists parasitics]} {
   set parasitics -placement
 }
-estimate_parasitics $parasitics
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+} else {
+  estimate_parasitics $parasitics
+}
 
 # Report the slack figures
 report_wns -digits 1 > [file join $report_folder wns.txt]
@@ -15,6 +19,19 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
   > [file join $report_folder setup_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_folder electrical.txt]
 check_setup -verbose > [file join $report_folder check_setup.txt]
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > [file join $report_folder hold_paths.txt]
+
+# Report hold at each corner of the session
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+  foreach timing_corner $timing_corners {
+    set path [lindex [find_timing_paths -path_delay min -scenes $timing_corner -group_path_count 1] 0]
+    if {$path ne ""} {
+      puts [format "hold at %s: %.1f ps, %s -> %s" $timing_corner [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
 
 # Sum the worst setup paths by the units at their two ends
 set unit_file [open [file join $report_folder setup_units.txt] w]
