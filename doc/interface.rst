@@ -55,10 +55,12 @@ Minimum reset lengths:
      - What sets it
    * - ``core_rst_n``
      - 12 ns
-     - The fabric side must see the core reset through its own two-stage
-       synchronizer and abandon an access in progress (4 fabric cycles,
-       10 ns), plus one core cycle of sampling uncertainty and the core's own
-       two synchronizer stages and one pipelined reset stage (3 core cycles).
+     - The longer of two needs, which run side by side: the fabric side must
+       see the core reset through its own two-stage synchronizer and abandon
+       an access in progress (4 fabric cycles, 10 ns), and the core must take
+       it through its two synchronizer stages and one pipelined reset stage
+       with one cycle of sampling uncertainty (4 core cycles, 4.4 ns). 2 ns
+       of margin is added to the longer one.
    * - ``fabric_rst_n``
      - 12 ns
      - Two synchronizer stages and one cycle for the slave and bridge to
@@ -402,7 +404,12 @@ no final XOR, computed over the 146 key bits from bit 145 down to bit 0.
   or ``POOL_EMPTY``.
 
 For an inbound packet the reverse map gives the slice, bucket and way that
-bound its pool index. A hit refreshes the binding's expiry. A packet whose
+bound its pool index. A new binding reaches the reverse map after its
+outbound packet's lookup, through a queue that has the map's port only in
+cycles without an inbound read. An inbound packet that arrives 256 cycles or
+more after the binding's first outbound packet has left sees the binding,
+while the traffic stays within the mix of the throughput section below. An
+earlier one may miss with ``NO_MAPPING``. A hit refreshes the binding's expiry. A packet whose
 index is not bound, or whose map entry is stale, takes the slow path with
 ``NO_MAPPING``.
 

@@ -89,7 +89,8 @@
       "+test=enable",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
