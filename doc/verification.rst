@@ -1,0 +1,432 @@
+Verification
+============
+
+The top-level testbench drives ``nat64_engine`` at its ports and checks
+everything it sees there against :doc:`interface`. It knows nothing of the
+engine's inside: bindings, order and counters are all worked out from the
+beats, the register bus and the reset pins. The testbench is self-checking,
+and every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Structure
+---------
+
+The engine stands once, as ``dut``, in ``nat64_engine_tb``. Beside it are
+the drivers, a scoreboard and an assertion module, all connected to the
+engine's port nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/nat64_tb_pkg.sv``
+     - Beat field access, ``crc16`` of a key, the slow-path classification
+       by the reason table, RFC 7915 translation in both directions, the
+       IPv4 header checksum, the RFC 1624 update of the transport checksum,
+       and beat builders for the stimulus.
+   * - ``tb/nat64_report_pkg.sv``
+     - The error count and its report function.
+   * - ``tb/nat64_stream_source.sv``
+     - Ingress source: a queue of beats, each with an idle gap before it.
+       It stamps a running 16-bit ``context`` into every beat it offers.
+   * - ``tb/nat64_stream_sink.sv``
+     - Egress sink: ``out_tready`` always high, random with a given
+       percentage, or low.
+   * - ``tb/nat64_ahb_master.sv``
+     - AHB-Lite master: single and pipelined transfers, IDLE, BUSY and SEQ
+       beats, any ``hsize``, abandoned in a fabric reset.
+   * - ``tb/nat64_scoreboard.sv``
+     - Port model of the engine, and the assertions that rest on it.
+   * - ``tb/nat64_assertions.sv``
+     - Protocol assertions on the stream, reset and AHB ports.
+   * - ``tb/nat64_engine_tb.sv``
+     - Clocks, resets, the engine, the tests and the case-file cross-check.
+
+``core_clk`` runs at the period that ``+period_ns`` gives (1.111 ns by
+default), split into whole picoseconds. ``fabric_clk`` runs at 2.5 ns and
+starts at a random phase, so the two clocks slide against each other. Both
+resets start asserted and release at their minimum length of 12 ns plus a
+random part of 3 ns, in a random order. The bench drives every input on the
+falling edge of its clock and samples on the rising edge, so no input moves
+near a sampling edge. ``scan_en``, ``test_mode`` and ``scan_in`` are tied
+low.
+
+Scoreboard
+----------
+
+The scoreboard takes every beat on both streams. Because the engine returns
+``context`` unchanged, it pairs each egress beat with the ingress beat that
+carried the same ``context``. A beat that pairs with nothing, or a second
+beat for one ingress beat, is an error, and at the end of a run every beat
+taken must have left.
+
+Each ingress beat is classified when it is taken: direction, the lowest
+slow-path reason of codes 2 to 12, and the key or the pool index. The
+register values come from watching the AHB bus: a write changes the model
+once it ends with OKAY, and a read of a setting is checked against it. While
+a ``CTRL`` write is in progress a beat may be handled either way, because the
+cycle in which the write takes effect is not visible at the ports. The model
+forgets its bindings once every beat taken before a disable has left, as the
+flush does, and drops everything in a core reset.
+
+For each egress beat the scoreboard builds the expected beat in full and
+compares all 64 bytes:
+
+* A slow-path beat repeats ingress bytes 0 to 51, with the slow-path flag,
+  the inbound flag and the reason.
+* A translated outbound beat is rebuilt from the pool address and port that
+  the engine chose, with ``identification`` from the count of translated
+  outbound beats that left before it.
+* A translated inbound beat is rebuilt from the binding that the model
+  learned for its pool index.
+
+Bindings are learned from the first translated outbound beat of a flow and
+checked on every later beat. Aging makes the model a set of bounds rather
+than a state: a binding last hit by a beat taken in cycle *t* can leave
+after *t* + (timeout - 1) x tick, and must have left by the hit's egress
+cycle plus (timeout + 4) x tick. The upper bound is only applied in the
+runs that keep the engine uncongested. No-binding outcomes are checked
+for their condition: ``BUCKET_FULL`` needs four bindings in the bucket,
+``POOL_EMPTY`` needs every index but the 15 that other slices can hold to be
+bound, and ``NO_MAPPING`` is wrong for an index that has been bound for
+longer than 256 cycles. That figure is the bench's own, because the
+specification gives no bound on when a new binding reaches the reverse map.
+
+The translation functions are checked at the start of every run against
+the reference model's ``tests/cases/translate.hex`` and
+``tests/cases/crc.hex``. A missing file, a short file or one mismatch fails
+the run.
+
+Assertions
+----------
+
+The assertions are concurrent SVA, except the two that compare times inside
+a cycle. The scoreboard's assertions read one-cycle flags that its model
+sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``a_no_double_binding``
+     - No pool index is bound to two flows at any time.
+   * - ``a_hit_keeps_binding``
+     - A bound flow keeps its index until its binding may have aged out.
+   * - ``a_flow_order``
+     - Packets of one key, of one inbound pool index, or keyless packets
+       leave in arrival order.
+   * - ``a_back_to_back``
+     - A packet taken in the cycle after another of its flow gets the same
+       index or the same failure.
+   * - ``a_bucket_ways``
+     - No fifth binding is made in a bucket.
+   * - ``a_no_binding_reason``
+     - ``BUCKET_FULL``, ``POOL_EMPTY`` and ``NO_MAPPING`` only when their
+       condition can hold.
+   * - ``a_aging_bound``
+     - An idle binding translates no inbound packet after its latest removal
+       time.
+   * - ``a_egress_content``
+     - Every egress byte as the specification gives it.
+   * - ``a_no_unexpected_beat``
+     - Every egress beat is one beat taken at the ingress, once.
+   * - ``a_context_unique``
+     - No beat stays inside for 65,536 later beats.
+   * - ``a_latency``
+     - A beat marked by the test leaves within its bound.
+   * - ``a_leak_invariant``
+     - With the pool used up and every slice refused, every index of the
+       pool is bound. After aging, all of them can be bound again.
+   * - ``a_register``
+     - Register read data, OKAY and ERROR as specified.
+   * - ``a_in_tready_reset``, ``a_out_tvalid_reset``
+     - Low from the second core edge at which the reset pin is sampled low,
+       so no beat moves while the core is in reset.
+   * - ``a_in_tready_edge``, ``a_out_tvalid_edge``
+     - The handshakes change only in the time step of a rising core edge.
+   * - ``a_out_hold``
+     - An egress beat holds ``out_tvalid`` and ``out_tdata`` until taken.
+   * - ``a_stream_known``, ``a_out_tdata_known``
+     - No unknown bit on the handshakes, nor on an offered egress beat.
+   * - ``a_ahb_error_first``, ``a_ahb_error_second``
+     - An ERROR takes two cycles, ``hreadyout`` low and then high.
+   * - ``a_ahb_idle_okay``
+     - Without a data phase, and from the third fabric cycle after a
+       reset, ``hreadyout`` is high with OKAY.
+   * - ``a_ahb_reset_ready``
+     - ``hreadyout`` is low while the fabric side is in reset.
+   * - ``a_ahb_known``, ``a_ahb_read_known``
+     - No unknown bit on the response, nor on the data of an OKAY read.
+
+Runs
+----
+
+The design's bench entry lists these runs. Each has a watchdog of 400,000
+core cycles and prints its progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``+test=workload``
+     - One header a cycle with 16 pool entries, uniform flows, 10% new, 50%
+       inbound and ``out_tready`` high. Throughput over 12,000 cycles after
+       a 3,000-cycle warm-up. The activity for power comes from this run.
+     - R3, R12, R21
+   * - ``+test=inbound_heavy``
+     - The same at 75% inbound and 10% new.
+     - R21
+   * - ``+test=translate``
+     - Traffic while disabled, every case record through the engine, every
+       slow-path reason in both directions and mixed, same-flow order over
+       translated and keyed slow-path packets, IPv4 UDP with a zero
+       checksum, checksum results of zero, the DF boundary, a hop limit of
+       2, and random backpressure.
+     - R9, R20
+   * - ``+test=latency``
+     - Idle-engine latencies; bursts of 3, 5 and ``TRACK_DEPTH`` new flows
+       to each idle slice, each beat within one cycle of a lone new flow;
+       inserts into one bucket word 1 to 4 cycles apart and a fifth flow in
+       the bucket; 40 new flows in consecutive cycles over all slices and a
+       reply to each; colliding responses of two slices under a toggling
+       ``out_tready``; the egress held off until ``in_tready`` falls.
+     - R1, R2, R5, R6, S5
+   * - ``+test=pool``
+     - One pool entry (256 indices): 300 new flows in one slice, back-to-back
+       packets of new flows with the pool used up, the leak invariant after
+       every slice is refused, an expiry burst of all 256 bindings, all
+       indices bound again, and inbound packets of indices that move to
+       other slices with ``out_tready`` mostly low.
+     - R6, R16, S1, S6
+   * - ``+test=aging``
+     - ``TICK_PERIOD`` and ``TIMEOUT`` arithmetic and the tick rate at
+       periods 3 and 1; aging at period 2; a one-packet flow aging out at the
+       minimum period and a fresh binding in its way living through 16
+       scans; hits just before expiry that keep their port; hits racing the
+       eviction of an expired binding; evictions and inserts in shared
+       bucket words of one slice with a burst of 32 inserts; sustained
+       traffic to one slice with flows that expire.
+     - R1, R3, R4, R17, R18, S2, S3
+   * - ``+test=enable``
+     - Register reset values, writes and read-back, read-only fields,
+       unmapped, unaligned and wrong-size accesses, IDLE, BUSY and SEQ
+       beats, pipelined transfers, pool and prefix writes refused while
+       running, disable, reprogram and enable in mid-traffic, and a disable
+       and enable during a drain with the pool used up.
+     - R7
+   * - ``+test=reset_core``
+     - Core reset alone in mid-traffic at random times within the cycle,
+       with beats offered throughout, an access in the first fabric cycle
+       after it, and a core reset at each of 16 fabric cycles of a register
+       transfer, after which the register must hold its reset value.
+     - R8, R19, S4
+   * - ``+test=reset_fabric``
+     - Fabric reset alone in mid-traffic, an access in the first cycle
+       after it, a fabric reset at each of 16 cycles of a counter clear
+       (traffic stops at the reset, so a repeated clear shows as a count
+       too low), and at each cycle of a setting's write (old or new value).
+     - R8
+   * - ``+test=reset_both``
+     - Both resets at their minimum length during traffic, at each of 16
+       fabric cycles of a register transfer and in three other orders, with
+       an access in the first fabric cycle after both end.
+     - R8, S4
+   * - ``+test=mixed +seed=2``
+     - Random phases of traffic, slow-path mixes, backpressure, egress
+       stalls, short timeouts, counter clears, and disable, new pools and
+       enable.
+     -
+
+Every run ends by draining the engine and reading all ten counters, which
+must match the scoreboard's counts.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``headers_per_kcycle``
+     - workload
+     - Beats that left per 1,000 cycles in the measured window
+   * - ``tracking_depth``
+     - workload
+     - ``nat64_pkg::TRACK_DEPTH``
+   * - ``cycles``
+     - workload
+     - Length of the measured window
+   * - ``inbound_heavy_headers_per_kcycle``
+     - inbound_heavy
+     - Beats that left per 1,000 cycles at 75% inbound
+   * - ``idle_latency_cycles``
+     - latency
+     - Ingress-to-egress cycles of a hit in an idle engine
+   * - ``one_slice_headers_per_kcycle``
+     - aging
+     - Beats that left per 1,000 cycles with all traffic on one slice and
+       10% new flows that expire
+
+Checks seen to fail
+-------------------
+
+Each check was run once against a bad input and failed the run. The bad
+inputs were a behavioral stand-in of the engine with one fault switched on at
+a time, a scratch copy of the rebuild with the DF threshold moved by one
+byte, a scratch bench that flips one egress bit on its way to the
+scoreboard, a scratch source whose ``context`` wraps every 8 beats, and
+copies of the case files with one digit changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Caught by
+   * - Checksum bit of every 100th translated beat flipped
+     - workload
+     - ``a_egress_content``
+   * - Every 30th beat placed ahead of the one before
+     - translate
+     - ``a_flow_order``
+   * - Every 40th new binding given a bound index
+     - workload
+     - ``a_no_double_binding``
+   * - Every 50th hit moved to a fresh index
+     - workload
+     - ``a_hit_keeps_binding``
+   * - ``in_tready`` not gated by the reset
+     - reset_core
+     - ``a_in_tready_reset``
+   * - ``out_tvalid`` not gated by the reset
+     - reset_core
+     - ``a_out_tvalid_reset``
+   * - ``out_tdata`` changed while stalled
+     - latency
+     - ``a_out_hold``
+   * - ``in_tready`` depending on ``in_tvalid``
+     - workload
+     - ``a_in_tready_edge``
+   * - ``out_tvalid`` depending on ``out_tready``
+     - latency
+     - ``a_out_tvalid_edge``
+   * - Unknown ``in_tready`` for one cycle (four-state)
+     - workload
+     - ``a_stream_known``
+   * - Unknown bit in an offered egress beat (four-state)
+     - workload
+     - ``a_out_tdata_known``
+   * - ERROR in one cycle
+     - enable
+     - ``a_ahb_error_first``
+   * - ERROR whose second cycle is OKAY
+     - enable
+     - ``a_ahb_error_second``
+   * - ``hreadyout`` low without a data phase
+     - enable
+     - ``a_ahb_idle_okay``
+   * - ``hreadyout`` high during a fabric reset
+     - reset_fabric
+     - ``a_ahb_reset_ready``
+   * - Unknown ``hreadyout`` (four-state)
+     - enable
+     - ``a_ahb_known``
+   * - Unknown read data on an OKAY read (four-state)
+     - enable
+     - ``a_ahb_read_known``
+   * - 3 extra cycles on back-to-back new flows
+     - latency
+     - ``a_latency``
+   * - Five ways in a bucket
+     - latency
+     - ``a_bucket_ways``
+   * - ``POOL_EMPTY`` with 40 indices free
+     - pool
+     - ``a_no_binding_reason``
+   * - Eviction 8 ticks after expiry
+     - aging
+     - ``a_aging_bound``
+   * - Every 50th freed index lost
+     - pool
+     - ``a_leak_invariant``
+   * - ``TIMEOUT`` fields read back swapped
+     - aging
+     - ``a_register``
+   * - Second packet after a new binding refused
+     - workload
+     - ``a_back_to_back``
+   * - One beat never sent out
+     - workload
+     - drain check (a beat never left)
+   * - One beat sent out twice
+     - workload
+     - ``a_no_unexpected_beat``
+   * - ``context`` wrapping every 8 beats
+     - workload
+     - ``a_context_unique``
+   * - ``RX_PACKETS`` counting one beat twice every 1,000 cycles
+     - workload
+     - counter check
+   * - Disabled beats of reason ``ICMP`` left with ``ICMP``
+     - translate
+     - ``a_egress_content``
+   * - Write performed after a core reset cleared its access
+     - reset_core
+     - ``a_register`` and the reset-value check
+   * - Last write repeated after a fabric reset
+     - reset_fabric
+     - counter-clear check
+   * - Flush leaving the bindings in place
+     - enable
+     - ``a_no_double_binding``
+   * - Tick of 512 cycles a unit
+     - aging
+     - tick-rate check
+   * - DF threshold one byte too high (scratch RTL)
+     - translate
+     - ``a_egress_content``
+   * - One egress bit flipped before the scoreboard (scratch bench)
+     - workload
+     - ``a_egress_content``
+   * - One digit changed in each case file
+     - any
+     - case-file cross-check
+
+Not checked
+-----------
+
+* The exact length of the initial clear, of the enable sweep and of the
+  flush, which the specification gives only as "about". The bench waits for
+  the ``STATUS`` bits instead.
+* The 256-cycle figure for a new binding to reach inbound packets is the
+  bench's own, and a ``NO_MAPPING`` within that time passes.
+* The cycle in which a ``CTRL`` write takes effect. A beat taken while the
+  write is in progress may be handled either way.
+* The latest removal of a binding while the engine is congested, and
+  evictions that no inbound packet can observe (an outbound hit after a
+  removal that reuses the same index looks like a hit).
+* Scan ports and ``test_mode``, which stay low. Scan is checked by the scan
+  shift simulation.
+* A random start state in Verilator, which starts the engine from its own
+  initial values. The four-state simulator's random start (see tools/) and
+  the sign-off command's gate-level runs cover it.
+
+Running
+-------
+
+Build with Verilator as the sign-off command does, from the repository
+root, with the RTL files first and the bench files after them:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module nat64_engine_tb -f FILES.f
+   obj_dir/Vnat64_engine_tb +test=workload +period_ns=1.111
+
+The bench needs a time unit of 1 ns and a precision of 1 ps, which its top
+module declares. The four-state simulator runs the same files and plusargs
+(see tools/).
