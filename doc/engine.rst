@@ -244,29 +244,61 @@ Port allocator
 
 The free bitmap is a 64 x 64 register file: word ``index[11:6]``, bit
 ``index[5:0]``, with 1 for free. A 64-bit summary marks the words that may hold
-a free bit. The allocator keeps one word in a cache register. When the cache
-is spent it takes the lowest word of the summary, reads it, clears its summary
-bit and writes the word to zeros, so a bit is either in the cache or in the
-bitmap. It hands out the lowest bit of the cache, one index a cycle, to the
-next slice in round-robin order that holds fewer than five indices not yet
-taken (``port_taken``). A new word costs three cycles without hand-outs.
+a free bit. The allocator holds two words in registers: the cache, from which
+it hands out, and a spare word loaded ahead of it. Whenever the spare register
+is empty, or its word moves on into the cache, the allocator takes the lowest
+word of the summary, reads it into the spare register, clears its summary bit
+and writes the word to zeros, so a bit is either in a register or in the
+bitmap. In the cycle in which the cache is spent, the spare word moves into
+the cache and the hand-out of that cycle already comes from it. Hand-outs
+therefore continue at one index a cycle across words, as long as each word
+holds at least two free indices.
+
+The allocator hands out the lowest bit of the cache to the next slice in
+round-robin order that has room for it. Each slice's count of indices not yet
+taken goes up with each hand-out and down one cycle after each ``port_taken``
+pulse, which the top registers. A slice has room when its count is below five,
+or when a registered ``port_taken`` will lower the count at this edge. An
+index taken at a slice's stage E in cycle *t* is therefore replaced by an index
+that stage E can take in cycle *t* + 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - *t*
+     - stage E takes an index from the port buffer
+   * - *t* + 1
+     - ``port_taken`` is high at the slice's pin
+   * - *t* + 2
+     - the registered ``port_taken`` gives the slice room, and the allocator
+       hands out
+   * - *t* + 3
+     - ``port_valid`` is high, and the port buffer takes the index
+   * - *t* + 4
+     - stage E can take the new index
+
+The five-entry port buffer holds one index more than this round trip needs,
+so back-to-back misses in one slice take an index each cycle and never wait.
 
 A free (``free_valid``) waits in a register of its slice until it is written,
 then ``free_ack`` answers it. Frees of the four slices are taken round robin,
-one a cycle. A free of the cached word sets its bit in the cache. Any other
-free sets its bit in the bitmap by a masked write and sets the word's summary
-bit. A free written to a word in the same cycle as that word's read is ORed
-into the loaded cache, because the register file returns an unknown value for
-that bit.
+one a cycle. A free of the cached word or of the spare word sets its bit in
+that register. A free of the cached word in the cycle in which the spare word
+replaces it goes to the bitmap. Any other free sets its bit in the bitmap by
+a masked write and sets the word's summary bit. A free written to a word in the
+same cycle as that word's read is ORed into the loaded spare word, because the
+register file returns an unknown value for that bit.
 
-``pool_empty`` is asserted once the summary and the cache are empty, no word is
-being loaded, and two cycles have passed since the last hand-out. It goes to
-every slice and to ``STATUS.pool_empty``.
+``pool_empty`` is asserted once the summary and the cache are empty, no spare
+word is held or being loaded, and two cycles have passed since the last
+hand-out. It goes to every slice and to ``STATUS.pool_empty``.
 
 Enabling the engine sweeps the bitmap in 64 cycles: each word is written all
 ones if its pool entry (``word[5:2]``) is enabled, else all zeros, with the
-summary to match. A flush empties the summary and the cache. The words need
-no clear, because the next sweep writes every word.
+summary to match. A flush empties the summary, the cache and the spare word.
+The words need no clear, because the next sweep writes every word.
 
 Response merge
 --------------
@@ -332,11 +364,21 @@ Resets and test
 Three reset synchronizers sample the reset pins: ``core_rst_n`` on
 ``core_clk`` for the core logic, ``fabric_rst_n`` on ``fabric_clk`` for the
 slave, and ``core_rst_n`` on ``fabric_clk`` to tell the slave that the core is
-in reset. Each asserts and releases on an edge of its clock. The slices get
-the synchronized core reset through one more register, which ``test_mode``
-bypasses like the synchronizers. ``in_tready`` and ``out_tvalid`` are ANDed
-with the synchronized core reset, so they fall at the edge at which it
-asserts, a cycle before the logic behind them is reset.
+in reset. Each asserts and releases on an edge of its clock, and ``test_mode``
+bypasses each of them. The slices' reset pins are driven by one more register
+alone, loaded from the synchronized core reset, so no path from a raw reset
+pin reaches a slice. In ``test_mode`` this register follows the core reset pin
+one cycle late. ``in_tready`` and ``out_tvalid`` are ANDed with the
+synchronized core reset, so they fall at the edge at which it asserts, a cycle
+before the logic behind them is reset.
+
+Register groups that load together sit behind one clock gate each. Groups of
+fewer than eight flops keep a plain enable. In the header rebuild the gated
+groups are stage 1, stage 2, the egress head and spare entries and the
+identification count. In the register map they are the tick period, the
+timeouts, each prefix word, each pool address and each pool port word, each
+counter and the read answer. A group with a synchronous reset has its gate
+opened by the reset as well, so it still takes its reset value.
 
 Every clock gate takes ``scan_en`` as its test enable. Scan chains 0 to 15
 pass through the slices. The ports of chains 16 to 23 are declared and tied
@@ -358,58 +400,62 @@ that synthesis leaves to layout are not counted.
      - Cells
      - Flops
    * - ingress skid buffer
-     - 2,147
+     - 2,144
      - 857
    * - response skid buffers (four)
      - 1,422
      - 1,360
    * - dispatch queue
-     - 1,278
+     - 1,277
      - 790
    * - sideband FIFOs (four)
-     - 1,853
+     - 1,858
      - 1,500
    * - slow-path FIFO
      - 808
      - 704
    * - order records
-     - 1,311
+     - 1,352
      - 1,024
    * - dispatch decision, credits and request bus
-     - 2,513
+     - 2,404
      - 204
    * - classify, key, slice hash and pool match
-     - 1,837
+     - 2,061
      - 407
    * - port allocator
-     - 1,917
-     - 246
+     - 2,314
+     - 317
    * - reverse map and commit queue
-     - 1,082
+     - 1,073
      - 385
    * - tag allocator
-     - 593
+     - 616
      - 80
    * - header park, engine control, resets and merge
-     - 184
+     - 185
      - 19
    * - top level (mostly port buffers)
-     - 2,289
+     - 1,671
      - 6
    * - total of these units
-     - 19,234
-     - 7,582
+     - 19,185
+     - 7,653
 
-The whole top, with the header rebuild and the registers, comes to 32,854
-cells, against the specification's ceiling of 32,000. The response skids are
-smaller than their two entries suggest, because their head multiplexers are
-counted in the rebuild, into whose grant multiplexer synthesis folds them.
+The whole top comes to 30,175 cells, against the specification's ceiling of
+32,000. Of these the header rebuild takes 7,298 (1,536 flops), the register
+map 3,019 (1,151 flops), the register crossing 408 and the tick counter 265.
+The response skids are smaller than their two entries suggest, because their
+head multiplexers are counted in the rebuild, into whose grant multiplexer
+synthesis folds them.
 
-Every path of these units meets the clock by the estimate of the layout, also
-when synthesis reads the placed top as a placement. The tightest paths run
-from the dispatch queue's read pointer through the order-record compare to
-the credit and FIFO counters, and through the slice hash of the ingress skid's
-head. The largest select net of any skid or FIFO drives 34 head bits.
+Every path meets the clock by the estimate of the layout, with 1 ps to spare.
+Synthesis spends slack on area, so the tightest paths are the register map's
+counter increments, which it builds as carry chains, then the merge's grant
+into the rebuild's stage 1 (5 ps) and the dispatch queue's read pointer
+through the order-record compare to the sideband FIFO counts (7 ps).
+``out_tready`` reaches only the egress head's clock gate, with 526 ps to
+spare. The largest select net of any skid or FIFO drives 34 head bits.
 
 Unit tests
 ----------
@@ -438,7 +484,7 @@ anywhere, with the test names as arguments or none for all of them.
      - no index handed out twice or from a disabled entry, at most five
        outstanding per slice, ``pool_empty`` against the free count, pool
        exhaustion, frees meeting word loads, flush and a second sweep
-     - 3,980 checks pass
+     - 3,913 checks pass
    * - ``reverse_map``
      - every lookup against a reference map with commits counted from the
        edge they were taken, no inbound read meeting a commit write, the
@@ -450,6 +496,14 @@ anywhere, with the test names as arguments or none for all of them.
        while a slot is wanted, sideband and slow-path contents, and the
        order of inbound packets whose binding moves
      - 19,381 checks pass
+   * - ``refill``
+     - one slice with the allocator and the reverse map: twelve bursts of
+       ``TRACK_DEPTH`` and eight of twice ``TRACK_DEPTH`` back-to-back new
+       flows, held only by credits and idle slots, so that word changes fall
+       at every place in a burst. Every response within 7 slice cycles of its
+       request, every refill within 4 cycles of its take, and never more than
+       five indices in the port buffer
+     - 560 checks pass, every latency 6 cycles
    * - ``engine``
      - the whole top with the slices: keyless records byte for byte and in
        order, keyed slow-path records byte for byte, outbound bindings,
@@ -467,7 +521,20 @@ Each test was also run against a changed copy of its unit and failed each
 time: a reason order, the collision fix, the forwarding, the order hold, the
 idle slot, the credit check, a select copy that stops following in either kind
 of skid and in a FIFO, a wrong head flag, a pass reason without bit 3, an
-operation that ignores the direction, and a pool index left out of the key.
+operation that ignores the direction, a pool index left out of the key, an
+allocator that counts a take only once its count has dropped, and one without
+the spare word.
+
+The header rebuild and the register path have benches of their own, run by
+``tb/unit/rebuild/run.sh`` (seed by ``SEED=n``) and
+``tb/unit/registers/run.sh`` (seeds by ``SEEDS="1 2 3"``), and both scripts
+take ``--poppy`` for a four-state run. The benches drive their stimulus on the
+falling clock edge, because in Verilator a flop behind a clock gate can
+otherwise sample an input that changes at the same rising edge. The rebuild
+bench and the register map bench start from random flop values, so that a
+gated group that misses its reset fails. They failed with the reset taken out
+of the identification gate, the tick period and timeout gates, the prefix gates,
+the pool address and port gates and the counter gates.
 
 The ``engine`` test offers one beat a cycle with ``out_tready`` high. Its
 workload has uniform flows, with 10% of the beats opening a new flow, the

@@ -2,6 +2,7 @@
 module engine_registers (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Register access
   input  logic              access_valid,
@@ -84,57 +85,126 @@ module engine_registers (
   assign refused = ~mapped | (access_write & protected_word & ~flushed);
   assign write_strobe = access_valid & access_write & ~refused;
 
-  // Control and timing registers
+  // Control register
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
+    end else if (write_strobe && select_control) begin
+      enable <= access_write_data[0];
+    end
+  end
+
+  // Tick period register
+  // Every gated group below has a synchronous reset value, so each gate also
+  // opens while the reset is asserted.
+  logic tick_clock;
+
+  clock_gate u_tick_gate (
+    .clk(core_clk),
+    .enable(~rst_n | (write_strobe & select_tick)),
+    .test_enable(scan_en),
+    .gated_clk(tick_clock)
+  );
+
+  always_ff @(posedge tick_clock) begin
+    if (!rst_n) begin
       tick_period <= 32'd1;
+    end else begin
+      tick_period <= (access_write_data == 32'd0) ? 32'd1 : access_write_data;
+    end
+  end
+
+  // Timeout register
+  logic timeout_clock;
+
+  clock_gate u_timeout_gate (
+    .clk(core_clk),
+    .enable(~rst_n | (write_strobe & select_timeout)),
+    .test_enable(scan_en),
+    .gated_clk(timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock) begin
+    if (!rst_n) begin
       tcp_timeout <= 6'd63;
       udp_timeout <= 6'd63;
-    end else if (write_strobe) begin
-      if (select_control) begin
-        enable <= access_write_data[0];
-      end
-      if (select_tick) begin
-        tick_period <= (access_write_data == 32'd0) ? 32'd1 : access_write_data;
-      end
-      if (select_timeout) begin
-        tcp_timeout <= (access_write_data[5:0] == 6'd0) ? 6'd1 : access_write_data[5:0];
-        udp_timeout <= (access_write_data[13:8] == 6'd0) ? 6'd1 : access_write_data[13:8];
-      end
+    end else begin
+      tcp_timeout <= (access_write_data[5:0] == 6'd0) ? 6'd1 : access_write_data[5:0];
+      udp_timeout <= (access_write_data[13:8] == 6'd0) ? 6'd1 : access_write_data[13:8];
     end
   end
 
-  // Prefix registers
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      prefix <= {32'h0064FF9B, 64'd0};
-    end else if (write_strobe) begin
-      for (int i = 0; i < 3; i++) begin
-        if (select_prefix[i]) begin
-          prefix[95 - 32 * i -: 32] <= access_write_data;
-        end
+  // Prefix registers, one gate a word
+  localparam logic [95:0] PREFIX_RESET = {32'h0064FF9B, 64'd0};
+
+  for (genvar i = 0; i < 3; i++) begin : g_prefix
+    logic        prefix_clock;
+    logic [31:0] prefix_word;
+
+    clock_gate u_gate (
+      .clk(core_clk),
+      .enable(~rst_n | (write_strobe & select_prefix[i])),
+      .test_enable(scan_en),
+      .gated_clk(prefix_clock)
+    );
+
+    always_ff @(posedge prefix_clock) begin
+      if (!rst_n) begin
+        prefix_word <= PREFIX_RESET[95 - 32 * i -: 32];
+      end else begin
+        prefix_word <= access_write_data;
       end
     end
+
+    assign prefix[95 - 32 * i -: 32] = prefix_word;
   end
 
-  // Pool registers
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      pool_address <= '0;
-      pool_block <= '0;
-      pool_enable <= '0;
-    end else if (write_strobe && select_pool) begin
-      for (int e = 0; e < 16; e++) begin
-        if (pool_entry == 4'(e) && !pool_port_word) begin
-          pool_address[e] <= access_write_data;
-        end
-        if (pool_entry == 4'(e) && pool_port_word) begin
-          pool_block[e] <= access_write_data[15:8];
-          pool_enable[e] <= access_write_data[31];
-        end
+  // Pool registers, one gate for each word of an entry
+  for (genvar e = 0; e < 16; e++) begin : g_pool
+    logic        entry_write;
+    logic        address_clock;
+    logic        port_clock;
+    logic [31:0] address_word;
+    logic [7:0]  block_value;
+    logic        enable_value;
+
+    assign entry_write = write_strobe & select_pool & (pool_entry == 4'(e));
+
+    clock_gate u_address_gate (
+      .clk(core_clk),
+      .enable(~rst_n | (entry_write & ~pool_port_word)),
+      .test_enable(scan_en),
+      .gated_clk(address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+      if (!rst_n) begin
+        address_word <= 32'd0;
+      end else begin
+        address_word <= access_write_data;
       end
     end
+
+    clock_gate u_port_gate (
+      .clk(core_clk),
+      .enable(~rst_n | (entry_write & pool_port_word)),
+      .test_enable(scan_en),
+      .gated_clk(port_clock)
+    );
+
+    always_ff @(posedge port_clock) begin
+      if (!rst_n) begin
+        block_value <= 8'd0;
+        enable_value <= 1'b0;
+      end else begin
+        block_value <= access_write_data[15:8];
+        enable_value <= access_write_data[31];
+      end
+    end
+
+    assign pool_address[e] = address_word;
+    assign pool_block[e] = block_value;
+    assign pool_enable[e] = enable_value;
   end
 
   // Count binding expiries, up to one from each slice
@@ -144,27 +214,38 @@ module engine_registers (
 
   assign expired_count = 3'(binding_expired_events[0]) + 3'(binding_expired_events[1]) + 3'(binding_expired_events[2]) + 3'(binding_expired_events[3]);
 
-  // Event counters
+  // Event counters, each behind its own gate
   // A clearing write wins over an event of the same cycle.
-  logic [COUNTERS-2:0]       event_pulse;
+  logic [COUNTERS-1:0]       event_pulse;
   logic [COUNTERS-1:0][31:0] counter;
 
-  assign event_pulse = {binding_made_event, no_mapping_event, pool_empty_event, bucket_full_event, slow_event, translated_in_event, translated_out_event, tx_event, rx_event};
+  assign event_pulse = {expired_count != 3'd0, binding_made_event, no_mapping_event, pool_empty_event, bucket_full_event, slow_event, translated_in_event, translated_out_event, tx_event, rx_event};
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        if (write_strobe && select_counter && counter_index == 4'(k)) begin
-          counter[k] <= 32'd0;
-        end else if (k == COUNTERS - 1) begin
-          counter[k] <= counter[k] + 32'(expired_count);
-        end else if (event_pulse[k]) begin
-          counter[k] <= counter[k] + 32'd1;
-        end
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        clear;
+    logic [31:0] step;
+    logic        counter_clock;
+    logic [31:0] count;
+
+    assign clear = write_strobe & select_counter & (counter_index == 4'(k));
+    assign step = (k == COUNTERS - 1) ? 32'(expired_count) : 32'd1;
+
+    clock_gate u_gate (
+      .clk(core_clk),
+      .enable(~rst_n | clear | event_pulse[k]),
+      .test_enable(scan_en),
+      .gated_clk(counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (!rst_n || clear) begin
+        count <= 32'd0;
+      end else begin
+        count <= count + step;
       end
     end
+
+    assign counter[k] = count;
   end
 
   // Select the read data by group
@@ -199,6 +280,8 @@ module engine_registers (
   assign read_value = word[7] ? counter_read : (word[6] ? pool_read : misc_read);
 
   // Answer one cycle after the access
+  logic answer_clock;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       access_done <= 1'b0;
@@ -207,11 +290,16 @@ module engine_registers (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (access_valid) begin
-      access_read_data <= read_value;
-      access_error <= refused;
-    end
+  clock_gate u_answer_gate (
+    .clk(core_clk),
+    .enable(access_valid),
+    .test_enable(scan_en),
+    .gated_clk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    access_read_data <= read_value;
+    access_error <= refused;
   end
 
 endmodule

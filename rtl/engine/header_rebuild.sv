@@ -4,6 +4,7 @@ module header_rebuild
 (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Result stream
   input  logic              result_valid,
@@ -54,23 +55,17 @@ module header_rebuild
   // Egress entry: reason, inbound, slow, context, l4 checksum, header
   localparam int ENTRY_BITS = 4 + 1 + 1 + 16 + 16 + 384;
 
-  // Stall copies
-  // The stall is registered, and each register group takes its own copy,
-  // so that no flop drives more than about 240 enables.
-  logic       advance;
-  logic [1:0] advance_result;
-  logic [1:0] load_stage2;
+  // Registered stall and stage loads
+  logic advance;
+  logic load_stage2;
 
   // Result take
-  logic [1:0] accept;
+  logic accept;
 
   assign result_ready = advance;
-  assign park_read_enable = result_valid & advance;
+  assign accept = result_valid & advance;
+  assign park_read_enable = accept;
   assign park_read_tag = result_tag;
-
-  for (genvar k = 0; k < 2; k++) begin : g_accept
-    assign accept[k] = result_valid & advance_result[k];
-  end
 
   // Look up the pool entry of the binding as the result is taken
   // Pools and prefix change only while the engine is flushed, and a result
@@ -95,6 +90,7 @@ module header_rebuild
   logic [15:0]  stage1_port;
   logic [15:0]  stage1_checksum;
   logic [15:0]  stage1_context;
+  logic         stage1_clock;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -104,24 +100,23 @@ module header_rebuild
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept[0]) begin
-      stage1_tag <= result_tag;
-      stage1_inbound <= {4{result_inbound}};
-      stage1_slow <= {2{result_slow}};
-      stage1_reason <= result_reason;
-      stage1_port <= result_port;
-      stage1_checksum <= result_l4_checksum;
-      stage1_context <= result_context;
-      stage1_address[127:96] <= result_address[127:96];
-    end
-  end
+  clock_gate u_stage1_gate (
+    .clk(core_clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clock)
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (accept[1]) begin
-      stage1_address[95:48] <= result_address[95:48];
-      stage1_address[47:0] <= result_inbound ? result_address[47:0] : {result_pool_source, result_pool_port};
-    end
+  always_ff @(posedge stage1_clock) begin
+    stage1_tag <= result_tag;
+    stage1_inbound <= {4{result_inbound}};
+    stage1_slow <= {2{result_slow}};
+    stage1_reason <= result_reason;
+    stage1_port <= result_port;
+    stage1_checksum <= result_l4_checksum;
+    stage1_context <= result_context;
+    stage1_address[127:48] <= result_address[127:48];
+    stage1_address[47:0] <= result_inbound ? result_address[47:0] : {result_pool_source, result_pool_port};
   end
 
   // Take the pool address and port of an outbound result
@@ -139,15 +134,24 @@ module header_rebuild
   end
 
   // Count translated outbound packets for the identification
+  // The clock also runs in reset, which clears the count.
   logic [15:0] identification;
   logic        outbound_leaves;
+  logic        identification_clock;
 
   assign outbound_leaves = advance & stage1_valid & ~stage1_slow[0] & ~stage1_inbound[0];
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_identification_gate (
+    .clk(core_clk),
+    .enable(outbound_leaves | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(identification_clock)
+  );
+
+  always_ff @(posedge identification_clock) begin
     if (!rst_n) begin
       identification <= 16'd0;
-    end else if (outbound_leaves) begin
+    end else begin
       identification <= identification + 16'd1;
     end
   end
@@ -344,6 +348,7 @@ module header_rebuild
   logic [15:0]  stage2_context;
   logic [383:0] stage2_header;
   logic [15:0]  stage2_transport [3];
+  logic         stage2_clock;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -353,25 +358,24 @@ module header_rebuild
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_stage2[0]) begin
-      stage2_tag <= stage1_tag;
-      stage2_inbound <= stage1_inbound[0];
-      stage2_slow <= stage1_slow[0];
-      stage2_reason <= stage1_reason;
-      stage2_udp <= udp;
-      stage2_context <= stage1_context;
-      stage2_transport[0] <= stage1_slow[0] ? stage1_checksum : transport_level5[0];
-      stage2_transport[1] <= transport_level5[1];
-      stage2_transport[2] <= transport_level5[2];
-      stage2_header[167:0] <= header[167:0];
-    end
-  end
+  clock_gate u_stage2_gate (
+    .clk(core_clk),
+    .enable(load_stage2),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clock)
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (load_stage2[1]) begin
-      stage2_header[383:168] <= header[383:168];
-    end
+  always_ff @(posedge stage2_clock) begin
+    stage2_tag <= stage1_tag;
+    stage2_inbound <= stage1_inbound[0];
+    stage2_slow <= stage1_slow[0];
+    stage2_reason <= stage1_reason;
+    stage2_udp <= udp;
+    stage2_context <= stage1_context;
+    stage2_transport[0] <= stage1_slow[0] ? stage1_checksum : transport_level5[0];
+    stage2_transport[1] <= transport_level5[1];
+    stage2_transport[2] <= transport_level5[2];
+    stage2_header <= header;
   end
 
   // Finish both sums
@@ -425,14 +429,16 @@ module header_rebuild
   // A push never meets a full spare, because the stall holds the pipeline
   // while both entries are full. The spare therefore takes every push, and
   // the head takes the spare exactly when the spare is full, so out_tready
-  // reaches only the head's enables.
+  // reaches only the head's clock gate.
   logic                  push;
   logic                  pop;
   logic                  head_valid;
   logic                  spare_valid;
   logic [1:0]            spare_full;
-  logic [1:0]            write_spare;
+  logic                  write_spare;
   logic                  load_head;
+  logic                  head_clock;
+  logic                  spare_clock;
   logic [ENTRY_BITS-1:0] push_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] spare_entry;
@@ -442,25 +448,32 @@ module header_rebuild
   assign load_head = (pop & spare_valid) | (push & (~head_valid | pop));
   assign push_entry = {stage2_slow ? stage2_reason : 4'd0, stage2_inbound, stage2_slow, stage2_context, beat_checksum, beat_header};
 
-  always_ff @(posedge core_clk) begin
-    if (load_head) begin
-      head_entry[ENTRY_BITS-1:ENTRY_BITS/2] <= spare_full[0] ? spare_entry[ENTRY_BITS-1:ENTRY_BITS/2] : push_entry[ENTRY_BITS-1:ENTRY_BITS/2];
-      head_entry[ENTRY_BITS/2-1:0] <= spare_full[1] ? spare_entry[ENTRY_BITS/2-1:0] : push_entry[ENTRY_BITS/2-1:0];
-    end
+  clock_gate u_head_gate (
+    .clk(core_clk),
+    .enable(load_head),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_entry[ENTRY_BITS-1:ENTRY_BITS/2] <= spare_full[0] ? spare_entry[ENTRY_BITS-1:ENTRY_BITS/2] : push_entry[ENTRY_BITS-1:ENTRY_BITS/2];
+    head_entry[ENTRY_BITS/2-1:0] <= spare_full[1] ? spare_entry[ENTRY_BITS/2-1:0] : push_entry[ENTRY_BITS/2-1:0];
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write_spare[0]) begin
-      spare_entry[ENTRY_BITS-1:ENTRY_BITS/2] <= push_entry[ENTRY_BITS-1:ENTRY_BITS/2];
-    end
-    if (write_spare[1]) begin
-      spare_entry[ENTRY_BITS/2-1:0] <= push_entry[ENTRY_BITS/2-1:0];
-    end
+  clock_gate u_spare_gate (
+    .clk(core_clk),
+    .enable(write_spare),
+    .test_enable(scan_en),
+    .gated_clk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_entry <= push_entry;
   end
 
   // Look one cycle ahead
   // The spare is empty after this cycle exactly when a beat can enter next
-  // cycle whatever out_tready does then, so the stall and its copies are
+  // cycle whatever out_tready does then, so the stall and the stage loads are
   // registered from it.
   logic head_valid_next;
   logic spare_valid_next;
@@ -474,24 +487,22 @@ module header_rebuild
   assign stage1_valid_next = advance ? result_valid : stage1_valid;
   assign stage2_valid_next = advance ? stage1_valid : stage2_valid;
 
-  // Register the buffer state and the stall copies
+  // Register the buffer state, the stall and the stage loads
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       spare_full <= 2'b00;
       advance <= 1'b0;
-      advance_result <= 2'b00;
-      load_stage2 <= 2'b00;
-      write_spare <= 2'b00;
+      load_stage2 <= 1'b0;
+      write_spare <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
       spare_full <= {2{spare_valid_next}};
       advance <= advance_next;
-      advance_result <= {2{advance_next}};
-      load_stage2 <= {2{advance_next & stage1_valid_next}};
-      write_spare <= {2{advance_next & stage2_valid_next}};
+      load_stage2 <= advance_next & stage1_valid_next;
+      write_spare <= advance_next & stage2_valid_next;
     end
   end
 

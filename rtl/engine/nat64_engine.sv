@@ -44,7 +44,6 @@ module nat64_engine
   logic core_reset_n;
   logic fabric_reset_n;
   logic core_reset_seen_n;
-  logic slice_reset_register;
   logic slice_reset_n;
 
   // Ingress
@@ -203,12 +202,13 @@ module nat64_engine
     .reset_out_n(core_reset_seen_n)
   );
 
-  // Give the slices the core reset through one more stage, bypassed in test
+  // Give the slices the synchronized core reset through one more register
+  // The register alone drives the slices' reset pins, so that no path from
+  // the raw pin reaches a slice. In test_mode it follows the synchronizer's
+  // bypass one cycle late.
   always_ff @(posedge core_clk) begin
-    slice_reset_register <= core_reset_n;
+    slice_reset_n <= core_reset_n;
   end
-
-  assign slice_reset_n = test_mode ? core_rst_n : slice_reset_register;
 
   // Ingress skid buffer
   assign in_tready = core_reset_n & accept & skid_room & admit_room;
@@ -558,6 +558,7 @@ module nat64_engine
   header_rebuild u_header_rebuild (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_tag(result_tag),
@@ -667,6 +668,7 @@ module nat64_engine
   engine_registers u_engine_registers (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),

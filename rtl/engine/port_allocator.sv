@@ -40,13 +40,20 @@ module port_allocator
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  // Cached word
+  // Cached word, and a spare word loaded ahead of it
   logic [63:0] cache;
   logic [63:0] cache_next;
   logic [5:0]  cache_address;
   logic        cache_valid;
-  logic        cache_loading;
   logic        cache_empty;
+  logic [63:0] spare;
+  logic [63:0] spare_next;
+  logic [5:0]  spare_address;
+  logic        spare_valid;
+  logic        spare_loading;
+  logic        spare_ready;
+  logic        spare_empty;
+  logic        swap;
   logic        load;
   logic [5:0]  load_address;
   logic        collide;
@@ -61,6 +68,7 @@ module port_allocator
   logic [1:0]      handout_slice;
   logic            handout;
   logic [5:0]      handout_bit;
+  logic [5:0]      handout_address;
   logic [1:0]      handout_recent;
 
   // Frees
@@ -72,6 +80,7 @@ module port_allocator
   logic                       free_any;
   logic [INDEX_BITS-1:0]      free_chosen;
   logic                       free_to_cache;
+  logic                       free_to_spare;
   logic                       free_write;
   logic                       free_done;
   logic [63:0]                free_bit_mask;
@@ -79,8 +88,11 @@ module port_allocator
   // Sweep
   logic [5:0] sweep_address;
 
-  // Look at the cached word
+  // Move the spare word into the cache once the cache is spent
   assign cache_empty = cache == 64'd0;
+  assign spare_empty = spare == 64'd0;
+  assign spare_ready = spare_valid & ~spare_loading;
+  assign swap = cache_empty & spare_ready;
 
   // Choose a pending free round robin
   always_comb begin
@@ -93,39 +105,54 @@ module port_allocator
     free_bit_mask = 64'd1 << free_chosen[5:0];
   end
 
-  // Set a freed bit in the cache when it holds the word, else in the bitmap
-  assign free_to_cache = free_enable & cache_valid & free_chosen[11:6] == cache_address;
-  assign free_write = free_any & free_enable & ~free_to_cache & ~sweep_busy & ~cache_loading;
-  assign free_done = free_any & (~free_enable | free_to_cache | free_write);
+  // Set a freed bit in the register that holds its word, else in the bitmap
+  // A free of the cached word in the cycle that the cache takes the spare
+  // word goes to the bitmap, because the cached word is dropped at that edge.
+  assign free_to_cache = free_enable & cache_valid & ~swap & free_chosen[11:6] == cache_address;
+  assign free_to_spare = free_enable & spare_valid & free_chosen[11:6] == spare_address;
+  assign free_write = free_any & free_enable & ~free_to_cache & ~free_to_spare & ~sweep_busy & ~spare_loading;
+  assign free_done = free_any & (~free_enable | free_to_cache | free_to_spare | free_write);
 
-  // Load the lowest word that holds a free bit once the cache is spent
+  // Load the lowest word that holds a free bit whenever the spare is empty or moves on
   assign load_address = lowest_of_64(summary);
-  assign load = allocate_enable & ~cache_valid & |summary;
+  assign load = allocate_enable & (~spare_valid | swap) & |summary;
 
   // Hand out one index a cycle to a slice with buffer room
+  // A take seen at the top frees its place in this cycle's count already,
+  // which keeps the refill round trip at four cycles.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      buffer_room[k] = outstanding[k] != PORT_BUFFER;
+      buffer_room[k] = outstanding[k] != PORT_BUFFER | taken_seen[k];
       room_above[k] = buffer_room[k] & 2'(k) >= handout_pointer;
     end
     handout_slice = |room_above ? lowest_of_4(room_above) : lowest_of_4(buffer_room);
-    handout = allocate_enable & cache_valid & ~cache_loading & ~cache_empty & |buffer_room;
-    handout_bit = lowest_of_64(cache);
+    handout = allocate_enable & (swap ? ~spare_empty : ~cache_empty) & |buffer_room;
+    handout_bit = swap ? lowest_of_64(spare) : lowest_of_64(cache);
+    handout_address = swap ? spare_address : cache_address;
   end
 
   // Update the cache
   always_comb begin
-    cache_next = cache;
-    if (cache_loading) begin
-      cache_next = read_data;
-      if (collide) begin
-        cache_next[collide_bit] = 1'b1;
-      end
-    end else if (handout) begin
+    cache_next = swap ? spare : cache;
+    if (handout) begin
       cache_next[handout_bit] = 1'b0;
     end
-    if (free_done & free_to_cache) begin
+    if (free_done & (free_to_cache | (free_to_spare & swap))) begin
       cache_next = cache_next | free_bit_mask;
+    end
+  end
+
+  // Update the spare word
+  always_comb begin
+    spare_next = spare;
+    if (spare_loading) begin
+      spare_next = read_data;
+      if (collide) begin
+        spare_next[collide_bit] = 1'b1;
+      end
+    end
+    if (free_done & free_to_spare) begin
+      spare_next = spare_next | free_bit_mask;
     end
   end
 
@@ -149,26 +176,36 @@ module port_allocator
       cache <= '0;
       cache_address <= 6'd0;
       cache_valid <= 1'b0;
-      cache_loading <= 1'b0;
+      spare <= '0;
+      spare_address <= 6'd0;
+      spare_valid <= 1'b0;
+      spare_loading <= 1'b0;
       collide <= 1'b0;
       collide_bit <= 6'd0;
     end else if (flush) begin
       summary <= '0;
       cache <= '0;
       cache_valid <= 1'b0;
-      cache_loading <= 1'b0;
+      spare <= '0;
+      spare_valid <= 1'b0;
+      spare_loading <= 1'b0;
       collide <= 1'b0;
     end else begin
       summary <= summary_next;
       cache <= cache_next;
-      cache_loading <= load;
+      spare <= spare_next;
+      spare_loading <= load;
       collide <= load & free_write & free_chosen[11:6] == load_address;
       collide_bit <= free_chosen[5:0];
-      if (load) begin
-        cache_address <= load_address;
+      if (swap) begin
+        cache_address <= spare_address;
         cache_valid <= 1'b1;
-      end else if (cache_valid & ~cache_loading & cache_empty & ~(free_done & free_to_cache)) begin
-        cache_valid <= 1'b0;
+      end
+      if (load) begin
+        spare_address <= load_address;
+        spare_valid <= 1'b1;
+      end else if (swap) begin
+        spare_valid <= 1'b0;
       end
     end
   end
@@ -200,8 +237,8 @@ module port_allocator
       write_address = sweep_address;
       write_data = pool_enable[sweep_address[5:2]] ? '1 : '0;
       write_mask = '1;
-    end else if (cache_loading) begin
-      write_address = cache_address;
+    end else if (spare_loading) begin
+      write_address = spare_address;
       write_data = '0;
       write_mask = '1;
     end else if (~free_write) begin
@@ -239,7 +276,7 @@ module port_allocator
 
   always_ff @(posedge clk) begin
     if (handout) begin
-      port_index <= {cache_address, handout_bit};
+      port_index <= {handout_address, handout_bit};
     end
   end
 
@@ -293,7 +330,7 @@ module port_allocator
       pool_empty <= 1'b1;
       ports_home <= 1'b1;
     end else begin
-      pool_empty <= summary == 64'd0 & ~cache_loading & (~cache_valid | cache_empty) & ~handout & ~|handout_recent;
+      pool_empty <= summary == 64'd0 & ~spare_valid & cache_empty & ~handout & ~|handout_recent;
       ports_home <= outstanding == '0;
     end
   end

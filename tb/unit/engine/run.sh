@@ -1,12 +1,12 @@
 #!/bin/bash
-# Run the engine top's unit tests in Verilator: run.sh [buffers classify allocator reverse_map dispatch engine]
+# Run the engine top's unit tests in Verilator: run.sh [buffers classify allocator reverse_map dispatch refill engine]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/engine}
 seed=${SEED:-1}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(buffers classify allocator reverse_map dispatch engine)
+  tests=(buffers classify allocator reverse_map dispatch refill engine)
 fi
 
 # Sources of the units under test
@@ -61,7 +61,7 @@ engine_sources+=(
 
 status=0
 for test in "${tests[@]}"; do
-  if [ "$test" = "engine" ]; then
+  if [ "$test" = "engine" ] || [ "$test" = "refill" ]; then
     sources=("${engine_sources[@]}")
   else
     sources=("${unit_sources[@]}")

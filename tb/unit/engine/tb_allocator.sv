@@ -59,7 +59,7 @@ module tb_allocator;
     if (dut.collide) begin
       collisions++;
     end
-    if (dut.free_done & dut.free_to_cache) begin
+    if (dut.free_done & (dut.free_to_cache | dut.free_to_spare)) begin
       cache_frees++;
     end
   end
@@ -228,7 +228,7 @@ module tb_allocator;
       failed++;
     end
 
-    $display("allocator: %0d hand-outs, %0d frees, %0d into the cached word, %0d meeting a word load", handed, freed,
+    $display("allocator: %0d hand-outs, %0d frees, %0d into a held word, %0d meeting a word load", handed, freed,
              cache_frees, collisions);
     if (failed == 0) begin
       $display("allocator: %0d passed, 0 failed", checks);

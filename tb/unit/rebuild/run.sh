@@ -8,16 +8,19 @@ mkdir -p "$build"
 sources=(
   "$root/rtl/common/nat64_pkg.sv"
   "$root/rtl/engine/checksum_pkg.sv"
+  "$root/rtl/common/clock_gate.sv"
   "$root/rtl/engine/header_rebuild.sv"
   "$root/tb/unit/rebuild/tb_header_rebuild.sv"
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 )
 if [ "${1:-}" = "--poppy" ]; then
   echo "rebuild: four-state run, seed $seed"
   poppy sim --timescale 1ps/1ps "${sources[@]}" --top tb_header_rebuild --seed "$seed"
 else
   echo "rebuild: building in Verilator"
-  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_header_rebuild \
+  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-initial unique -j 2 --top-module tb_header_rebuild \
     -Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
-  echo "rebuild: running, seed $seed"
-  "$build/obj/Vtb_header_rebuild" +verilator+seed+"$seed"
+  # Start from random flop values, so that a flop that misses its reset fails
+  echo "rebuild: running from a random start, seed $seed"
+  "$build/obj/Vtb_header_rebuild" +verilator+seed+"$seed" +verilator+rand+reset+2
 fi

@@ -5,6 +5,7 @@ module tb_header_rebuild;
 
   logic              core_clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic              result_valid = 1'b0;
   logic              result_ready;
   logic [5:0]        result_tag = '0;
@@ -389,11 +390,10 @@ module tb_header_rebuild;
       expected_counts[k] = 0;
       seen_counts[k] = 0;
     end
-    repeat (4) @(posedge core_clk);
-    rst_n <= 1'b1;
-    $display("driving %0d results", RESULTS);
-
     // Drive on the falling edge, so the rising edge samples settled values
+    repeat (4) @(negedge core_clk);
+    rst_n = 1'b1;
+    $display("driving %0d results", RESULTS);
     @(negedge core_clk);
     for (int r = 0; r < RESULTS; r++) begin
       while ($urandom_range(0, 9) == 0) begin
@@ -434,16 +434,16 @@ module tb_header_rebuild;
     finish_test();
   end
 
-  // Egress backpressure, in phases
-  always @(posedge core_clk) begin
+  // Egress backpressure, in phases, driven on the falling edge
+  always @(negedge core_clk) begin
     if ($urandom_range(0, 199) == 0) begin
       backpressure_mode = $urandom_range(0, 3);
     end
     case (backpressure_mode)
-      0: out_tready <= 1'b1;
-      1: out_tready <= $urandom_range(0, 1) == 1;
-      2: out_tready <= $urandom_range(0, 9) == 0;
-      default: out_tready <= $urandom_range(0, 9) != 0;
+      0: out_tready = 1'b1;
+      1: out_tready = $urandom_range(0, 1) == 1;
+      2: out_tready = $urandom_range(0, 9) == 0;
+      default: out_tready = $urandom_range(0, 9) != 0;
     endcase
   end
 

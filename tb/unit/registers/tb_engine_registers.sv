@@ -3,6 +3,7 @@ module tb_engine_registers;
 
   logic              core_clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic              access_valid = 1'b0;
   logic              access_write = 1'b0;
   logic [11:0]       access_address = '0;
@@ -29,6 +30,7 @@ module tb_engine_registers;
   engine_registers dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
@@ -166,8 +168,9 @@ module tb_engine_registers;
   logic        error;
 
   initial begin
-    repeat (3) @(posedge core_clk);
-    rst_n <= 1'b1;
+    // Release the reset on the falling edge, like every other input
+    repeat (3) @(negedge core_clk);
+    rst_n = 1'b1;
 
     $display("reset values");
     expect_read(12'h000, 32'd0);

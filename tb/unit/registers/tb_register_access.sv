@@ -97,6 +97,7 @@ module tb_register_access;
   engine_registers u_registers (
     .core_clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(1'b0),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
