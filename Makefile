@@ -129,8 +129,8 @@ ci: ci-design place eqcheck early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
 ci-design:
-	$(SIGNOFF) run signoff/nat64_slice.toml --only lock,design,bench --out $(BUILD)/nat64_slice/signoff/ci -j $(THREADS)
-	$(SIGNOFF) run signoff/nat64_engine.toml --only lock,design,bench --out $(BUILD)/nat64_engine/signoff/ci -j $(THREADS)
+	$(SIGNOFF) run signoff/nat64_slice.toml --only lock,design,bench,mutants --out $(BUILD)/nat64_slice/signoff/ci -j $(THREADS)
+	$(SIGNOFF) run signoff/nat64_engine.toml --only lock,design,bench,mutants --out $(BUILD)/nat64_engine/signoff/ci -j $(THREADS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff
