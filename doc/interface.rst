@@ -276,7 +276,10 @@ several reasons hold, the lowest code is given.
      - keyed
    * - 13
      - ``BUCKET_FULL``
-     - Outbound miss, and all four ways of the bucket hold bindings.
+     - Outbound miss, and every way of the bucket holds a binding or is
+       claimed by an earlier insert still in flight. Such an insert can
+       itself end with ``POOL_EMPTY``, so while the pool is empty a bucket
+       can report full with fewer than four bindings.
      - no binding
    * - 14
      - ``POOL_EMPTY``

@@ -31,14 +31,15 @@ finds an index in the port buffer.
      - The request register at the pins. An outbound key is hashed to its
        bucket, and inbound requests and evictions carry theirs. The request takes
        the next entry of the ring, and its key and bucket are compared with
-       every live entry. The key-match and bucket-match vectors are
-       registered.
+       every live entry. The bucket-match vector is registered, and the key
+       compare is registered in five parts beside each entry.
    * - B
      - 2
      - ``slice_pipeline``, ``slice_writer``
      - All six bucket memories are read at the bucket. An eviction also reads
        its age word. A cycle with no read at B (idle or a pass operation) goes
-       to the staged bucket write.
+       to the staged bucket write. The key-match parts are joined into the
+       key-match vector.
    * - C
      - 3
      - ``slice_bucket_data``, ``slice_aging``
@@ -63,7 +64,12 @@ finds an index in the port buffer.
        table, or straight from stage E for the request at the front.
 
 Stages B to D carry the request's key, bucket, way, index and match vectors
-in clock-gated registers. The hash is built as eight parity trees, one for each
+in clock-gated registers. The key compare is split because the request
+register stands at the west pins while the entries spread over the strip: a
+compare from the pin register to every entry and back into one vector missed
+the clock by 143 ps at global route. Each entry now compares 32-bit parts of
+the address and the port with protocol in stage A, next to its own key, and
+stage B joins the five results, which stage D is the first to read. The hash is built as eight parity trees, one for each
 bucket bit, whose masks are taken from the project's CRC function at
 elaboration. The loop form of the same function gives a chain of some 26 XOR
 gates, which left stage A no margin.
@@ -104,11 +110,12 @@ address is read only where its way is valid.
 In-flight table
 ---------------
 
-The table is a ring of ``TRACK_DEPTH + 1`` entries (9 at the planned depth).
+The table is a ring of ``TRACK_DEPTH + 1`` entries (11 at the depth of 10 that
+the slice is built with).
 Entries are allocated in request order at stage A and retired in order from
 the head. Requests take at most ``TRACK_DEPTH`` entries, since the top holds
 that many credits. The one entry left over serves the single eviction that may
-be in the ring. A 9 by 9 matrix records, for each entry, which live entries
+be in the ring. An 11 by 11 matrix records, for each entry, which live entries
 are older. It gives the oldest or youngest of a set in two gate levels.
 
 .. list-table::
@@ -158,7 +165,7 @@ are older. It gives the oldest or youngest of a set in two gate levels.
      - E
      - The insert waits for an index.
    * - ``follow_wait``, ``leader``
-     - 1, 9
+     - 1, 11
      - E
      - The packet merged with an older insert of its key (``leader``) and
        waits for its outcome.
@@ -167,7 +174,7 @@ are older. It gives the oldest or youngest of a set in two gate levels.
      - E, hand-out
      - The other way of the pair, as the bucket write will store it.
    * - ``neighbor_wait``, ``neighbor_source``
-     - 1, 9
+     - 1, 11
      - E
      - The neighbor's index will come with the hand-out to that entry.
    * - ``write_pending``, ``write_staged``
@@ -232,20 +239,24 @@ empty.
    * - Pass
      - Nothing is looked up.
 
-The deepest cone is the key compare: an XNOR of each bit, an AND tree over the
-146 bits, the overlay, the choice of hit or free way and the stage E register.
-In synthesis at the slow corner it is 14 cells from the bucket register, some
-of them inverters, and it arrives at 678 ps in a build for an 800 ps clock.
-Stage D also chooses the youngest older writer of the same pair of ways for the
-forward at stage E. That cone starts from the bucket-match vector and is a few
-cells longer, but it is not behind the compare.
+The way compare is an XNOR of each bit, an AND tree over the 146 bits, the
+overlay, the choice of hit or free way and the stage E register. Stage D also
+chooses the youngest older writer of the same pair of ways for the forward at
+stage E. The free way comes late from the overlay, so the youngest writer is
+found for both pairs at once and the free way only chooses between them. The
+same choice registers whether that writer wrote the other way of the pair,
+which stage E would otherwise work out from the writer's way.
 
 Stage E and the index hand-out
 ------------------------------
 
 The port buffer (``slice_port_buffer``) holds five indices in a FIFO that is
-written from the pins. One index is handed out a cycle, to the oldest insert
-that waits for one, else to the insert at stage E. An insert that finds the
+written from the pins, with a register of its own that tells whether it holds
+any. One index is handed out a cycle, to the oldest insert that waits for one,
+else to the insert at stage E. The oldest waiting insert is picked a cycle
+ahead, from the inserts that will still wait after the current cycle's
+hand-out and update, so that every entry's hand-out logic starts from a
+register. An insert that finds the
 buffer empty waits while ``pool_empty`` is clear, and younger requests keep
 flowing behind it. While the buffer is empty and ``pool_empty`` is set, every
 waiting insert and the insert at E end with ``POOL_EMPTY``.
@@ -266,7 +277,8 @@ with that entry's hand-out.
 
 Stamps are written at stage E through the age memory's write port: a hit
 refreshes its lane, an insert that took its index writes its lane, and an
-eviction clears it. The stamp of an insert that got its index later is written
+eviction clears it. The expiry ticks of both protocols are added up a cycle
+ahead, so the write only chooses between them. The stamp of an insert that got its index later is written
 in the next cycle whose stage E writes no stamp. Bucket writes that are
 complete (no index to come) are staged, the oldest first, in the writer
 (``slice_writer``) and go to the memories in a cycle with no read at B.
@@ -319,14 +331,17 @@ The third condition keeps the writer in the table for every younger request
 that read before the write, which builds its own word, its overlay or the
 outcome of a merged packet from it. The fourth keeps a hit visible to an
 eviction that reads the age word before the hit's stamp is written. Other
-entries wrote nothing and wait for no one. A request in stage A is not counted: its bucket
-match leaves out an entry that retires in the same cycle, and it reads the
-bucket only after that entry's write. ``credit`` pulses in the cycle after a
-request's entry retires.
+entries wrote nothing and wait for no one. A request in stage A is not
+counted: its bucket match leaves out an entry that retires in the same cycle,
+and it reads the bucket only after that entry's write. The entries named by
+requests in stages C to E are gathered a cycle ahead, so the rule starts from
+registers. ``credit`` pulses in the cycle after a request's entry retires.
 
 A request whose response is taken in cycle 6 retires at the end of cycle 7,
-and ``credit`` is high in cycle 8. With ``TRACK_DEPTH`` credits a slice can
-therefore take at most 8 requests in 9 cycles. An insert or eviction waits for
+and ``credit`` is high in cycle 8, a round trip of 9 cycles. With
+``TRACK_DEPTH`` credits a slice takes at most ``TRACK_DEPTH`` requests in 9
+cycles below a depth of 9, and one request every cycle from 9 on, as at the
+depth of 10 that it is built with. An insert or eviction waits for
 a gap of four cycles in the requests to its bucket, so a stream of requests to
 one bucket at one every four cycles or faster holds an insert back
 until the slice runs out of credits.
@@ -334,10 +349,18 @@ until the slice runs out of credits.
 Responses and commits
 ---------------------
 
-``slice_response`` walks the ring with a pointer and loads the next response
-into the response register once its entry is final. It steps over an eviction
-and marks it passed. The response register holds the response until
-``resp_ready``. ``slice_commit`` offers the oldest new binding whose bucket
+``slice_response`` walks the ring with a one-hot candidate register and loads
+the next response into the response register once its entry is final, so the
+response mux is selected straight from a register. It steps over an eviction
+and marks it passed: when the next entry is an eviction already, a load steps
+over both at once, and an eviction that is allocated into the slot where the
+candidate waits is stepped over in the next cycle. No response is delayed by
+that step, because the request behind such an eviction reaches stage E at
+least five cycles later. For the request at the front, whose older entries
+are all answered, the outcome at stage E depends on the port buffer alone, and
+the response register takes it from there in the same cycle. The response
+register holds the response until ``resp_ready``, which reaches only the last
+gates of the next state. ``slice_commit`` offers the oldest new binding whose bucket
 write is done on ``commit_valid`` and holds it until ``commit_ready``. Since
 an entry retires only after its commit is taken, a held commit stops the
 credits and no commit is ever dropped.
@@ -345,9 +368,15 @@ credits and no commit is ever dropped.
 Aging
 -----
 
-``slice_aging`` owns the age memory's ports. The scanner reads one word a
-cycle when no eviction reads at B, no eviction waits or is in the ring, and
-the free credit is in hand. A lane is expired when its live bit is set and
+``slice_aging`` owns the age memory's ports. The tick and the timeouts are
+registered at the pins, and the two expiry ticks (``now`` plus each timeout)
+are added in a second register stage that the slice's own copy of ``now``
+follows, so the slice sees the tick pins two cycles late but every stamp and
+compare sees one tick. The scanner reads one word a cycle when no eviction
+reads at B, no eviction waits or is in the ring, and the free credit is in
+hand. A word that is written in the cycle of its read is read again, and the
+scan address is compared with the stage E and the deferred stamp address
+before the write port chooses between them. A lane is expired when its live bit is set and
 (``now`` - expiry) mod 128 is below 64. The first expired lane of a word is
 nominated, and the scanner returns to that word after the eviction, so a word
 with several expired lanes is emptied one lane at a time. The nominated
@@ -365,56 +394,87 @@ high meanwhile. A ``flush`` clears the table, the pipeline, the response and
 commit registers and a waiting eviction, and starts the same sweep. Every
 index in the port buffer, and every index that arrives during the sweep, is
 dropped with one ``port_taken`` pulse each. A free that was already sent keeps
-the free credit until its ``free_ack``.
+the free credit until its ``free_ack``. The ``busy`` pin is driven from a copy
+of the sweep state, which fans out over the slice.
 
 Synthesis results
 -----------------
 
-The slice was synthesized at the slow corner with the LVT, RVT and SLVT
-libraries and the typical macro views, against a 1111 ps clock with 30 ps of
-uncertainty. The figures rest on the synthesis estimate of wires and clock
-tree, and the macro timing is typical only, so they are estimates. The slack
-is the worst of each group with ideal clocks, before the buffering that layout
-adds. Synthesis gives up spare time for area, so a second build against an
-800 ps clock shows how much of the period each stage needs. By the estimate,
-which counts that buffering, the 800 ps build meets its clock too.
+The slice is built with ``TRACK_DEPTH`` = 10. The first synthesis gave 15,464,
+16,429, 17,643, 19,071, 21,234, 22,160 and 23,706 cells for the depths 6 to 12,
+and 10 comes nearest the planned 21,000 cells. The figures below come from the
+project's synthesis at the slow corner with the LVT, RVT and SLVT libraries and
+the typical macro views, against a 1111 ps clock with 30 ps of uncertainty and
+the port budgets of the constraints. The macro timing is typical only, so they
+are estimates.
+
+The slack of each group of paths is taken with ideal clocks, with the buffer
+trees for fan-out built in synthesis. Synthesis gives up spare time for area,
+and the slack of a path moves by some 50 ps from one build to the next, so
+the table gives the median and the worst of five builds from different seeds
+at high effort. A second set of builds against a 900 ps clock, with each port
+budget kept as the time left inside the slice, shows how much of the period
+each stage needs: a stage with a slack of *s* there has 211 + *s* ps to spare
+at 1111 ps. The estimate of the layout (wires, clock tree and port buffers)
+meets 1111 ps with the project's settings, and still meets 911 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Slack at 1111 ps
-     - Slack at 800 ps
-   * - Stage A (request register to table and match vectors)
-     - 137 ps
-     - -13 ps
+     - Slack at 1111 ps, median (worst)
+     - Slack at 900 ps, median (worst)
+   * - Stage A (request register to the match registers)
+     - 67 (64) ps
+     - 36 (-15) ps
    * - Stage B (to the memory inputs)
-     - 90 ps
-     - 10 ps
+     - 76 (28) ps
+     - 56 (16) ps
    * - Stage C (memory outputs to registers)
-     - 825 ps
-     - 514 ps
+     - 815 ps
+     - 604 ps
    * - Stage D (all paths into the stage E register)
-     - 16 ps
-     - -17 ps
-   * - Stage D (key compare)
-     - 235 ps
-     - 62 ps
-   * - Stage E (stage E register to the table)
-     - -19 ps
-     - -25 ps
+     - 20 (-10) ps
+     - 4 (-22) ps
+   * - Stage D (way compare from the bucket registers)
+     - 223 (209) ps
+     - 48 (6) ps
+   * - Stage E (stage E register onward)
+     - 28 (7) ps
+     - 32 (22) ps
+   * - Stage E (hand-out and update into the table)
+     - 9 (-21) ps
+     - -21 (-34) ps
    * - Stage F (response register)
-     - 19 ps
-     - 13 ps
-   * - Aging scanner
-     - -9 ps
-     - -13 ps
+     - 166 (153) ps
+     - 76 (32) ps
+   * - Bucket writer
+     - 195 (123) ps
+     - 105 (64) ps
+   * - Commit register
+     - 325 (252) ps
+     - 161 (81) ps
+   * - Aging scanner and age registers
+     - 136 (70) ps
+     - 32 (15) ps
+   * - Outputs
+     - 259 (255) ps
+     - 255 (250) ps
+   * - ``core_rst_n`` to the flops it resets
+     - -107 (-143) ps
+     - -91 (-102) ps
+   * - ``resp_ready`` and ``commit_ready``
+     - -47 (-81) ps
+     - 12 (-18) ps
+   * - Other inputs
+     - 52 (50) ps
+     - 56 (-1) ps
 
-The worst ideal-clock slack at 1111 ps is -19 ps (1.7% of the period), on the
-neighbor forward at stage E, and the estimate with buffering meets the clock
-with 2 ps to spare. No stage misses by more than 5%. Two changes were made for
-timing: the hash of stage A is built as parity trees, and the youngest older
-writer is chosen at stage D rather than at stage E.
+Every register-to-register stage needs less than 935 ps. The input rows start
+700 ps into the cycle with ideal clocks and no credit for the clock tree at the
+capturing register, and their cells are sized by the estimate, which counts
+that tree and gives every input path at least 72 ps. ``core_rst_n`` reaches
+some 5,000 flops, and its tree is left to layout.
 
 .. list-table::
    :header-rows: 1
@@ -422,52 +482,51 @@ writer is chosen at stage D rather than at stage E.
    * - Unit
      - Cells
      - Registers
-   * - ``slice_table`` (9 entries)
-     - 9,787
-     - 2,377
+   * - ``slice_table`` (11 entries)
+     - 11,093
+     - 3,037
    * - ``slice_decide``
-     - 2,294
-     - 113
+     - 1,875
+     - 111
    * - ``slice_writer``
-     - 1,452
-     - 210
-   * - ``slice_bucket_data``
-     - 1,276
-     - 637
+     - 1,447
+     - 213
    * - ``slice_pipeline``
-     - 1,237
-     - 594
+     - 1,351
+     - 623
    * - ``slice_response``
-     - 1,205
-     - 185
-   * - ``slice_update``
-     - 757
-     - 0
-   * - ``slice_aging``
-     - 649
-     - 134
-   * - ``slice_request``
-     - 622
-     - 177
+     - 1,275
+     - 200
+   * - ``slice_bucket_data``
+     - 640
+     - 637
+   * - ``slice_aging`` and the age memory wrapper
+     - 643
+     - 155
    * - ``slice_port_buffer``
-     - 290
-     - 75
+     - 232
+     - 76
+   * - ``slice_request``
+     - 179
+     - 177
    * - ``slice_commit``
-     - 278
-     - 32
+     - 180
+     - 34
+   * - ``slice_update``
+     - 106
+     - 11
    * - ``slice_sweep``
-     - 48
-     - 10
-   * - Total with the units kept apart (7 macros included)
-     - 19,911
-     - 4,544
-   * - Total built flat
-     - 18,103
-     - 4,544
+     - 41
+     - 11
+   * - Logic between the units
+     - 1,913
+     - 0
+   * - Total (7 macros included)
+     - 20,981
+     - 5,285
 
-Both builds keep every register in its true polarity, which costs an inverter
-at most flip-flops of the library. The slice has 28 clock gates, and SLVT cells
-are 4.8% of the flat build.
+The build keeps every register in its true polarity. The slice has 33 clock
+gates, and SLVT cells are 3.5% of the cells.
 
 Developer tests
 ---------------
@@ -478,10 +537,25 @@ folder, and ``+trace`` to print every request, allocation, retirement,
 response, hand-out, commit and free. A small model of the top hands out
 indices five at a time, counts credits, acknowledges frees and toggles the
 ready inputs, and a scoreboard checks every response, commit and free against
-the bindings made. Assertions in the bench check that the table never holds
-more requests than credits, that at most one eviction is in the ring, that
-responses leave in request order and hold until taken, that a free goes out
-only with the credit and that the port buffer never overflows.
+the bindings made. The scoreboard accepts ``BUCKET_FULL`` with fewer than four
+bindings only after an eviction in the bucket or after an older insert of the
+bucket that ended ``POOL_EMPTY`` (see "Stage D decision"). Assertions in the
+bench check that the table never holds more requests than credits, that at
+most one eviction is in the ring, that responses leave in request order and
+hold until taken, that a free goes out only with the credit and that the port
+buffer never overflows. Further assertions hold the shortcuts of the timing
+to the full logic: the selects gathered by AND-OR are one-hot, the oldest
+waiting insert picked a cycle ahead is the oldest, no entry waits on the
+entry at stage E, the writer's way bit taken at stage D still holds at E, the
+outcome passed on from stage E equals the entry's update, and an eviction
+retires only after the response candidate passed it. No control output is
+unknown after reset, and no data output while it is offered.
+
+The bench passes at depths 6, 10 and 12, from the default seed and from seeds
+1 to 9, 11 to 13, 21 to 26, 31 to 33 and 41 to 43
+(``+verilator+seed+N``). The same files run in the project's four-state
+simulator (see tools/README.rst), where the unknown-value assertions have
+their effect.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +567,8 @@ only with the credit and that the port buffer never overflows.
        bindings and the port buffer cleared
    * - latency, credit rate
      - Hit, miss, no binding, inbound and pass answered in 6 cycles, also for
-       three new flows back to back, and 8 requests taken in 9 cycles
+       three new flows back to back, and 180 requests taken at the rate of the
+       9-cycle credit round trip (in 180 cycles at a depth of 9 or more)
    * - same flow
      - Four packets of a new flow, 0 to 4 cycles apart, get one binding and one
        commit

@@ -2,7 +2,7 @@
 package nat64_pkg;
 
   // Sizes
-  localparam int TRACK_DEPTH = 8;
+  localparam int TRACK_DEPTH = 10;
   localparam int KEY_BITS = 146;
   localparam int TAG_BITS = 6;
   localparam int INDEX_BITS = 12;

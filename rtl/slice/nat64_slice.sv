@@ -59,6 +59,7 @@ module nat64_slice
 );
 
   logic                            clear;
+  logic                            sweep_busy;
   logic [7:0]                      sweep_address;
 
   logic                            evict_offer;
@@ -73,10 +74,13 @@ module nat64_slice
   logic [KEY_BITS-1:0]             a_key;
   logic [INDEX_BITS-1:0]           a_index;
   logic [BUCKET_BITS-1:0]          a_bucket;
+  logic                            a_hashed;
+  logic [BUCKET_BITS-1:0]          a_hash;
+  logic [BUCKET_BITS-1:0]          a_given_bucket;
   logic [1:0]                      a_way;
   logic [ENTRIES-1:0]              a_entry;
-  logic [ENTRIES-1:0]              a_key_match;
   logic [ENTRIES-1:0]              a_bucket_match;
+  logic [ENTRIES-1:0]              b_key_match;
 
   logic                            b_valid;
   logic [1:0]                      b_op;
@@ -111,10 +115,10 @@ module nat64_slice
   logic [1:0]                      e_way;
   logic [INDEX_BITS-1:0]           e_index;
   logic [1:0]                      e_protocol;
-  logic [ENTRIES-1:0]              e_bucket_match;
   logic [ENTRIES-1:0]              e_leader;
   logic [FIELD_BITS-1:0]           e_neighbor_read;
   logic [ENTRIES-1:0]              e_source;
+  logic                            e_source_own;
   logic                            e_hit;
   logic                            e_follow;
   logic                            e_new;
@@ -134,6 +138,8 @@ module nat64_slice
   logic [ENTRIES-1:0]              fail_vector;
   logic [INDEX_BITS-1:0]           take_index;
   logic [ENTRIES-1:0]              response_bypass;
+  logic [1:0]                      bypass_outcome;
+  logic [INDEX_BITS-1:0]           bypass_index;
   logic [ENTRIES-1:0]              write_stage;
   logic [ENTRIES-1:0]              write_done;
   logic                            write_waiting;
@@ -179,7 +185,8 @@ module nat64_slice
     .rst_n(core_rst_n),
     .flush(flush),
     .clear(clear),
-    .busy(busy),
+    .busy(sweep_busy),
+    .busy_pin(busy),
     .sweep_address(sweep_address)
   );
 
@@ -206,6 +213,9 @@ module nat64_slice
     .a_key(a_key),
     .a_index(a_index),
     .a_bucket(a_bucket),
+    .a_hashed(a_hashed),
+    .a_hash(a_hash),
+    .a_given_bucket(a_given_bucket),
     .a_way(a_way)
   );
 
@@ -219,11 +229,14 @@ module nat64_slice
     .a_tag(a_tag),
     .a_key(a_key),
     .a_bucket(a_bucket),
+    .a_hashed(a_hashed),
+    .a_hash(a_hash),
+    .a_given_bucket(a_given_bucket),
     .a_way(a_way),
     .a_index(a_index),
     .a_entry(a_entry),
-    .a_key_match(a_key_match),
     .a_bucket_match(a_bucket_match),
+    .b_key_match(b_key_match),
     .pipe_bucket_match(pipe_bucket_match),
     .pipe_evict_match(pipe_evict_match),
     .result_write(result_write),
@@ -259,12 +272,12 @@ module nat64_slice
     .a_bucket(a_bucket),
     .a_way(a_way),
     .a_index(a_index),
-    .a_key_match(a_key_match),
     .a_bucket_match(a_bucket_match),
     .b_valid(b_valid),
     .b_op(b_op),
     .b_bucket(b_bucket),
     .b_read(b_read),
+    .b_key_match(b_key_match),
     .d_valid(d_valid),
     .d_op(d_op),
     .d_entry(d_entry),
@@ -274,9 +287,6 @@ module nat64_slice
     .d_index(d_index),
     .d_key_match(d_key_match),
     .d_bucket_match(d_bucket_match),
-    .e_valid(e_valid),
-    .e_op(e_op),
-    .e_bucket_match(e_bucket_match),
     .pipe_bucket_match(pipe_bucket_match),
     .pipe_evict_match(pipe_evict_match)
   );
@@ -389,10 +399,10 @@ module nat64_slice
     .e_way(e_way),
     .e_index(e_index),
     .e_protocol(e_protocol),
-    .e_bucket_match(e_bucket_match),
     .e_leader(e_leader),
     .e_neighbor_read(e_neighbor_read),
     .e_source(e_source),
+    .e_source_own(e_source_own),
     .e_hit(e_hit),
     .e_follow(e_follow),
     .e_new(e_new),
@@ -407,6 +417,9 @@ module nat64_slice
 
   // Stage E
   slice_update u_update (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .clear(clear),
     .e_valid(e_valid),
     .e_op(e_op),
     .e_entry(e_entry),
@@ -417,6 +430,7 @@ module nat64_slice
     .e_leader(e_leader),
     .e_neighbor_read(e_neighbor_read),
     .e_source(e_source),
+    .e_source_own(e_source_own),
     .e_hit(e_hit),
     .e_follow(e_follow),
     .e_new(e_new),
@@ -445,13 +459,15 @@ module nat64_slice
     .stamp_protocol(stamp_protocol),
     .free_request(free_request),
     .free_request_index(free_request_index),
-    .response_bypass(response_bypass)
+    .response_bypass(response_bypass),
+    .bypass_outcome(bypass_outcome),
+    .bypass_index(bypass_index)
   );
 
   slice_port_buffer u_port_buffer (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .busy(busy),
+    .busy(sweep_busy),
     .port_valid(port_valid),
     .port_index(port_index),
     .pool_empty_in(pool_empty),
@@ -467,7 +483,7 @@ module nat64_slice
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .clear(clear),
-    .busy(busy),
+    .busy(sweep_busy),
     .sweep_address(sweep_address),
     .b_read(b_read),
     .b_bucket(b_bucket),
@@ -489,7 +505,7 @@ module nat64_slice
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .clear(clear),
-    .busy(busy),
+    .busy(sweep_busy),
     .sweep_address(sweep_address),
     .now_in(now),
     .tcp_timeout_in(tcp_timeout),
@@ -535,7 +551,9 @@ module nat64_slice
     .clear(clear),
     .entries(entries),
     .response_bypass(response_bypass),
-    .update_data(update_data),
+    .bypass_outcome(bypass_outcome),
+    .bypass_reason(update_data.reason),
+    .bypass_index(bypass_index),
     .response_load(response_load),
     .response_done(response_done),
     .resp_valid(resp_valid),

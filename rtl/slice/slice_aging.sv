@@ -60,8 +60,11 @@ module slice_aging
   output logic [63:0]            age_word
 );
 
+  logic [6:0]             tick;
   logic [5:0]             tcp_timeout;
   logic [5:0]             udp_timeout;
+  logic [6:0]             tcp_expiry;
+  logic [6:0]             udp_expiry;
   logic                   free_acknowledged;
   logic                   free_credit;
   logic [ENTRIES-1:0]     deferred;
@@ -70,11 +73,12 @@ module slice_aging
   logic [BUCKET_BITS-1:0] deferred_bucket;
   logic [1:0]             deferred_way;
   logic [1:0]             deferred_protocol;
-  logic                   write_live;
-  logic [2:0]             write_lane;
-  logic [1:0]             write_protocol;
-  logic [5:0]             timeout;
-  logic [7:0]             write_stamp;
+  logic [7:0]             stamp_word;
+  logic [7:0]             deferred_word;
+  logic [63:0]            stamp_mask;
+  logic [63:0]            deferred_mask;
+  logic                   stamp_meets_scan;
+  logic [ENTRIES-1:0]     deferred_meets_scan;
   logic                   evict_read;
   logic                   evict_waiting;
   logic                   scan_enable;
@@ -95,67 +99,93 @@ module slice_aging
   // Register the tick pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= '0;
+      tick <= '0;
       tcp_timeout <= '0;
       udp_timeout <= '0;
       free_acknowledged <= 1'b0;
     end else begin
-      now <= now_in;
+      tick <= now_in;
       tcp_timeout <= tcp_timeout_in;
       udp_timeout <= udp_timeout_in;
       free_acknowledged <= free_ack;
     end
   end
 
-  // Pick a deferred stamp
+  // Add the timeouts to the tick ahead of the stamp writes
+  // The sums take a register stage of their own, and the tick that the slice
+  // compares with follows them, so every stamp and compare sees one tick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+      tcp_expiry <= '0;
+      udp_expiry <= '0;
+    end else begin
+      now <= tick;
+      tcp_expiry <= tick + 7'(tcp_timeout);
+      udp_expiry <= tick + 7'(udp_timeout);
+    end
+  end
+
+  // Pick the deferred stamp of the lowest entry
   always_comb begin
-    deferred_pick = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      deferred[i] = entries[i].valid & entries[i].stamp_pending;
+    end
+  end
+
+  assign deferred_pick = deferred & (~deferred + ENTRIES'(1));
+
+  always_comb begin
     deferred_bucket = '0;
     deferred_way = '0;
     deferred_protocol = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      deferred[i] = entries[i].valid & entries[i].stamp_pending;
-    end
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (deferred[i]) begin
-        deferred_pick = ENTRIES'(1) << i;
-        deferred_bucket = entries[i].bucket;
-        deferred_way = entries[i].way;
-        deferred_protocol = entries[i].key[1:0];
-      end
+      deferred_bucket = deferred_bucket | ({BUCKET_BITS{deferred_pick[i]}} & entries[i].bucket);
+      deferred_way = deferred_way | ({2{deferred_pick[i]}} & entries[i].way);
+      deferred_protocol = deferred_protocol | ({2{deferred_pick[i]}} & entries[i].key[1:0]);
     end
   end
 
   assign deferred_any = |deferred;
 
+  // Build the stage E and the deferred stamp, each with its lane
+  always_comb begin
+    if (!stamp_live) begin
+      stamp_word = 8'h00;
+    end else if (stamp_protocol == PROTOCOL_TCP) begin
+      stamp_word = {1'b1, tcp_expiry};
+    end else begin
+      stamp_word = {1'b1, udp_expiry};
+    end
+  end
+
+  assign deferred_word = {1'b1, (deferred_protocol == PROTOCOL_TCP) ? tcp_expiry : udp_expiry};
+  assign stamp_mask = 64'hFF << (8 * {stamp_bucket[0], stamp_way});
+  assign deferred_mask = 64'hFF << (8 * {deferred_bucket[0], deferred_way});
+
   // Arbitrate the write port: sweep, then stage E, then a deferred stamp
+  // The choice comes last, since the stage E stamp is known late.
   always_comb begin
     stamp_done = '0;
     age_write_enable = 1'b0;
     age_write_address = stamp_bucket[7:1];
-    write_lane = {stamp_bucket[0], stamp_way};
-    write_live = stamp_live;
-    write_protocol = stamp_protocol;
+    age_write_data = {8{stamp_word}};
+    age_write_mask = stamp_mask;
     if (busy) begin
       age_write_enable = 1'b1;
       age_write_address = sweep_address[6:0];
+      age_write_data = 64'h0;
+      age_write_mask = {64{1'b1}};
     end else if (stamp_valid) begin
       age_write_enable = 1'b1;
     end else if (deferred_any) begin
       age_write_enable = 1'b1;
       age_write_address = deferred_bucket[7:1];
-      write_lane = {deferred_bucket[0], deferred_way};
-      write_live = 1'b1;
-      write_protocol = deferred_protocol;
+      age_write_data = {8{deferred_word}};
+      age_write_mask = deferred_mask;
       stamp_done = deferred_pick;
     end
   end
-
-  // Stamp the expiry tick
-  assign timeout = (write_protocol == PROTOCOL_TCP) ? tcp_timeout : udp_timeout;
-  assign write_stamp = write_live ? {1'b1, now + 7'(timeout)} : 8'h00;
-  assign age_write_data = busy ? 64'h0 : {8{write_stamp}};
-  assign age_write_mask = busy ? {64{1'b1}} : (64'hFF << (8 * write_lane));
 
   // Read for an eviction at stage B, else for the scanner
   assign evict_read = b_valid & (b_op == OP_EVICT);
@@ -165,8 +195,17 @@ module slice_aging
   assign age_read_address = evict_read ? b_bucket[7:1] : scan_address;
 
   // Read a word again if it is written in the read cycle, whose written bits
-  // read as unknown
-  assign scan_collision = age_write_enable & (age_write_address == scan_address);
+  // read as unknown. The addresses are compared before the write port is
+  // chosen. A sweep write needs no compare, because the scanner rests then.
+  assign stamp_meets_scan = stamp_bucket[7:1] == scan_address;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      deferred_meets_scan[i] = entries[i].bucket[7:1] == scan_address;
+    end
+  end
+
+  assign scan_collision = stamp_valid ? stamp_meets_scan : (deferred_any & |(deferred_pick & deferred_meets_scan));
 
   // Register the read word
   always_ff @(posedge clk) begin

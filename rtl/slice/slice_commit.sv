@@ -47,16 +47,15 @@ module slice_commit
     .pick(pick)
   );
 
+  // Gather the picked binding; the pick is one-hot
   always_comb begin
     pick_index = '0;
     pick_bucket = '0;
     pick_way = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (pick[i]) begin
-        pick_index = entries[i].index;
-        pick_bucket = entries[i].bucket;
-        pick_way = entries[i].way;
-      end
+      pick_index = pick_index | ({INDEX_BITS{pick[i]}} & entries[i].index);
+      pick_bucket = pick_bucket | ({BUCKET_BITS{pick[i]}} & entries[i].bucket);
+      pick_way = pick_way | ({2{pick[i]}} & entries[i].way);
     end
   end
 

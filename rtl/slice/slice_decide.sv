@@ -41,10 +41,10 @@ module slice_decide
   output logic [1:0]                   e_way,
   output logic [INDEX_BITS-1:0]        e_index,
   output logic [1:0]                   e_protocol,
-  output logic [ENTRIES-1:0]           e_bucket_match,
   output logic [ENTRIES-1:0]           e_leader,
   output logic [FIELD_BITS-1:0]        e_neighbor_read,
   output logic [ENTRIES-1:0]           e_source,
+  output logic                         e_source_own,
   output logic                         e_hit,
   output logic                         e_follow,
   output logic                         e_new,
@@ -95,9 +95,12 @@ module slice_decide
   logic                   clear_ok;
   logic [3:0]             chosen_way;
   logic [1:0]             written_way;
-  logic [ENTRIES-1:0]     pair_writers;
-  logic [ENTRIES-1:0]     youngest_writer;
-  logic                   e_writer;
+  logic [1:0][ENTRIES-1:0] pair_writers;
+  logic [1:0][ENTRIES-1:0] youngest_writer;
+  logic [1:0]             e_writer;
+  logic [1:0][ENTRIES-1:0] pair_source;
+  logic [1:0]             pair_source_way;
+  logic                   chosen_odd;
   logic                   decision_clock;
 
   // Split the key and the way fields
@@ -213,27 +216,50 @@ module slice_decide
     end
   end
 
-  assign written_way = evict ? d_way : {free_way[3] | free_way[2], free_way[3] | free_way[1]};
-
-  // Find the youngest older writer of the same pair of ways; the entry at
-  // stage E is younger than every older entry in the table
+  // Name the lowest free way straight from the valid bits, since the pair
+  // search below waits for it
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      pair_writers[i] = d_bucket_match[i]
-                      & (|entries[i].claim | |entries[i].evicted)
-                      & (entries[i].way[1] == written_way[1]);
+    if (evict) begin
+      written_way = d_way;
+    end else begin
+      written_way[1] = effective_valid[0] & effective_valid[1] & ~(effective_valid[2] & effective_valid[3]);
+      written_way[0] = (effective_valid[0] & ~effective_valid[1]) | (&effective_valid[2:0] & ~effective_valid[3]);
     end
   end
 
-  slice_age_select #(
-    .PICK_YOUNGEST(1'b1)
-  ) u_youngest_writer (
-    .candidates(pair_writers),
-    .older(older),
-    .pick(youngest_writer)
-  );
+  // Find the youngest older writer of each pair of ways; the entry at stage E
+  // is younger than every older entry in the table. Both pairs are searched
+  // before the written way is known, which comes late from the overlay.
+  for (genvar k = 0; k < 2; k++) begin : g_pair
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pair_writers[k][i] = d_bucket_match[i]
+                           & (|entries[i].claim | |entries[i].evicted)
+                           & (entries[i].way[1] == 1'(k));
+      end
+    end
 
-  assign e_writer = e_older & (|e_claim | |e_evicted) & (e_way[1] == written_way[1]);
+    slice_age_select #(
+      .PICK_YOUNGEST(1'b1)
+    ) u_youngest_writer (
+      .candidates(pair_writers[k]),
+      .older(older),
+      .pick(youngest_writer[k])
+    );
+
+    assign e_writer[k] = e_older & (|e_claim | |e_evicted) & (e_way[1] == 1'(k));
+    assign pair_source[k] = e_writer[k] ? e_entry : youngest_writer[k];
+
+    // Take the low way bit of the writer, whose way is final once it passed E
+    always_comb begin
+      pair_source_way[k] = e_writer[k] & e_way[0];
+      for (int i = 0; i < ENTRIES; i++) begin
+        pair_source_way[k] = pair_source_way[k] | (~e_writer[k] & youngest_writer[k][i] & entries[i].way[0]);
+      end
+    end
+  end
+
+  assign chosen_odd = chosen_way[3] | chosen_way[1];
 
   // Register the decision for stage E
   always_ff @(posedge clk) begin
@@ -255,13 +281,13 @@ module slice_decide
     e_op <= d_op;
     e_entry <= d_entry;
     e_bucket <= d_bucket;
-    e_way <= {chosen_way[3] | chosen_way[2], chosen_way[3] | chosen_way[1]};
+    e_way <= {chosen_way[3] | chosen_way[2], chosen_odd};
     e_index <= outbound ? hit_index : (inbound ? d_index : field_index[d_way]);
     e_protocol <= key_protocol;
-    e_bucket_match <= d_bucket_match;
     e_leader <= outbound ? leader : '0;
     e_neighbor_read <= way_fields[{written_way[1], ~written_way[0]}];
-    e_source <= e_writer ? e_entry : youngest_writer;
+    e_source <= pair_source[written_way[1]];
+    e_source_own <= pair_source_way[written_way[1]] != chosen_odd;
     e_hit <= (outbound & outbound_hit & ~outbound_follow) | (inbound & inbound_hit);
     e_follow <= outbound & outbound_follow;
     e_new <= outbound & ~outbound_hit & ~bucket_full;

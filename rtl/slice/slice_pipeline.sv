@@ -16,7 +16,6 @@ module slice_pipeline
   input  logic [BUCKET_BITS-1:0] a_bucket,
   input  logic [1:0]             a_way,
   input  logic [INDEX_BITS-1:0]  a_index,
-  input  logic [ENTRIES-1:0]     a_key_match,
   input  logic [ENTRIES-1:0]     a_bucket_match,
 
   // Stage B
@@ -24,6 +23,7 @@ module slice_pipeline
   output logic [1:0]             b_op,
   output logic [BUCKET_BITS-1:0] b_bucket,
   output logic                   b_read,
+  input  logic [ENTRIES-1:0]     b_key_match,
 
   // Stage D
   output logic                   d_valid,
@@ -36,10 +36,7 @@ module slice_pipeline
   output logic [ENTRIES-1:0]     d_key_match,
   output logic [ENTRIES-1:0]     d_bucket_match,
 
-  // Stage E, for the retirement rule
-  input  logic                   e_valid,
-  input  logic [1:0]             e_op,
-  input  logic [ENTRIES-1:0]     e_bucket_match,
+  // Stages B to E, for the retirement rule
   output logic [ENTRIES-1:0]     pipe_bucket_match,
   output logic [ENTRIES-1:0]     pipe_evict_match
 );
@@ -55,13 +52,14 @@ module slice_pipeline
   logic [1:0]             c_way;
   logic [INDEX_BITS-1:0]  b_index;
   logic [INDEX_BITS-1:0]  c_index;
-  logic [ENTRIES-1:0]     b_key_match;
   logic [ENTRIES-1:0]     c_key_match;
   logic [ENTRIES-1:0]     b_bucket_match;
   logic [ENTRIES-1:0]     c_bucket_match;
   logic                   b_clock;
   logic                   c_clock;
   logic                   d_clock;
+  logic [ENTRIES-1:0]     later_bucket_match;
+  logic [ENTRIES-1:0]     later_evict_match;
 
   // Advance the stage valids
   always_ff @(posedge clk) begin
@@ -91,7 +89,6 @@ module slice_pipeline
     b_bucket <= a_bucket;
     b_way <= a_way;
     b_index <= a_index;
-    b_key_match <= a_key_match;
     b_bucket_match <= a_bucket_match;
   end
 
@@ -135,34 +132,24 @@ module slice_pipeline
     d_bucket_match <= c_bucket_match;
   end
 
-  // Collect the older entries that requests and evictions in stages B to E still depend on
-  always_comb begin
-    pipe_bucket_match = '0;
-    pipe_evict_match = '0;
-    if (b_valid) begin
-      pipe_bucket_match = pipe_bucket_match | b_bucket_match;
-    end
-    if (c_valid) begin
-      pipe_bucket_match = pipe_bucket_match | c_bucket_match;
-    end
-    if (d_valid) begin
-      pipe_bucket_match = pipe_bucket_match | d_bucket_match;
-    end
-    if (e_valid) begin
-      pipe_bucket_match = pipe_bucket_match | e_bucket_match;
-    end
-    if (b_valid && b_op == OP_EVICT) begin
-      pipe_evict_match = pipe_evict_match | b_bucket_match;
-    end
-    if (c_valid && c_op == OP_EVICT) begin
-      pipe_evict_match = pipe_evict_match | c_bucket_match;
-    end
-    if (d_valid && d_op == OP_EVICT) begin
-      pipe_evict_match = pipe_evict_match | d_bucket_match;
-    end
-    if (e_valid && e_op == OP_EVICT) begin
-      pipe_evict_match = pipe_evict_match | e_bucket_match;
+  // Collect the older entries that requests and evictions in stages B to E
+  // still depend on. The part of stages C to E is built a cycle ahead from
+  // the stage before each, so that the retirement rule starts from registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      later_bucket_match <= '0;
+      later_evict_match <= '0;
+    end else begin
+      later_bucket_match <= (b_valid ? b_bucket_match : '0)
+                          | (c_valid ? c_bucket_match : '0)
+                          | (d_valid ? d_bucket_match : '0);
+      later_evict_match <= ((b_valid && b_op == OP_EVICT) ? b_bucket_match : '0)
+                         | ((c_valid && c_op == OP_EVICT) ? c_bucket_match : '0)
+                         | ((d_valid && d_op == OP_EVICT) ? d_bucket_match : '0);
     end
   end
+
+  assign pipe_bucket_match = later_bucket_match | (b_valid ? b_bucket_match : '0);
+  assign pipe_evict_match = later_evict_match | ((b_valid && b_op == OP_EVICT) ? b_bucket_match : '0);
 
 endmodule

@@ -25,11 +25,12 @@ module slice_port_buffer
   logic [DEPTH-1:0]                 write_pointer;
   logic [DEPTH-1:0]                 read_pointer;
   logic [2:0]                       count;
+  logic [2:0]                       count_up;
+  logic [2:0]                       count_down;
   logic                             pop;
 
   // Drop every buffered index while the tables are cleared
   assign pop = take | (busy & ready);
-  assign ready = count != 3'd0;
 
   always_comb begin
     head_index = '0;
@@ -49,11 +50,18 @@ module slice_port_buffer
     end
   end
 
+  // Count the indices, with the take of stage E chosen last
+  // ready is kept as a register of its own beside the count, because the
+  // whole of stage E hangs on it.
+  assign count_up = count + 3'd1;
+  assign count_down = count - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
       read_pointer <= DEPTH'(1);
       count <= '0;
+      ready <= 1'b0;
       port_taken <= 1'b0;
       pool_empty <= 1'b0;
     end else begin
@@ -63,7 +71,12 @@ module slice_port_buffer
       if (pop) begin
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
-      count <= count + 3'(port_valid) - 3'(pop);
+      if (port_valid && !pop) begin
+        count <= count_up;
+      end else if (!port_valid && pop) begin
+        count <= count_down;
+      end
+      ready <= port_valid | (pop ? (count != 3'd1) : ready);
       port_taken <= pop;
       pool_empty <= pool_empty_in;
     end

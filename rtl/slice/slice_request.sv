@@ -30,6 +30,9 @@ module slice_request
   output logic [KEY_BITS-1:0]    a_key,
   output logic [INDEX_BITS-1:0]  a_index,
   output logic [BUCKET_BITS-1:0] a_bucket,
+  output logic                   a_hashed,
+  output logic [BUCKET_BITS-1:0] a_hash,
+  output logic [BUCKET_BITS-1:0] a_given_bucket,
   output logic [1:0]             a_way
 );
 
@@ -69,13 +72,15 @@ module slice_request
   end
 
   // Fill an idle slot with the waiting eviction
+  // The fields choose between the two by the request alone, because the
+  // offer comes late and a slot with neither allocates nothing.
   assign evict_taken = evict_offer & ~request_valid;
-  assign a_valid = request_valid | evict_taken;
-  assign a_op = evict_taken ? OP_EVICT : request_op;
+  assign a_valid = request_valid | evict_offer;
+  assign a_op = request_valid ? request_op : OP_EVICT;
   assign a_tag = request_tag;
   assign a_key = request_key;
   assign a_index = request_index;
-  assign a_way = evict_taken ? evict_way : request_way;
+  assign a_way = request_valid ? request_way : evict_way;
 
   // Hash outbound keys to their bucket
   // The hash is linear in the key apart from its start value, so each bucket
@@ -103,14 +108,11 @@ module slice_request
     end
   end
 
-  always_comb begin
-    if (evict_taken) begin
-      a_bucket = evict_bucket;
-    end else if (request_op == OP_OUTBOUND) begin
-      a_bucket = key_hash;
-    end else begin
-      a_bucket = request_bucket;
-    end
-  end
+  // Offer the hash and the given bucket apart too, so that the table
+  // compares both at once
+  assign a_hashed = request_valid & (request_op == OP_OUTBOUND);
+  assign a_hash = key_hash;
+  assign a_given_bucket = request_valid ? request_bucket : evict_bucket;
+  assign a_bucket = a_hashed ? key_hash : a_given_bucket;
 
 endmodule

@@ -11,7 +11,9 @@ module slice_response
   // Table and the stage E result
   input  entry_t [ENTRIES-1:0]   entries,
   input  logic [ENTRIES-1:0]     response_bypass,
-  input  entry_update_t          update_data,
+  input  logic [1:0]             bypass_outcome,
+  input  logic [1:0]             bypass_reason,
+  input  logic [INDEX_BITS-1:0]  bypass_index,
   output logic [ENTRIES-1:0]     response_load,
   output logic [ENTRIES-1:0]     response_done,
 
@@ -26,13 +28,18 @@ module slice_response
   output logic [15:0]            resp_port
 );
 
-  logic [ENTRIES-1:0]    pointer;
   logic [ENTRIES-1:0]    candidate;
+  logic [ENTRIES-1:0]    skipped;
   logic [ENTRIES-1:0]    evict_entry;
-  logic                  skip;
   logic [ENTRIES-1:0]    finished;
   logic [ENTRIES-1:0]    response_entry;
+  logic [ENTRIES-1:0]    step;
+  logic                  skip_here;
+  logic                  skip_next;
+  logic [ENTRIES-1:0]    candidate_hold;
+  logic [ENTRIES-1:0]    candidate_move;
   logic                  bypass;
+  logic                  available;
   logic                  load;
   logic [TAG_BITS-1:0]   pick_tag;
   logic [1:0]            pick_outcome;
@@ -41,9 +48,6 @@ module slice_response
   logic [KEY_BITS-1:0]   pick_key;
   logic                  response_clock;
 
-  // Step over an eviction, which has no response, and mark it as passed.
-  // Past the youngest entry the pointer can meet the oldest, which has been
-  // passed or answered already; it waits there until the slot is taken again.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       evict_entry[i] = entries[i].valid & (entries[i].op == OP_EVICT) & ~entries[i].response_sent;
@@ -51,8 +55,7 @@ module slice_response
     end
   end
 
-  assign skip = |(pointer & evict_entry);
-  assign candidate = skip ? {pointer[ENTRIES-2:0], pointer[ENTRIES-1]} : pointer;
+  // Gather the candidate's response; the candidate register is one-hot
   assign bypass = |(candidate & response_bypass);
 
   always_comb begin
@@ -62,31 +65,47 @@ module slice_response
     pick_index = '0;
     pick_key = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (candidate[i]) begin
-        pick_tag = entries[i].tag;
-        pick_outcome = entries[i].outcome;
-        pick_reason = entries[i].reason;
-        pick_index = entries[i].index;
-        pick_key = entries[i].key;
-      end
+      pick_tag = pick_tag | ({TAG_BITS{candidate[i]}} & entries[i].tag);
+      pick_outcome = pick_outcome | ({2{candidate[i]}} & entries[i].outcome);
+      pick_reason = pick_reason | ({2{candidate[i]}} & entries[i].reason);
+      pick_index = pick_index | ({INDEX_BITS{candidate[i]}} & entries[i].index);
+      pick_key = pick_key | ({KEY_BITS{candidate[i]}} & entries[i].key);
     end
     if (bypass) begin
-      pick_outcome = update_data.outcome;
-      pick_reason = update_data.reason;
-      pick_index = update_data.index;
+      pick_outcome = bypass_outcome;
+      pick_reason = bypass_reason;
+      pick_index = bypass_index;
     end
   end
 
   // Offer the next response in request order
-  assign load = (|(candidate & finished) | bypass) & (~resp_valid | resp_ready);
+  // resp_ready comes late from the top, so it enters each next state last.
+  assign available = |(candidate & finished) | bypass;
+  assign load = available & (~resp_valid | resp_ready);
+
+  // Step the candidate over an eviction, which has no response, and mark it
+  // as passed. When the next entry is an eviction already, a load steps over
+  // both at once, so the response mux is selected straight from a register.
+  // An eviction allocated into the candidate's own slot, while it waits at
+  // the youngest entry, is stepped over in the next cycle, before any younger
+  // response can be finished. Past the youngest entry the candidate can meet
+  // the oldest, which has been passed or answered already; it waits there
+  // until the slot is taken again.
+  assign step = {candidate[ENTRIES-2:0], candidate[ENTRIES-1]};
+  assign skip_here = |(candidate & evict_entry);
+  assign skip_next = |(step & evict_entry);
+  assign candidate_hold = skip_here ? step : candidate;
+  assign candidate_move = skip_next ? {step[ENTRIES-2:0], step[ENTRIES-1]} : step;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      pointer <= ENTRIES'(1);
+      candidate <= ENTRIES'(1);
+      skipped <= '0;
       resp_valid <= 1'b0;
     end else begin
-      pointer <= load ? {candidate[ENTRIES-2:0], candidate[ENTRIES-1]} : candidate;
-      resp_valid <= load | (resp_valid & ~resp_ready);
+      candidate <= load ? candidate_move : candidate_hold;
+      skipped <= (load && skip_next) ? step : '0;
+      resp_valid <= available | (resp_valid & ~resp_ready);
     end
   end
 
@@ -107,7 +126,7 @@ module slice_response
     resp_port <= pick_key[17:2];
   end
 
-  assign response_load = (load ? candidate : '0) | (skip ? pointer : '0);
+  assign response_load = ((load | skip_here) ? candidate : '0) | skipped;
   assign response_done = (resp_valid && resp_ready) ? response_entry : '0;
 
 endmodule

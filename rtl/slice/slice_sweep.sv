@@ -5,6 +5,7 @@ module slice_sweep (
   input  logic       flush,
   output logic       clear,
   output logic       busy,
+  output logic       busy_pin,
   output logic [7:0] sweep_address
 );
 
@@ -27,6 +28,15 @@ module slice_sweep (
       if (sweep_address == 8'hFF) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Drive the pin from a copy, since the sweep state fans out over the slice
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      busy_pin <= 1'b1;
+    end else if (busy && sweep_address == 8'hFF) begin
+      busy_pin <= 1'b0;
     end
   end
 

@@ -14,11 +14,14 @@ module slice_table
   input  logic [TAG_BITS-1:0]               a_tag,
   input  logic [KEY_BITS-1:0]               a_key,
   input  logic [BUCKET_BITS-1:0]            a_bucket,
+  input  logic                              a_hashed,
+  input  logic [BUCKET_BITS-1:0]            a_hash,
+  input  logic [BUCKET_BITS-1:0]            a_given_bucket,
   input  logic [1:0]                        a_way,
   input  logic [INDEX_BITS-1:0]             a_index,
   output logic [ENTRIES-1:0]                a_entry,
-  output logic [ENTRIES-1:0]                a_key_match,
   output logic [ENTRIES-1:0]                a_bucket_match,
+  output logic [ENTRIES-1:0]                b_key_match,
 
   // Older entries named by requests and evictions in stages B to E
   input  logic [ENTRIES-1:0]                pipe_bucket_match,
@@ -57,6 +60,11 @@ module slice_table
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] retire_ready;
   logic [ENTRIES-1:0] retire;
+  logic [ENTRIES-1:0] key_live;
+  logic [ENTRIES-1:0][4:0] key_part;
+  logic [ENTRIES-1:0] b_key_live;
+  logic [ENTRIES-1:0][4:0] b_key_part;
+  logic               match_clock;
 
   // Entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -161,18 +169,43 @@ module slice_table
   end
 
   // Compare the stage A request with every live entry
+  // The key compare is registered in five parts beside each entry and joined
+  // at stage B, because the key comes from the request register at the pins
+  // and the entries spread over the die. Stage D is the first to read it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      a_key_match[i] = valid[i]
-                     & ~retire[i]
-                     & (entries[i].op == OP_OUTBOUND)
-                     & (a_op == OP_OUTBOUND)
-                     & (entries[i].key == a_key);
+      key_live[i] = valid[i]
+                  & ~retire[i]
+                  & (entries[i].op == OP_OUTBOUND)
+                  & (a_op == OP_OUTBOUND);
+      for (int p = 0; p < 4; p++) begin
+        key_part[i][p] = entries[i].key[18 + 32 * p +: 32] == a_key[18 + 32 * p +: 32];
+      end
+      key_part[i][4] = entries[i].key[17:0] == a_key[17:0];
       a_bucket_match[i] = valid[i]
                         & ~retire[i]
                         & (entries[i].op != OP_PASS)
                         & (a_op != OP_PASS)
-                        & (entries[i].bucket == a_bucket);
+                        & (a_hashed ? (entries[i].bucket == a_hash) : (entries[i].bucket == a_given_bucket));
+    end
+  end
+
+  clock_gate u_match_gate (
+    .clk(clk),
+    .enable(a_valid),
+    .test_enable(scan_en),
+    .gated_clk(match_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
+    b_key_live <= key_live;
+    b_key_part <= key_part;
+  end
+
+  // Join the key parts at stage B
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      b_key_match[i] = b_key_live[i] & (&b_key_part[i]);
     end
   end
 

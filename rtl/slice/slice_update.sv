@@ -3,6 +3,10 @@ module slice_update
   import nat64_pkg::*;
   import slice_pkg::*;
 (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            clear,
+
   // Stage E decision
   input  logic                            e_valid,
   input  logic [1:0]                      e_op,
@@ -14,6 +18,7 @@ module slice_update
   input  logic [ENTRIES-1:0]              e_leader,
   input  logic [FIELD_BITS-1:0]           e_neighbor_read,
   input  logic [ENTRIES-1:0]              e_source,
+  input  logic                            e_source_own,
   input  logic                            e_hit,
   input  logic                            e_follow,
   input  logic                            e_new,
@@ -54,11 +59,15 @@ module slice_update
   output logic [INDEX_BITS-1:0]           free_request_index,
 
   // Response finished at stage E
-  output logic [ENTRIES-1:0]              response_bypass
+  output logic [ENTRIES-1:0]              response_bypass,
+  output logic [1:0]                      bypass_outcome,
+  output logic [INDEX_BITS-1:0]           bypass_index
 );
 
   logic [ENTRIES-1:0]    waiting;
   logic [ENTRIES-1:0]    oldest_waiting;
+  logic [ENTRIES-1:0]    waiting_next;
+  logic [ENTRIES-1:0]    oldest_next;
   logic                  e_needs;
   logic                  e_take;
   logic                  e_fail;
@@ -75,55 +84,61 @@ module slice_update
   logic                  follow_fail;
   logic                  follow_wait;
   logic                  any_source;
-  logic                  source_own;
   logic [FIELD_BITS-1:0] own_value;
   logic                  own_wait;
   logic [FIELD_BITS-1:0] copied_value;
   logic                  copied_wait;
   logic [ENTRIES-1:0]    copied_source;
+  logic                  copied_take;
+  logic                  copied_fail;
+  logic                  own_take;
+  logic                  own_fail;
+  logic                  neighbor_take;
+  logic                  neighbor_fail;
   logic [FIELD_BITS-1:0] neighbor;
   logic                  neighbor_wait;
   logic [ENTRIES-1:0]    neighbor_source;
   logic                  binding_lost;
+  logic                  front_done;
+  logic                  front_take;
+  logic                  front_lost;
 
   // Hand the buffered index to the oldest waiting insert
+  // The oldest is picked a cycle ahead from the inserts that will wait then,
+  // since every entry's hand-out logic hangs on it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       waiting[i] = entries[i].valid & entries[i].index_wait;
     end
   end
 
+  assign waiting_next = (update_entry & {ENTRIES{e_wait}}) | (~update_entry & waiting & ~take_vector & ~fail_vector);
+
   slice_age_select u_oldest_waiting (
-    .candidates(waiting),
+    .candidates(waiting_next),
     .older(older),
-    .pick(oldest_waiting)
+    .pick(oldest_next)
   );
 
-  assign e_needs = e_valid & e_new;
-
-  always_comb begin
-    take_vector = '0;
-    fail_vector = '0;
-    e_take = 1'b0;
-    e_fail = 1'b0;
-    if (buffer_ready) begin
-      if (|waiting) begin
-        take_vector = oldest_waiting;
-      end else if (e_needs) begin
-        take_vector = e_entry;
-        e_take = 1'b1;
-      end
-    end else if (pool_empty) begin
-      fail_vector = waiting;
-      if (e_needs) begin
-        fail_vector = fail_vector | e_entry;
-        e_fail = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      oldest_waiting <= '0;
+    end else begin
+      oldest_waiting <= oldest_next;
     end
   end
 
+  assign e_needs = e_valid & e_new;
+
+  // Hand out the index to the oldest waiting insert, else to stage E
+  // The vectors name only inserts that already wait. The insert at stage E
+  // takes its share through its own update, and no entry waits on it.
+  assign e_take = e_needs & buffer_ready & ~|waiting;
+  assign e_fail = e_needs & ~buffer_ready & pool_empty;
   assign e_wait = e_needs & ~e_take & ~e_fail;
-  assign buffer_take = |take_vector;
+  assign take_vector = buffer_ready ? oldest_waiting : '0;
+  assign fail_vector = (!buffer_ready && pool_empty) ? waiting : '0;
+  assign buffer_take = buffer_ready & (|waiting | e_needs);
   assign take_index = buffer_index;
 
   // Take the outcome of the older insert of the same key
@@ -148,45 +163,57 @@ module slice_update
   assign follow_wait = e_follow & ~leader_done & ~leader_take & ~leader_fail;
 
   // Forward the other way of the pair from the youngest older writer, found at stage D
+  // e_source names one entry at most, so its fields are gathered by AND-OR.
+  // Whether the writer wrote the other way is known from stage D.
   always_comb begin
     any_source = |e_source;
-    source_own = 1'b0;
     own_value = '0;
     own_wait = 1'b0;
     copied_value = '0;
     copied_wait = 1'b0;
     copied_source = '0;
+    copied_take = 1'b0;
+    copied_fail = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (e_source[i]) begin
-        source_own = entries[i].way[0] != e_way[0];
-        own_value = pack_fields(|entries[i].claim, entries[i].key, entries[i].index);
-        own_wait = entries[i].index_wait;
-        copied_value = entries[i].neighbor;
-        copied_wait = entries[i].neighbor_wait;
-        copied_source = entries[i].neighbor_source;
-      end
+      own_value = own_value | ({FIELD_BITS{e_source[i]}} & pack_fields(|entries[i].claim, entries[i].key, entries[i].index));
+      own_wait = own_wait | (e_source[i] & entries[i].index_wait);
+      copied_value = copied_value | ({FIELD_BITS{e_source[i]}} & entries[i].neighbor);
+      copied_wait = copied_wait | (e_source[i] & entries[i].neighbor_wait);
+      copied_source = copied_source | ({ENTRIES{e_source[i]}} & entries[i].neighbor_source);
+      copied_take = copied_take | (e_source[i] & |(entries[i].neighbor_source & take_vector));
+      copied_fail = copied_fail | (e_source[i] & |(entries[i].neighbor_source & fail_vector));
     end
   end
 
+  assign own_take = |(e_source & take_vector);
+  assign own_fail = |(e_source & fail_vector);
+
+  // Resolve a neighbor whose index is handed out in this cycle
   always_comb begin
     if (!any_source) begin
       neighbor = e_neighbor_read;
       neighbor_wait = 1'b0;
       neighbor_source = '0;
-    end else if (source_own) begin
+      neighbor_take = 1'b0;
+      neighbor_fail = 1'b0;
+    end else if (e_source_own) begin
       neighbor = own_value;
       neighbor_wait = own_wait;
       neighbor_source = e_source;
+      neighbor_take = own_take;
+      neighbor_fail = own_fail;
     end else begin
       neighbor = copied_value;
       neighbor_wait = copied_wait;
       neighbor_source = copied_source;
+      neighbor_take = copied_take;
+      neighbor_fail = copied_fail;
     end
-    if (neighbor_wait && |(neighbor_source & take_vector)) begin
+    if (neighbor_wait && neighbor_take) begin
       neighbor[INDEX_BITS-1:0] = take_index;
       neighbor_wait = 1'b0;
     end
-    if (neighbor_wait && |(neighbor_source & fail_vector)) begin
+    if (neighbor_wait && neighbor_fail) begin
       neighbor[FIELD_BITS-1] = 1'b0;
       neighbor_wait = 1'b0;
     end
@@ -247,6 +274,34 @@ module slice_update
   assign free_request = e_valid & e_evict;
   assign free_request_index = e_index;
 
-  assign response_bypass = (e_valid && e_op != OP_EVICT && update_data.done) ? e_entry : '0;
+  // Finish the response of the request at the front at stage E
+  // Only the oldest unanswered request can pass its response on at once. For
+  // it every older entry has its outcome, so no insert waits for an index and
+  // a leader is done. The outcome then follows from the port buffer alone,
+  // which keeps it off the hand-out logic.
+  assign front_done = ~e_new | buffer_ready | pool_empty;
+  assign front_take = e_new & buffer_ready;
+  assign front_lost = (e_new & ~buffer_ready & pool_empty) | (e_follow & ~leader_bound);
+  assign response_bypass = (e_valid && e_op != OP_EVICT && front_done) ? e_entry : '0;
+
+  always_comb begin
+    bypass_outcome = OUTCOME_PASS;
+    if (e_hit || e_follow) begin
+      bypass_outcome = OUTCOME_HIT;
+    end
+    if (e_new) begin
+      bypass_outcome = OUTCOME_NEW;
+    end
+    if (e_full || e_no_mapping || front_lost) begin
+      bypass_outcome = OUTCOME_NO_BINDING;
+    end
+    bypass_index = e_index;
+    if (front_take) begin
+      bypass_index = take_index;
+    end
+    if (follow_stamp) begin
+      bypass_index = leader_index;
+    end
+  end
 
 endmodule

@@ -67,6 +67,7 @@ module slice_writer
     .pick(pick)
   );
 
+  // Gather the picked write; the pick is one-hot
   always_comb begin
     pick_bucket = '0;
     pick_way = '0;
@@ -75,14 +76,12 @@ module slice_writer
     pick_own = '0;
     pick_neighbor = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (pick[i]) begin
-        pick_bucket = entries[i].bucket;
-        pick_way = entries[i].way;
-        pick_insert = |entries[i].claim;
-        pick_address = entries[i].key[145:18];
-        pick_own = pack_fields(|entries[i].claim, entries[i].key, entries[i].index);
-        pick_neighbor = entries[i].neighbor;
-      end
+      pick_bucket = pick_bucket | ({BUCKET_BITS{pick[i]}} & entries[i].bucket);
+      pick_way = pick_way | ({2{pick[i]}} & entries[i].way);
+      pick_insert = pick_insert | (pick[i] & |entries[i].claim);
+      pick_address = pick_address | ({128{pick[i]}} & entries[i].key[145:18]);
+      pick_own = pick_own | ({FIELD_BITS{pick[i]}} & pack_fields(|entries[i].claim, entries[i].key, entries[i].index));
+      pick_neighbor = pick_neighbor | ({FIELD_BITS{pick[i]}} & entries[i].neighbor);
     end
   end
 

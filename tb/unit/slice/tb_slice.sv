@@ -323,6 +323,7 @@ module tb_slice;
 
   // Frees leave the scoreboard
   int unsigned last_free[int];
+  int unsigned last_pool_empty[int];
 
   always @(posedge clk) begin
     if (rst_n && free_valid) begin
@@ -410,11 +411,17 @@ module tb_slice;
             if (bound_index.exists(request.key)) begin
               fail("no binding for a bound key");
             end
+            // Accept a full bucket that an eviction has since emptied, or
+            // whose way was claimed by an older insert that later found the
+            // pool empty
             if (result.reason == SLICE_REASON_BUCKET_FULL && bound_in_bucket(bucket_of(request.key)) != 4) begin
               bit freed_since;
               freed_since = 1'b0;
               if (last_free.exists(int'(bucket_of(request.key)))) begin
                 freed_since = last_free[int'(bucket_of(request.key))] >= request.sent;
+              end
+              if (last_pool_empty.exists(int'(bucket_of(request.key)))) begin
+                freed_since |= last_pool_empty[int'(bucket_of(request.key))] >= request.sent;
               end
               if (!freed_since) begin
                 fail($sformatf("bucket full with %0d bindings", bound_in_bucket(bucket_of(request.key))));
@@ -422,6 +429,9 @@ module tb_slice;
             end
             if (result.reason == SLICE_REASON_NO_MAPPING) begin
               fail("no mapping on an outbound lookup");
+            end
+            if (result.reason == SLICE_REASON_POOL_EMPTY) begin
+              last_pool_empty[int'(bucket_of(request.key))] = cycle;
             end
           end
           default: begin
@@ -589,10 +599,12 @@ module tb_slice;
   // Probe of the table for the assertions
   logic [ENTRIES-1:0] valid_vector;
   logic [ENTRIES-1:0] evict_vector;
+  logic [ENTRIES-1:0] pass_vector;
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       valid_vector[i] = u_dut.u_table.entries[i].valid;
       evict_vector[i] = u_dut.u_table.entries[i].valid && u_dut.u_table.entries[i].op == OP_EVICT;
+      pass_vector[i] = u_dut.u_table.entries[i].response_sent;
     end
   end
 
@@ -623,6 +635,94 @@ module tb_slice;
   // No request while the tables are cleared
   assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && busy))
     else fail("request sent while busy");
+
+  // No unknown control output after reset, nor unknown data while offered
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$isunknown({credit, resp_valid, port_taken, commit_valid, free_valid, busy, slot_want}))
+    else fail("unknown control output");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    resp_valid |-> !$isunknown({resp_tag, resp_outcome, resp_reason, resp_index}))
+    else fail("unknown response");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    commit_valid |-> !$isunknown({commit_index, commit_bucket, commit_way}))
+    else fail("unknown commit");
+  assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> !$isunknown(free_index))
+    else fail("unknown free index");
+
+  // One-hot selects that the slice gathers by AND-OR
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(u_dut.u_decide.e_source))
+    else fail("two forward sources at stage E");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(u_dut.u_decide.e_leader))
+    else fail("two leaders at stage E");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(u_dut.u_response.candidate))
+    else fail("response candidate not one-hot");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_update.buffer_take == (|u_dut.u_update.take_vector || u_dut.u_update.e_take))
+    else fail("index taken without a taker");
+
+  // The oldest waiting insert, picked a cycle ahead
+  logic [ENTRIES-1:0] waiting_vector;
+  logic [ENTRIES-1:0] older_than_pick;
+  always_comb begin
+    older_than_pick = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      waiting_vector[i] = u_dut.u_table.entries[i].valid && u_dut.u_table.entries[i].index_wait;
+      if (u_dut.u_update.oldest_waiting[i]) begin
+        older_than_pick = u_dut.u_table.older[i];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(u_dut.u_update.oldest_waiting) && (|waiting_vector == |u_dut.u_update.oldest_waiting)
+    && ((u_dut.u_update.oldest_waiting & ~waiting_vector) == '0) && ((waiting_vector & older_than_pick) == '0))
+    else fail("oldest waiting insert picked wrongly");
+
+  // No entry waits on the entry at stage E, which the hand-out vectors leave out
+  logic [ENTRIES-1:0] named_vector;
+  always_comb begin
+    named_vector = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (u_dut.u_table.entries[i].valid && u_dut.u_table.entries[i].follow_wait) begin
+        named_vector = named_vector | u_dut.u_table.entries[i].leader;
+      end
+      if (u_dut.u_table.entries[i].valid && u_dut.u_table.entries[i].neighbor_wait) begin
+        named_vector = named_vector | u_dut.u_table.entries[i].neighbor_source;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_update.e_valid |-> !(|(named_vector & u_dut.u_update.e_entry)) && !(|(waiting_vector & u_dut.u_update.e_entry)))
+    else fail("an entry waits on the entry at stage E");
+
+  // The writer's way bit taken at stage D still holds at stage E
+  logic [ENTRIES-1:0] odd_vector;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      odd_vector[i] = u_dut.u_table.entries[i].way[0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_update.e_valid && |u_dut.u_update.e_source |-> u_dut.u_update.e_source_own == (|(u_dut.u_update.e_source & odd_vector) != u_dut.u_update.e_way[0]))
+    else fail("forward source way differs from stage D");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(u_dut.u_writer.pick) && $onehot0(u_dut.u_commit.pick))
+    else fail("two writes or commits picked");
+
+  // An eviction retires only after the response pointer passed it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(|(u_dut.u_table.retire & evict_vector & ~pass_vector & ~u_dut.u_response.response_load)))
+    else fail("eviction retired ahead of the response pointer");
+
+  // The front request's outcome at stage E follows from the port buffer alone
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_update.e_valid && u_dut.u_update.e_op != OP_EVICT && |(u_dut.u_response.candidate & u_dut.u_update.e_entry)
+    |-> u_dut.u_update.update_data.done == u_dut.u_update.front_done
+        && (!u_dut.u_update.front_done
+            || (u_dut.u_update.update_data.outcome == u_dut.u_update.bypass_outcome
+                && u_dut.u_update.update_data.index == u_dut.u_update.bypass_index)))
+    else fail("stage E bypass differs from the entry update");
 
   // Port buffer holds five indices at most
   assert property (@(posedge clk) disable iff (!rst_n) outstanding <= BUFFER_DEPTH)

@@ -83,6 +83,7 @@
     int unsigned id;
     int unsigned start;
     int unsigned cycles;
+    int unsigned round_trip;
     logic [KEY_BITS-1:0] key;
     start_test("credit rate");
     key = random_key(PROTOCOL_TCP);
@@ -94,7 +95,10 @@
     end
     cycles = cycle - start;
     $display("  180 requests in %0d cycles", cycles);
-    if (cycles > 180 * (TRACK_DEPTH + 1) / TRACK_DEPTH + 4) begin
+
+    // Allow a credit back 9 cycles after its request went out
+    round_trip = TRACK_DEPTH < 9 ? 9 : TRACK_DEPTH;
+    if (cycles > 180 * round_trip / TRACK_DEPTH + 4) begin
       fail("credits come back later than the round trip of the pipeline");
     end
     drain();
