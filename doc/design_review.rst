@@ -32,8 +32,7 @@ First review
        bucket before its write has passed stage E. The table retires in
        order, and the head waits while any younger entry of its bucket is in
        stages A to E.
-     - Pipeline model; bench directed test of inserts 2, 3 and 4 cycles
-       after an evict and after another insert in the same word
+     - Pipeline model; ``+test=latency`` (inserts into one bucket word 1 to 4 cycles apart) and ``+test=aging`` (evictions and inserts in shared bucket words)
    * - R2
      - A merged response bus for NE and SE has no ready. A waiting miss makes
        an NE response land in the same cycle as an SE one, and one is lost
@@ -42,8 +41,7 @@ First review
      - No merge. Every slice has its own response bus with a ready, and the
        responses stay in the slice's table. NE and SE route along separate
        channels.
-     - Bench test of colliding east responses with ``out_tready`` toggling;
-       top global route with no overflow in either channel
+     - ``+test=latency`` (colliding responses of two slices under a toggling ``out_tready``); the top's global route, no overflow in either channel (runs/top_route_1)
    * - R3
      - An eviction slot reserved every 16 cycles at every slice caps
        throughput at 15/16 = 0.9375.
@@ -52,8 +50,7 @@ First review
        15 requests in a row, only while that slice has an eviction or a
        bucket write waiting. Stamps hold the expiry tick, so only expired
        ways are nominated.
-     - Workload figure ``headers_per_kcycle``; bench test of sustained
-       traffic to one slice with expiring flows
+     - Workload figure ``headers_per_kcycle``; ``+test=aging`` (sustained traffic to one slice with expiring flows)
    * - R4
      - Credits that return when the top's FIFO entry leaves do not cover
        table entries still waiting for a write slot, and evict operations
@@ -61,14 +58,13 @@ First review
      - high
      - A credit returns only when the entry has retired and its response was
        taken. Evict operations have one entry of their own.
-     - Pipeline and message models; bench burst of inserts and evictions to
-       one slice with the table-overflow assertion
+     - Pipeline and message models; ``+test=aging`` (burst of 32 inserts with evictions in one slice) with the table-overflow assertion
    * - R5
      - Three new flows to one idle slice empty a two-entry port buffer and
        the third waits 4 cycles for a refill, 9 cycles in all.
      - medium
      - A port buffer of five indices, one more than the refill round trip.
-     - Bench assertion of at most 7 slice cycles on back-to-back new flows
+     - ``+test=latency`` (bursts of 3, 5 and ``TRACK_DEPTH`` new flows to each idle slice)
    * - R6
      - With one pool entry used up the next miss waits forever and holds
        every slice. A full bucket has no outcome, and at half load one new
@@ -77,16 +73,14 @@ First review
      - A pool-empty flag. A full bucket, or an empty buffer with pool-empty
        set, completes in its slot as no binding and takes the slow path with
        a reason and a counter.
-     - Bench tests of an exhausted pool, 256 keys in one slice and five
-       flows in one bucket, with traffic still flowing
+     - ``+test=pool`` and ``+test=latency`` (fifth flow in one bucket)
    * - R7
      - Disable, rewrite the prefix, enable: the enable sweep marks bound and
        buffered indices free, so one index is bound twice.
      - high
      - Disable drains and flushes bindings, port buffers and the reverse
        map, with a status bit. Enable sweeps the bitmap only after that.
-     - Bench test of disable, reprogram and enable in mid-traffic under the
-       no-double-binding assertion
+     - ``+test=enable`` (disable, reprogram and enable in mid-traffic)
    * - R8
      - A toggle handshake with a fabric reset alone makes the core repeat
        the last write. A core reset in mid-transfer makes the core perform a
@@ -96,9 +90,7 @@ First review
        seen low since its reset, hold registers without reset, the core
        reset synchronized into the fabric domain with ERROR while asserted,
        and minimum reset lengths.
-     - Bench reset tests: each reset alone and both together, at minimum
-       length, from a random start, in each cycle of a register transfer,
-       and an access in the first cycle after each reset
+     - ``+test=reset_core``, ``+test=reset_fabric`` and ``+test=reset_both``
    * - R9
      - A later datagram of a flow with a hop limit of 1 or options went
        straight to the slow-path FIFO and left ahead of the flow's earlier
@@ -106,8 +98,7 @@ First review
      - high
      - Keyed slow-path packets go to their slice as pass operations. Only
        keyless packets use the slow-path FIFO.
-     - Same-flow order assertion on flows that mix fast and keyed slow-path
-       packets
+     - ``+test=translate`` (same-flow order over translated and keyed slow-path packets)
    * - R10
      - Stream skid buffers, four deep response FIFOs and a 64-tag sideband
        store came to about 15,000 flops, near the top's whole estimate.
@@ -115,7 +106,7 @@ First review
      - Responses stay in the slices' tables behind a ready, with a
        two-entry skid buffer at the top. The sideband is trimmed to the
        transport checksum, the context and the reason, in per-slice FIFOs.
-     - First synthesis cell report by unit, the top's count against 16,000
+     - First synthesis cell report by unit (runs/synth_levels_1)
    * - R11
      - A size check at 1.5 times a ceiling of twice the estimate allowed
        three times the planned cells.
@@ -124,13 +115,13 @@ First review
        settings alone move the count by half. The planned size is judged by
        the first synthesis cell report, and ``TRACK_DEPTH`` is set to come
        nearest 21,000 cells a slice.
-     - First synthesis cell report and the choice of ``TRACK_DEPTH``
+     - First synthesis cell report and the choice of ``TRACK_DEPTH`` (runs/synth_levels_1)
    * - R12
      - The throughput formula passed a depth of 7 at 0.93 and of 4 at 0.86.
      - medium
      - The goal is 0.95 at depths 7 to 12 and 0.90 at 6, with a second goal
        holding the depth to 6 to 12.
-     - The locked goals on the workload run
+     - The locked goals on ``+test=workload``
    * - R13
      - Every macro data input needs a hold buffer at FF. About 1,000 such
        inputs a level reopen under B0's extra 5 ps, against 320 to 420 new
@@ -139,7 +130,7 @@ First review
      - The A0 flow repairs hold at macro inputs and top-to-slice paths with
        5 ps beyond A0's uncertainty, and data slew to 90 ps. A0 is still
        signed off at its own figures.
-     - B0 ECO record with the cells added and moved per level
+     - Repair margins of the layout flow (runs/slice_route_1); the B0 ECO record, not yet run
    * - R14
      - B0's figures, the 90 ps clock-net slew and the macro power for the
        drop analysis were locked nowhere.
@@ -147,37 +138,34 @@ First review
      - Macro power is locked. B0 limits are locked before the ECO starts. A
        project script reads the slew at every clock-tree pin at every corner
        and mode and fails ``make signoff`` above 90 ps.
-     - The clock-slew script, seen to fail on a bad input; the B0
-       configuration
+     - ``checks/clock_tree.py``, seen to fail on its bad input; the B0 configuration, not yet written
    * - R15
      - The east slices' common clock ends at the cross, so their top-to-slice
        hold paths see about 25 ps of OCV, not 15.
      - medium
      - East-slice interface paths get a 25 ps hold allowance in the slice's
        port budgets.
-     - Flat timing across the hierarchy at FF
+     - ``checks/flat_timing.py`` at FF
    * - R16
      - A burst of expiries sends four frees a cycle to one bitmap write
        port. A free with no room is lost and its port leaks.
      - medium
      - One free credit per slice. An eviction frees only with the credit in
        hand.
-     - Bench expiry burst with the leak check (free, bound and buffered
-       indices add up to the pool)
+     - ``+test=pool`` (expiry burst of all 256 bindings, leak invariant)
    * - R17
      - An insert kept the way's old stamp. A one-packet flow was never aged,
        or a fresh binding was evicted at once.
      - medium
      - Inserts and hits write the stamp, evictions clear the live bit.
-     - Bench test of a one-packet flow aging out and a fresh binding
-       surviving a scan
+     - ``+test=aging`` (one-packet flow aging out, fresh binding living through 16 scans)
    * - R18
      - With a tick of one cycle the stamp compare wraps before the scanner
        reaches a way, and idle bindings are never evicted.
      - medium
      - Timeouts of at most 63 ticks and ticks of at least 1,024 cycles,
        enforced by the registers.
-     - Bench aging test at the shortest tick
+     - ``+test=aging`` (aging at the shortest period)
    * - R19
      - ``in_tready`` from a synchronously reset flop is still high in the
        cycle the reset asserts, so a transfer is accepted into logic in
@@ -185,13 +173,13 @@ First review
      - medium
      - ``in_tready`` and ``out_tvalid`` are gated by the registered
        synchronized reset.
-     - Bench reset test with a transfer offered in the assertion cycle
+     - ``+test=reset_core`` (beats offered throughout the reset)
    * - R20
      - IPv4 UDP with a zero checksum got an incremental update of zero and
        left with a wrong nonzero checksum.
      - medium
      - Keyed slow path with its own reason.
-     - Bench directed test and reference-model cases
+     - ``+test=translate`` and the reference model's cases
    * - R21
      - The single-port reverse map takes one read an inbound header and two
        cycles a commit. At 90% inbound and 10% new flows that is 1.1
@@ -200,7 +188,7 @@ First review
      - The specification states the mix for which 0.95 holds (up to 75%
        inbound at 10% new). The workload runs 50% inbound, and an
        inbound-heavy run reports its own figure.
-     - Workload figure and the inbound-heavy run's figure
+     - ``+test=workload`` and ``+test=inbound_heavy`` figures
 
 Second review
 -------------
@@ -225,8 +213,7 @@ Second review
      - A request that merged with a pending insert copies that insert's
        final outcome, including no binding. A stamp is written only where a
        binding exists, and an eviction frees a port only from a valid way.
-     - Pipeline model; bench test of a flow's packets after a failed insert
-       with the pool exhausted
+     - Pipeline model; ``+test=pool`` (back-to-back packets of new flows with the pool used up)
    * - S2
      - Timeouts of at most 63 ticks with a tick period counted in core
        cycles give at most 301 s, while an established TCP connection must
@@ -234,8 +221,7 @@ Second review
      - high
      - ``TICK_PERIOD`` counts units of 1,024 core cycles, minimum 1, so the
        longest tick is about 4,887 s and the 63-tick limit stays.
-     - Bench register test of ``TICK_PERIOD`` and an aging run at the
-       shortest tick
+     - ``+test=aging`` (``TICK_PERIOD`` arithmetic and tick rate)
    * - S3
      - A hit writes its stamp at E in the cycle in which an eviction of the
        same binding reads the age word at B, and retires before the eviction
@@ -245,8 +231,7 @@ Second review
      - An entry retires only while no younger entry of its bucket is in
        stages A to E, and an eviction is dropped at D when any older entry of
        its bucket touched the same way.
-     - Pipeline model; bench test of hits at a binding's expiry while it
-       is nominated
+     - Pipeline model; ``+test=aging`` (hits just before expiry, hits racing the eviction)
    * - S4
      - An asynchronously asserted reset gated ``in_tready`` and
        ``out_tvalid`` directly, so they could change inside the setup window
@@ -255,8 +240,7 @@ Second review
      - Both resets are synchronized for assertion and release, and the
        handshakes are gated by the registered reset. The minimum reset
        lengths include the synchronizers.
-     - Bench assertion that the handshakes change only after a core clock
-       edge, with resets asserted at random times
+     - ``+test=reset_core`` and ``+test=reset_both`` (resets at random times within the cycle)
    * - S5
      - Reverse-map commits had neither credits nor a ready. A burst of 32
        new flows puts about 16 commits into a short queue, and a dropped
@@ -265,7 +249,7 @@ Second review
      - Commits have a valid and a ready. A slice's entry does not retire
        before its commit is taken, so the backpressure reaches dispatch
        through the credits.
-     - Message model; bench burst of new flows followed by replies to each
+     - Message model; ``+test=latency`` (40 new flows in consecutive cycles and a reply to each)
    * - S6
      - A stale map entry sends inbound packet P1 of index I to a backed-up
        slice, the new binding's commit arrives, and P2 of the same index goes
@@ -274,5 +258,4 @@ Second review
      - Dispatch holds an inbound request while an earlier packet with the
        same pool index is in flight to a different slice or the slow-path
        FIFO.
-     - Bench test of inbound packets of one index while its binding moves,
-       with ``out_tready`` low
+     - ``+test=pool`` (inbound packets of indices that move to other slices with ``out_tready`` mostly low)
