@@ -24,3 +24,21 @@ set layout_route_hold_options {-hold_missed_only}
 proc layout_route_check {marker_file} {
   detailed_route -check_only -output_drc $marker_file -verbose 1
 }
+
+# Have the estimates foretell extraction from the kit's rules. A later
+# set_wire_rc or set_layer_rc returns them to plain layer values.
+proc layout_estimate_rules {rules_file} {
+  set_extraction_rules_file $rules_file
+}
+
+# Repair the routed design on extracted wires, route the changed nets again
+# and extract once more, keeping only rounds that gain
+proc layout_routed_repair {rules_file hold_margin route_options} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_file] \
+    -route_args $route_options
+}
+
+# Mend the markers that the router left on a routed design
+proc layout_route_finish {} {
+  return [finish_route]
+}
