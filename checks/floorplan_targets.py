@@ -289,7 +289,7 @@ def find_macro(blocks, name):
     return found[0] if len(found) == 1 else None
 
 
-def check_macros(level, settings, design, macros, expected, results):
+def check_macros(level, settings, design, macros, expected, results, track_grid=()):
     print(f"checking the macros of {level}")
     blocks = macro_components(design, macros)
     core = core_box(design)
@@ -303,11 +303,15 @@ def check_macros(level, settings, design, macros, expected, results):
             results.report(f"macro {name}", False, "not placed")
             continue
         wanted = ORIENTATIONS[orientation]
-        if wanted in ("E", "W", "FE", "FW"):
-            # A turned macro stands where its upright M4 pins, 0.012 um in
-            # from its edge and 0.060 um up its side, fall on the M5 and M4
-            # tracks (0.048 um steps from 0.012 um), off the rows
-            on_grid = component["x"] % 48 == 0 and component["y"] % 48 == 16
+        if name in track_grid:
+            # A macro off the rows stands where its M4 pins, 0.060 um up its
+            # side, fall on the M4 tracks (0.048 um steps from 0.012 um), and
+            # where an M5 track runs 0.012 um outside its pins' centres, away
+            # from its M4 obstruction
+            width = round(macros[component["master"]]["size"][0] * design["units"])
+            pin_x = component["x"] + width - 12 if component["orient"] == "FN" else component["x"] + 12
+            track_x = pin_x + 12 if component["orient"] == "FN" else pin_x - 12
+            on_grid = component["y"] % 48 == 0 and (track_x - 12) % 48 == 0
             grid = "track"
         else:
             on_grid = (component["y"] - core[1]) % 270 == 0 and component["x"] % 54 == 0
@@ -475,8 +479,8 @@ def slice_targets(settings, design, floorplan, macros, netlist, results):
         west, east = tcl_words(pair)
         expected[west] = "MY"
         expected[east] = "R0"
-    expected[settings["age_name"]] = "R270"
-    check_macros("nat64_slice", settings, design, macros, expected, results)
+    expected[settings["age_name"]] = "MY"
+    check_macros("nat64_slice", settings, design, macros, expected, results, track_grid=(settings["age_name"],))
 
     # Pairs face each other across one channel
     blocks = macro_components(design, macros)
@@ -493,13 +497,51 @@ def slice_targets(settings, design, floorplan, macros, netlist, results):
     check_channel_blockages("nat64_slice", 3, floorplan, results)
 
     height = microns(design["die"][3] - design["die"][1], design)
+    age_key = find_macro(blocks, settings["age_name"])
+    age_top = component_box(blocks[age_key], macros, design)[3] if age_key and blocks[age_key]["x"] is not None else 0
     rules = [
         ("on the west edge", r".*", lambda edge, x, y: edge == "west"),
         ("core_clk at the south end", r"^core_clk$", lambda edge, x, y: edge == "west" and microns(y, design) < 0.1 * height),
+        ("above the age macro", r"^(?!core_clk$)", lambda edge, x, y: y > age_top),
     ]
     check_pins("nat64_slice", design, rules, "M6", "M6", results)
     check_layers("nat64_slice", settings, design, "M6", results)
     check_chains("nat64_slice", settings, design, netlist, results)
+
+
+def check_channel_split(settings, design, netlist, slices, results):
+    """The north-east slice's nets turn at a repeater where the vertical and north channels meet."""
+    print("checking the channel split of nat64_engine")
+    split_slice = settings["split_slice"]
+    skipped = [pattern.replace("*", ".*") for pattern in tcl_words(settings["split_skip"])]
+    north_floor = (slices[split_slice][1] + slices[split_slice][3]) // 2
+    west_wall = slices["u_slice0"][2]
+    astray, count = [], 0
+    for (component, pin), net in netlist.net_of.items():
+        if component != split_slice or any(re.fullmatch(pattern, pin) for pattern in skipped):
+            continue
+        ends = [end for end in design["nets"].get(net, []) if end[0] != split_slice]
+        if not ends or any(end[0] != "PIN" and netlist.master(end[0]).startswith("TIE") for end in ends):
+            continue
+        count += 1
+        seen, pending, turned = {net}, [net], False
+        while pending and not turned and len(seen) < 64:
+            current = pending.pop()
+            for component, _ in design["nets"].get(current, []):
+                if component == "PIN" or component == split_slice or not REPEATER.match(netlist.master(component)):
+                    continue
+                place = design["components"][component]
+                turned = turned or (place["y"] >= north_floor and place["x"] >= west_wall)
+                for side in ("A", "Y"):
+                    following = netlist.net_of.get((component, side))
+                    if following and following not in seen:
+                        seen.add(following)
+                        pending.append(following)
+        if not turned:
+            astray.append(pin)
+    results.report("north-east nets turn north", count > 0 and not astray,
+                   f"{count} nets of {split_slice}, {len(astray)} without their repeater at the channels' corner" +
+                   (f", first {astray[0]}" if astray else ""))
 
 
 def engine_targets(settings, design, floorplan, macros, netlist, results):
@@ -532,6 +574,8 @@ def engine_targets(settings, design, floorplan, macros, netlist, results):
         results.report("slice cluster", False, f"{len(slices)} slices found")
         band = 0.0
     check_keepouts("nat64_engine", settings, design, macros, results)
+    if len(slices) == 4:
+        check_channel_split(settings, design, netlist, slices, results)
     check_channel_blockages("nat64_engine", 3, floorplan, results)
 
     width = microns(design["die"][2] - design["die"][0], design)

@@ -2,7 +2,7 @@
 
 # Keep a run to four threads, so that both levels can run side by side
 LAYOUT_THREADS ?= 4
-LAYOUT_STAGES := floorplan grid place groute clock_tree global_route detail_route final
+LAYOUT_STAGES := floorplan grid place groute clock_tree global_route detail_route route_repair final
 LAYOUT_VIEWS_FROM ?= final
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -17,7 +17,7 @@ floorplan_scripts = $(layout_common) flow/scripts/views.tcl flow/scripts/floorpl
   flow/scripts/scan_swap.tcl flow/$(1)/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl
 grid_scripts = $(layout_common) flow/scripts/grid.tcl flow/$(1)/views.tcl flow/$(1)/grid.tcl
 place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl \
-  flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl
+  flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl $(wildcard flow/$(1)/repeaters.tcl)
 groute_scripts = $(layout_common) flow/scripts/groute.tcl flow/scripts/channels.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/groute.tcl
 tree_scripts = $(layout_common) flow/scripts/margins.tcl flow/scripts/clock_report.tcl flow/scripts/timing.tcl \
@@ -26,6 +26,7 @@ clock_tree_scripts = $(tree_scripts) flow/scripts/clock_tree.tcl flow/scripts/ma
 global_route_scripts = $(tree_scripts) flow/scripts/global_route.tcl flow/scripts/channels.tcl \
   flow/$(1)/groute.tcl flow/$(1)/route.tcl
 detail_route_scripts = $(tree_scripts) flow/scripts/detail_route.tcl flow/$(1)/route.tcl
+route_repair_scripts = $(tree_scripts) flow/scripts/route_repair.tcl flow/$(1)/route.tcl
 final_scripts = $(tree_scripts) flow/scripts/final.tcl
 
 # Inputs of each stage besides its scripts
@@ -36,7 +37,8 @@ groute_inputs = $(BUILD)/$(1)/place/$(1).odb
 clock_tree_inputs = $(BUILD)/$(1)/place/$(1).odb
 global_route_inputs = $(BUILD)/$(1)/clock_tree/$(1).odb
 detail_route_inputs = $(BUILD)/$(1)/global_route/$(1).odb
-final_inputs = $(BUILD)/$(1)/detail_route/$(1).odb
+route_repair_inputs = $(BUILD)/$(1)/detail_route/$(1).odb
+final_inputs = $(BUILD)/$(1)/route_repair/$(1).odb
 
 # The top reads the slice's views from its latest stage
 slice_views := $(BUILD)/nat64_slice/views/nat64_slice.lef \
@@ -49,10 +51,10 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $$(call $(2)_inputs,$(1)) $$(call $(2)_scripts,$(1)
 	@mkdir -p $$(@D)
 	@echo "layout: $(1) $(2), log in $$(@D)/$(2).log"
 	@start=$$$$(date +%s); \
-	LAYOUT_LEVEL=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) $$(LAYOUT_RUN) flow/scripts/$(2).tcl > $$(@D)/$(2).log 2>&1 \
+	LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) $$(LAYOUT_RUN) flow/scripts/$(2).tcl > $$(@D)/$(2).log 2>&1 \
 	  || { tail -n 30 $$(@D)/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
-	@grep -h -E "^(slice outline|age macro|top outline|top utilization|scan chain|channel|macro clocks|trunk|tap|clock|repair margins|antenna|drc|overflow|wns|tns|hold)" $$(@D)/$(2).log || true
+	@grep -h -E "^(slice outline|age macro|top outline|top utilization|scan chain|channel|macro clocks|trunk|tap|clock|repair margins|routed repair|estimates|antenna|drc|overflow|wns|tns|hold)" $$(@D)/$(2).log || true
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb
 	@test -f $$@ || { echo "layout: $$@ is missing"; exit 1; }
@@ -92,7 +94,7 @@ $(slice_views) &: $(BUILD)/nat64_slice/$(LAYOUT_VIEWS_FROM)/nat64_slice.odb $(sl
 	@mkdir -p $(BUILD)/nat64_slice/views
 	@echo "layout: nat64_slice views from $(LAYOUT_VIEWS_FROM)"
 	for corner in SS TT FF; do \
-	  LAYOUT_LEVEL=nat64_slice LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_VIEWS_FROM=$(LAYOUT_VIEWS_FROM) LAYOUT_CORNER=$$corner \
+	  LAYOUT_LEVEL=nat64_slice LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_VIEWS_FROM=$(LAYOUT_VIEWS_FROM) LAYOUT_CORNER=$$corner \
 	    LAYOUT_CONSTRAINTS=$(slice_view_constraints) \
 	    $(LAYOUT_RUN) flow/scripts/block_views.tcl > $(BUILD)/nat64_slice/views/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/nat64_slice/views/views_$$corner.log; exit 1; }; \
@@ -105,13 +107,17 @@ $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),$(eval
 layout-estimate: layout-nat64_slice-groute layout-nat64_engine-groute
 layout: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds) $(slice_views)
 
-# Draw each placed level small enough to keep in the repository
-layout-images: $(IMAGE_FOLDER)/nat64_slice_placed.png $(IMAGE_FOLDER)/nat64_engine_placed.png
+# Draw each placed and routed level small enough to keep in the repository
+layout-images: $(foreach level,nat64_slice nat64_engine,$(foreach stage,placed routed,$(IMAGE_FOLDER)/$(level)_$(stage).png))
+image_stage = $(if $(filter routed,$(1)),final,place)
 
-$(IMAGE_FOLDER)/%_placed.png: $(BUILD)/%/place/%.def flow/scripts/image.tcl
-	@mkdir -p $(@D) $(BUILD)/$*/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_LEVEL=$* LAYOUT_DEF=$< LAYOUT_IMAGE=$(BUILD)/$*/images/placed.png \
-	  LAYOUT_IMAGE_RESOLUTION=$(if $(filter nat64_slice,$*),0.1,0.2) \
-	  openroad -exit flow/scripts/image.tcl > $(BUILD)/$*/images/image.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$*/images/image.log; exit 1; }
-	convert $(BUILD)/$*/images/placed.png -resize 50% -colors 64 $@
+define layout_image
+$(IMAGE_FOLDER)/$(1)_$(2).png: $(BUILD)/$(1)/$(call image_stage,$(2))/$(1).def flow/scripts/image.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(BUILD) LAYOUT_DEF=$$< LAYOUT_IMAGE=$(BUILD)/$(1)/images/$(2).png \
+	  LAYOUT_IMAGE_RESOLUTION=$(if $(filter nat64_slice,$(1)),0.1,0.2) LAYOUT_IMAGE_WIRING=$(if $(filter routed,$(2)),1,0) \
+	  openroad -exit flow/scripts/image.tcl > $(BUILD)/$(1)/images/$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/images/$(2).log; exit 1; }
+	convert $(BUILD)/$(1)/images/$(2).png -resize 50% -colors 64 $$@
+endef
+$(foreach level,nat64_slice nat64_engine,$(foreach stage,placed routed,$(eval $(call layout_image,$(level),$(stage)))))

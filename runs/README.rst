@@ -267,14 +267,147 @@ area of the synthesized netlist's cells.
      - 0
      - 63
      - 8,504
+   * - :doc:`extraction_1`
+     - nat64_slice
+     - detail_route of slice_route_1, wires read
+     - 0.0
+     - 0.0
+     - -5.7
+     - 0
+     - 202
+     - 4,264
+   * - :doc:`extraction_1`
+     - nat64_engine
+     - detail_route of top_route_1, wires read
+     - -4.2
+     - not given
+     - 2.0
+     - 0
+     - 63
+     - 8,504
+   * - :doc:`slice_route_2`
+     - nat64_slice
+     - place
+     - 0.0
+     - 0.0
+     - -17.2
+     - not run
+     - not run
+     - 4,458
+   * - :doc:`slice_route_2`
+     - nat64_slice
+     - clock_tree
+     - 0.0
+     - 0.0
+     - 6.1
+     - not run
+     - not run
+     - 4,854
+   * - :doc:`slice_route_2`
+     - nat64_slice
+     - global_route
+     - 0.0
+     - 0.0
+     - 2.7
+     - 0
+     - not run
+     - 4,858
+   * - :doc:`slice_route_2`
+     - nat64_slice
+     - detail_route
+     - 0.0
+     - 0.0
+     - 4.1
+     - 0
+     - 0
+     - 4,858
+   * - :doc:`slice_route_2`
+     - nat64_slice
+     - route_repair, final
+     - 0.0
+     - 0.0
+     - 5.6
+     - 0
+     - 0
+     - 4,912
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - global_route, repeaters placed after global placement
+     - -135.3
+     - -466.8
+     - 3.1
+     - 0
+     - not run
+     - earlier netlist
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - place
+     - 0.0
+     - 0.0
+     - 13.4
+     - not run
+     - not run
+     - 7,193
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - clock_tree
+     - 0.0
+     - 0.0
+     - 2.9
+     - not run
+     - not run
+     - 7,974
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - global_route
+     - -6.1
+     - -6.1
+     - 2.8
+     - 0
+     - not run
+     - 8,031
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - detail_route
+     - 0.0
+     - 0.0
+     - 5.0
+     - 0
+     - 0
+     - 8,031
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - route_repair
+     - 0.0
+     - 0.0
+     - 0.8
+     - 0
+     - 0
+     - 8,033
+   * - :doc:`top_route_2`
+     - nat64_engine
+     - final
+     - 0.0
+     - 0.0
+     - 5.1
+     - 0
+     - 0
+     - 8,033
 
 Hold before the tree is listed for the record only, because the clocks stay
-ideal until the tree is built.
+ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
+:doc:`top_route_1` were timed without wires, because the extraction never
+reached the timer. :doc:`extraction_1` gives those layouts again with the
+wires read. From :doc:`slice_route_2` on, hold is the worst of SS and FF
+(and TT at the final stage) on extracted wires. The tree, global-route and
+routed-repair stages report it with the B0 margins of the repairs still in
+force (10 ps of hold uncertainty at the interface registers and macros).
 
 The floorplan check (``checks/floorplan_targets.py``) passes every target
-of the slice. The turned age macro is held to the track grid instead of the
-row grid, since the floorplan moves it off the rows onto the tracks of its
-pins (see :doc:`slice_route_1`). On the top it fails only the starting
-utilization (23.1% against 52%, fixed by the outline), since the third top
-netlist puts 1,479 to 1,480 flops on each of chains 16 to 22. Its bad input ``tests/cases/floorplan_targets/slice_bad.def`` fails
-20 targets against the current floorplan, as it should.
+of the slice. The age macro stands upright off the rows, where its pins lie
+on the M4 tracks and an M5 track runs just outside them (see
+:doc:`slice_route_2`). On the top it fails only the starting utilization
+(20.6% against 52%, fixed by the outline). Its bad input
+``tests/cases/floorplan_targets/slice_bad.def`` fails 21 targets against the
+current floorplan, as it should, and the top's channel split failed on the
+earlier layout without it (see :doc:`top_route_2`).

@@ -114,10 +114,13 @@ place_macro -macro_name [$reverse_map getName] -location [list 0 $map_y] -orient
 set bitmap_y [on_step [expr {$map_y + $map_height + 2 * $macro_halo + 2.0}] $macro_step 0]
 place_macro -macro_name [$bitmap getName] -location [list 0 $bitmap_y] -orientation MY -exact
 
-# Place the park above the stream stages as three facing pairs across the band
+# Place the park above the stream stages as three facing pairs across the
+# band. Pairs stand back to back with the spacing of wide metal between
+# them, since the macros' obstructions cover them whole on M1 to M3.
 set park_master [[lindex $park 0] getMaster]
 set park_width [expr {[$park_master getWidth] / double($database_units)}]
 set park_channel 8.0
+set pair_gap 0.072
 set stream_strip 30.0
 set park_y [on_step [expr {$row_margin + $stream_strip}] $macro_step 0]
 set park_row [expr {6 * $park_width + 3 * $park_channel}]
@@ -126,7 +129,7 @@ foreach {west_lane east_lane} $park {
   place_macro -macro_name [$west_lane getName] -location [list $pair_x $park_y] -orientation MY -exact
   set east_lane_x [expr {ceil(($pair_x + $park_width + $park_channel) / $site_width) * $site_width}]
   place_macro -macro_name [$east_lane getName] -location [list $east_lane_x $park_y] -orientation R0 -exact
-  set pair_x [expr {ceil(($east_lane_x + $park_width) / $site_width) * $site_width}]
+  set pair_x [expr {ceil(($east_lane_x + $park_width + $pair_gap) / $site_width) * $site_width}]
 }
 
 # Fix the slices and macros

@@ -46,11 +46,32 @@ foreach name [concat {*}$bucket_pairs $age_name] {
 set bucket_master [$macro_inst(u_src0) getMaster]
 set bucket_width [expr {[$bucket_master getWidth] / double($database_units)}]
 set bucket_height [expr {[$bucket_master getHeight] / double($database_units)}]
+set age_master [$macro_inst($age_name) getMaster]
+set age_width [expr {[$age_master getWidth] / double($database_units)}]
+set age_height [expr {[$age_master getHeight] / double($database_units)}]
+
+# Stand the age macro upright in the south-west corner, pins facing east
+# into the strip, where stage B addresses it, stage E writes its stamps and
+# the scanner reads it. Turned on its side to fit the strip, its M4 pins
+# would stand 0.024 um apart, closer than the pad of a via from above, and
+# the router leaves shorts at every pin. Upright it rises above the strip
+# into the west column beside the bucket macros, whose gap must hold the
+# wiring of its upper pins. The gap at the west edge keeps the clock pin's
+# way out.
+set age_gap 0.54
+set age_column [expr {2 * $macro_halo + 2.0}]
+
+# Pairs of bucket macros stand back to back with the M4 spacing of wide
+# metal between them, since their M4 obstructions cover them whole
+set pair_gap 0.072
+set macro_row_width [expr {6 * $bucket_width + 3 * $pin_channel + 2 * $pair_gap}]
+set least_width [expr {$age_gap + $age_width + $age_column + $macro_row_width + 4 * $site_width}]
 
 # Derive the outline from the cell area. The height is set by the strip
-# below the macros, in whole macro steps, and the width then gives the area.
-# The gap of 0.24 um above the macros puts the core's top on a row and is too
-# low for a row of its own.
+# below the macros, in whole macro steps, and the width then gives the area,
+# unless the macro row and the age macro need more. The gap of 0.24 um above
+# the macros puts the core's top on a row and is too low for a row of its
+# own.
 set row_margin 0.27
 set north_gap 0.24
 set core_needed [expr {$macro_area + $cell_area / $target_utilization}]
@@ -58,14 +79,10 @@ set ideal_height [expr {(2 * $row_margin * $aspect_ratio + sqrt((2 * $row_margin
 set macro_y [expr {max(4, round(($ideal_height - $bucket_height - $north_gap - $row_margin) / $macro_step)) * $macro_step}]
 set die_height [expr {$macro_y + $bucket_height + $north_gap + $row_margin}]
 set core_height [expr {$die_height - 2 * $row_margin}]
-set die_width [expr {ceil($core_needed / $core_height / $site_width) * $site_width}]
-set macro_row_width [expr {6 * $bucket_width + 3 * $pin_channel}]
-if {$die_width - $macro_row_width < 2 * $macro_halo + 5.0} {
-  error "width $die_width leaves no west column beside the macro row of $macro_row_width um"
-}
-puts [format "slice outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%.3f:1), core height %.3f um, utilization %.1f%%" \
+set die_width [expr {ceil(max($core_needed / $core_height, $least_width) / $site_width) * $site_width}]
+puts [format "slice outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%.3f:1), core height %.3f um, utilization %.1f%%, least width %.3f um" \
   $cell_area $macro_area $die_width $die_height [expr {$die_width / $die_height}] $core_height \
-  [expr {100 * $cell_area / ($die_width * $core_height - $macro_area)}]]
+  [expr {100 * $cell_area / ($die_width * $core_height - $macro_area)}] $least_width]
 
 # Keep one row of margin at the south and north edges, so that no rail or
 # implant of the edge rows lies outside the die
@@ -78,40 +95,32 @@ set right_edge $die_width
 foreach pair [lreverse $bucket_pairs] {
   lassign $pair west_name east_name
   set east_x [expr {floor(($right_edge - $bucket_width) / $site_width) * $site_width}]
+  if {$right_edge < $die_width && $right_edge - $east_x - $bucket_width < $pair_gap} {
+    set east_x [expr {floor(($right_edge - $bucket_width - $pair_gap) / $site_width) * $site_width}]
+  }
   set west_x [expr {floor(($east_x - $pin_channel - $bucket_width) / $site_width) * $site_width}]
   place_macro -macro_name [$macro_inst($east_name) getName] -location [list $east_x $macro_y] -orientation R0 -exact
   place_macro -macro_name [$macro_inst($west_name) getName] -location [list $west_x $macro_y] -orientation MY -exact
   set right_edge $west_x
 }
 
-# Turn the age macro on its side below the middle channel, which puts its
-# pins on its north edge and fits it in the strip
-set age_master [$macro_inst($age_name) getMaster]
-set age_width [expr {[$age_master getHeight] / double($database_units)}]
-set channel_middle [expr {[[$macro_inst(u_oth01) getBBox] xMax] / double($database_units) + $pin_channel / 2}]
-set age_x [expr {round(($channel_middle - $age_width / 2) / $site_width) * $site_width}]
-place_macro -macro_name [$macro_inst($age_name) getName] -location [list $age_x $row_margin] -orientation R270 -exact
-
-# Turned, its M4 pins stand in one row at 0.048 um steps, which the M4
-# tracks cross only every third pin. Shift the macro by less than a track so
-# that the pins' row lies on an M4 track and each pin on an M5 track, where
-# the router reaches it by a via from above.
+# Put the age macro's pin centres 0.012 um west of an M5 track. A via from
+# above then lands on each pin with its M4 pad 0.072 um clear of the
+# macro's M4 obstruction, which a pad centred on the pin would break. Its
+# foot stands on an M4 track, which puts every pin on one.
 set track_pitch 0.048
-set track_offset 0.012
-foreach iterm [$macro_inst($age_name) getITerms] {
-  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    break
-  }
+set pin_inset 0.012
+set pin_column [expr {ceil(($age_gap + $age_width - $pin_inset) / $track_pitch - 1e-6) * $track_pitch}]
+set age_x [expr {$pin_column - $age_width + $pin_inset}]
+set age_y [expr {ceil($row_margin / $track_pitch - 1e-6) * $track_pitch}]
+set column_width [expr {[[$macro_inst(u_src0) getBBox] xMin] / double($database_units) - $age_x - $age_width}]
+if {$column_width < $age_column} {
+  error "the age macro leaves $column_width um beside the bucket macros, under $age_column um"
 }
-set pin_x [expr {$pin_x / double($database_units)}]
-set pin_y [expr {$pin_y / double($database_units)}]
-set shift_x [expr {$track_offset + round(($pin_x - $track_offset) / $track_pitch) * $track_pitch - $pin_x}]
-set shift_y [expr {$track_offset + ceil(($pin_y - $track_offset) / $track_pitch - 1e-6) * $track_pitch - $pin_y}]
-$macro_inst($age_name) setPlacementStatus PLACED
-place_macro -macro_name [$macro_inst($age_name) getName] -location [list [expr {$age_x + $shift_x}] [expr {$row_margin + $shift_y}]] \
-  -orientation R270 -exact
-puts [format "age macro: shifted by %.3f, %.3f um onto the M5 and M4 tracks" $shift_x $shift_y]
+place_macro -macro_name [$macro_inst($age_name) getName] -location [list $age_x $age_y] -orientation MY -exact
+set age_top [expr {$age_y + $age_height}]
+puts [format "age macro: upright at %.3f, %.3f um, top at %.3f um, %.3f um from the bucket macros" \
+  $age_x $age_y $age_top $column_width]
 
 # Fix the macros
 foreach name [array names macro_inst] {

@@ -16,12 +16,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset 2.7
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Reach the bucket macros' M4 pins from the M5 straps above them
-define_pdn_grid -name bucket_macros -macro -cells fakeram_256x128 -voltage_domains CORE
-add_pdn_connect -grid bucket_macros -layers {M4 M5}
-
-# Reach the turned age macro's upright M4 pins from the M6 straps
-define_pdn_grid -name age_macro -macro -cells fakeregfile_128x64 -voltage_domains CORE
-add_pdn_connect -grid age_macro -layers {M4 M6}
+# Reach the macros' M4 pins from the M5 straps above them
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report [file join $stage_folder failed_vias.rpt]

@@ -15,13 +15,14 @@ if {$corner eq "SS"} {
 # driving cell would be counted into every arc of the model, and each corner
 # takes a session of its own, since a session with several gives every view
 # the slow corner's clock to output.
-if {$previous_stage in {detail_route final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+read_constraints
+if {$previous_stage in {detail_route route_repair final}} {
+  read_extracted_parasitics [file join $stage_folder ${level}_$corner_view.spef]
 } else {
   source flow/$level/clock_tree.tcl
   set_wire_rc -clock -layers $clock_wire_layers
+  layout_estimate_rules $extraction_rules
   estimate_parasitics -placement
 }
-read_constraints
 write_timing_model -library_name ${level}_$corner_view [file join $stage_folder ${level}_$corner_view.lib]
 puts "views: $level $corner_view from $previous_stage"

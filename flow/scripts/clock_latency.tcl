@@ -22,9 +22,9 @@ proc latency_range {latencies index} {
   return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-# Return a block's own insertion delay at a clock pin, as the mean of the
-# shortest and longest tree paths that its Liberty view gives, in ps
-proc block_insertion {library_file pin_name} {
+# Return the earliest and latest register of a block behind its clock pin,
+# the shortest and longest tree paths that its Liberty view gives, in ps
+proc block_insertion_range {library_file pin_name} {
   set handle [open $library_file]
   set text [read $handle]
   close $handle
@@ -33,13 +33,13 @@ proc block_insertion {library_file pin_name} {
     set start [string first "pin($pin_name)" $text]
   }
   if {$start < 0} {
-    return 0.0
+    return {0.0 0.0}
   }
   set paths {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $kind" $text $start]
     if {$at < 0 || ![regexp -start $at {values\(\"([-0-9.eE]+)} $text -> value]} {
-      return 0.0
+      return {0.0 0.0}
     }
     lappend paths $value
   }
@@ -47,5 +47,12 @@ proc block_insertion {library_file pin_name} {
   if {[regexp {time_unit\s*:\s*\"?1ps} $text]} {
     set scale 1.0
   }
-  return [expr {$scale * ([lindex $paths 0] + [lindex $paths 1]) / 2}]
+  return [lmap path $paths {expr {$scale * $path}}]
+}
+
+# Return a block's own insertion delay at a clock pin, the mean of its
+# earliest and latest register, in ps
+proc block_insertion {library_file pin_name} {
+  lassign [block_insertion_range $library_file $pin_name] shortest longest
+  return [expr {($shortest + $longest) / 2}]
 }

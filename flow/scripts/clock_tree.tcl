@@ -9,6 +9,7 @@ source flow/$level/place.tcl
 source flow/$level/clock_tree.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+layout_estimate_rules $extraction_rules
 estimate_parasitics -placement
 
 # Buffer the macros' clock pins and build the tree

@@ -10,6 +10,7 @@ source flow/$level/clock_tree.tcl
 source flow/$level/route.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+layout_estimate_rules $extraction_rules
 
 # Start only from global routes without overflow
 set overflow_file [file join $build_folder global_route overflow.txt]
@@ -40,9 +41,12 @@ if {[file exists $marker_file]} {
 }
 puts "drc: $marker_count router markers"
 
-# Write the database before the extraction, which drops the router's patches
+# Write the database before the extraction, which drops the router's patches.
+# Time the route even where it left markers, since the routed repair mends
+# them.
 source flow/scripts/save.tcl
 set parasitics extracted
+set extraction_options -allow_connection_faults
 read_constraints
-source flow/scripts/clock_report.tcl
 source flow/scripts/timing.tcl
+source flow/scripts/clock_report.tcl

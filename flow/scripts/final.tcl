@@ -1,13 +1,14 @@
 # Final stage
 
 set stage final
-set previous_stage detail_route
-set timing_corners {SS FF}
+set previous_stage route_repair
+set timing_corners {SS TT FF}
 set clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/$level/place.tcl
 source flow/$level/clock_tree.tcl
 set_wire_rc -clock -layers $clock_wire_layers
+layout_estimate_rules $extraction_rules
 
 # Fill every gap in the rows and join the fillers to the supplies
 filler_placement [concat {*}[lmap flavor $cell_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
@@ -33,6 +34,5 @@ write_verilog [file join $stage_folder $level.v]
 # Extract the wires and report the final timing
 set parasitics extracted
 read_constraints
-source flow/scripts/clock_report.tcl
 source flow/scripts/timing.tcl
-write_spef [file join $stage_folder $level.spef]
+source flow/scripts/clock_report.tcl

@@ -11,6 +11,7 @@ source flow/$level/groute.tcl
 source flow/$level/route.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+layout_estimate_rules $extraction_rules
 
 # Route on the gcell grid and keep the congestion map
 set congestion_file [file join $stage_folder congestion.rpt]

@@ -21,9 +21,11 @@ foreach abstract $block_abstracts {
 }
 read_def $def_file
 
-# Draw the cells, macros and pins without the wiring
+# Draw the cells, macros and pins, and the signal and clock wiring of a
+# routed level without the power grid, which would hide it
+set wiring [expr {[info exists ::env(LAYOUT_IMAGE_WIRING)] && $::env(LAYOUT_IMAGE_WIRING)}]
 set options {}
-foreach {control value} {"Nets/*" false "Instances/*" true "Blockages/*" true} {
+foreach {control value} [list "Nets/*" $wiring "Nets/Power" false "Nets/Ground" false "Instances/*" true "Blockages/*" true] {
   lappend options -display_option [list $control $value]
 }
 set resolution [expr {[info exists ::env(LAYOUT_IMAGE_RESOLUTION)] ? $::env(LAYOUT_IMAGE_RESOLUTION) : 0.2}]

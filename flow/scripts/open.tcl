@@ -9,7 +9,8 @@ file mkdir $stage_folder
 
 # Read the router's own commands and options from the hooks, or fall back
 # on plain ones: a walk of the timing graph, a tree without bounds or
-# leaves, full repairs at global route and no check of a routed design
+# leaves, full repairs at global route, estimates from the layer values, and
+# no repair, mending or check of a routed design
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -35,6 +36,21 @@ if {![info exists layout_route_setup_options]} {
 if {[info commands layout_route_check] eq ""} {
   proc layout_route_check {marker_file} {
     puts "drc: no check of the routed design without the router's own command"
+  }
+}
+if {[info commands layout_estimate_rules] eq ""} {
+  proc layout_estimate_rules {rules_file} {
+    puts "estimates: from the layer values alone"
+  }
+}
+if {[info commands layout_route_finish] eq ""} {
+  proc layout_route_finish {} {
+    return -1
+  }
+}
+if {[info commands layout_routed_repair] eq ""} {
+  proc layout_routed_repair {rules_file hold_margin route_options} {
+    puts "routed repair: none without the router's own command"
   }
 }
 
@@ -80,6 +96,23 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 }
 read_constraints
 source $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
+layout_estimate_rules $extraction_rules
+
+# Extract the routed wires and hand them to the timer at every corner
+set extraction_options {}
+proc read_extracted_parasitics {spef_file} {
+  global extraction_rules extraction_options timing_corners
+  extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
+  write_spef $spef_file
+  if {[llength $timing_corners] > 1} {
+    foreach timing_corner $timing_corners {
+      read_spef -corner $timing_corner $spef_file
+    }
+  } else {
+    read_spef $spef_file
+  }
+}
 
 # Bar cells that the kit leaves out of automatic use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -6,7 +6,7 @@ if {![info exists parasitics]} {
   set parasitics -placement
 }
 if {$parasitics eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  read_extracted_parasitics [file join $stage_folder $level.spef]
 } else {
   estimate_parasitics $parasitics
 }
