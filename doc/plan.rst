@@ -220,8 +220,15 @@ oth01 and oth23, src2 and src3. One macro of each pair is mirrored so that
 both face their channel, and the stage C registers sit in the channel at the
 macro pins. The row is 6 x 16.72 + 3 x 10 = 130 um wide, which with a column
 for the west pins sets the width at about 140 um. The macros are 84 um tall,
-and a 24 um strip along the south holds the age macro and the rest of the
-logic, which gives 108 um and a ratio of 1.30.
+and a strip of about 24 um along the south holds the rest of the logic,
+which gives about 108 um and a ratio of 1.30. The age macro stands upright
+in the south-west corner, mirrored so that its pins face east into the
+strip, where stage B addresses it, stage E writes its stamps and the scanner
+reads it. It rises about 8 um above the strip beside ``src0``. Turned on its
+side to fit the strip, its pins would stand 0.024 um apart, which no via can
+reach, and a strip tall enough for it upright would leave the cells at about
+36% of the free core. The routed outline is 143.6 x 110.4 um
+(runs/slice_route_2).
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +246,8 @@ logic, which gives 108 um and a ratio of 1.30.
    * - cells at 53%
      - 3,398, about 24,000 cells at 0.14 um2
 
-The pins face west, with the clock pin at the south end of the west edge.
+The pins face west, with the clock pin at the south end of the west edge
+and the signal pins from about 35 um up, above the age macro.
 The request and response registers stand at the west edge.
 
 Top
