@@ -393,6 +393,15 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 8,033
+   * - :doc:`top_signoff_fixes_1`
+     - nat64_engine
+     - final
+     - 0.0
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - not recorded
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and

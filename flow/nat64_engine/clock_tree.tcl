@@ -22,3 +22,16 @@ set band_inset 3.0
 set insertion_target 450.0
 set tap_tolerance 10.0
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# Repair the reset pins' hold as the shift mode times them. In test mode the
+# tester drives each pin with a minimum delay of 0, so its path into the
+# synchronizer's first stage needs hold padding that the functional
+# constraints, which drop the check, would never ask for.
+proc add_shift_hold_checks {} {
+  global core_outside fabric_outside
+  unset_path_exceptions -hold -from [get_ports {core_rst_n fabric_rst_n}]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
+  set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+  puts "repair margins: reset pins' hold checked as in the shift mode"
+}

@@ -3,10 +3,13 @@
 source flow/scripts/clock_latency.tcl
 set database [ord::get_db]
 
-# Place a clock buffer at x, y in um behind a net and return its output net
+# Place a clock buffer at x, y in um behind a net and return its output net.
+# The buffer takes the net's name with a suffix, because an instance and a
+# net of one name clash in the SPEF and the netlist: the timer then reads the
+# net's nodes as the instance's pins and leaves the net partly annotated.
 proc add_clock_buffer {name master x y input_net} {
   global block database database_units
-  set inst [odb::dbInst_create $block [$database findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$database findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net

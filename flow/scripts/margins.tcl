@@ -44,3 +44,8 @@ set register_clock_pins [get_pins -quiet -of_objects $fed_cells -filter "is_regi
 set_clock_uncertainty -hold $interface_hold_uncertainty [concat $macro_clock_pins $register_clock_pins $data_outputs]
 puts [format "repair margins: data slew %d ps, hold uncertainty %d ps at %d macro clock pins, %d registers and %d outputs" \
   $data_slew_limit $interface_hold_uncertainty [llength $macro_clock_pins] [llength $register_clock_pins] [llength $data_outputs]]
+
+# Add the hold checks of the level's other modes
+if {[info commands add_shift_hold_checks] ne ""} {
+  add_shift_hold_checks
+}
