@@ -388,7 +388,13 @@ Verification
 ------------
 
 Two Murphi models check the top-to-slice messages and the slice pipeline
-(:doc:`models`). A Python reference model follows :doc:`interface` and writes
+(:doc:`models`). They made the plan settle thirteen rules, which that
+document lists and which bind the RTL: among them, the enable sweep ends
+only once every tag is free, a slice stays busy after a flush until its free
+credit is back, a waiting insert re-reads the pool-empty flag every cycle
+and counts as in flight for the retirement rule, the other-fields word is
+built from the latest-built write of that word still in the table, and a
+follower of a failed insert writes no stamp, bucket or commit. A Python reference model follows :doc:`interface` and writes
 the project's own test cases (:doc:`model`). The self-checking testbench
 drives the top from the specification (:doc:`verification`). Findings of the
 plan's reviews and the test or run that covers each are listed in

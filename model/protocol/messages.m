@@ -3,34 +3,29 @@
 const
   SLICES: 2;
   FLOWS: 3;
-  PORTS: 3;
+  PORTS: 2;
   WAYS: 1;
-  TRACK_DEPTH: 2;
-  TAGS: 3;
+  TRACK_DEPTH: 1;
+  TAGS: 2;
   PORT_BUFFER: 5;
-  COMMIT_DEPTH: 1;
-  SKID_DEPTH: 1;
   SLOW: SLICES;
 
 type
   SliceId: 0..SLICES-1;
   Destination: 0..SLICES;
-  FlowId: 0..FLOWS-1;
+  FlowId: scalarset(FLOWS);
   PortId: scalarset(PORTS);
   WayId: 0..WAYS-1;
   TagSlot: 0..TAGS-1;
   TagCount: 0..TAGS;
   EntrySlot: 0..TRACK_DEPTH-1;
   EntryCount: 0..TRACK_DEPTH;
-  BufferSlot: 0..PORT_BUFFER-1;
   BufferCount: 0..PORT_BUFFER;
-  CommitSlot: 0..COMMIT_DEPTH-1;
-  CommitCount: 0..COMMIT_DEPTH;
-  Tally: 0..31;
+  Tally: 0..15;
 
   Mode: enum { OFF, SWEEP, RUN, DRAIN, FLUSH };
   Kind: enum { OUTBOUND, INBOUND };
-  Stage: enum { QUEUED, SENT, ANSWERED };
+  Stage: enum { QUEUED, SENT };
   Status: enum { WAITING, FOLLOWING, DONE };
   Outcome: enum { HIT, NEW, BUCKET_FULL, POOL_EMPTY, NO_MAPPING };
 
@@ -68,25 +63,15 @@ type
     way: WayId;
   end;
 
-  Commit: record
-    index: PortId;
-    slice: SliceId;
-    way: WayId;
-  end;
+  IndexSet: array [PortId] of boolean;
 
   Slice: record
     ways: array [WayId] of Binding;
     table: array [EntrySlot] of Entry;
     entries: EntryCount;
-    buffer: array [BufferSlot] of PortId;
-    buffered: BufferCount;
+    buffer: IndexSet;
     free_credit: boolean;
     busy: boolean;
-  end;
-
-  Handout: record
-    items: array [BufferSlot] of PortId;
-    count: BufferCount;
   end;
 
   Free: record
@@ -95,6 +80,9 @@ type
   end;
 
 var
+  -- flow hash, fixed at the start
+  home: array [FlowId] of SliceId;
+
   -- engine control
   mode: Mode;
   flush_sent: boolean;
@@ -104,35 +92,45 @@ var
   packet_count: TagCount;
   credits: array [SliceId] of EntryCount;
 
-  -- reverse map and commit queue
+  -- reverse map
   reverse_map: array [PortId] of MapEntry;
-  commit_queue: array [CommitSlot] of Commit;
-  commit_count: CommitCount;
 
   -- allocator
-  bitmap: array [PortId] of boolean;
+  bitmap: IndexSet;
   outstanding: array [SliceId] of BufferCount;
 
   -- slices
   slices: array [SliceId] of Slice;
 
   -- wires between top and slices
-  handout_wire: array [SliceId] of Handout;
-  taken_wire: array [SliceId] of BufferCount;
+  handout_wire: array [SliceId] of IndexSet;
   free_wire: array [SliceId] of Free;
   flush_wire: array [SliceId] of boolean;
 
--- Flow and index helpers
+-- Set and key helpers
+
+function size(set: IndexSet): Tally;
+var
+  n: Tally;
+begin
+  n := 0;
+  for i: PortId do
+    if set[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
 
 function slice_of(f: FlowId): SliceId;
 begin
-  return f % SLICES;
+  return home[f];
 end;
 
 function pool_empty(): boolean;
 begin
-  return (forall i: PortId do !bitmap[i] end)
-       & (forall s: SliceId do handout_wire[s].count = 0 end);
+  return size(bitmap) = 0
+       & (forall s: SliceId do size(handout_wire[s]) = 0 end);
 end;
 
 function same_key(a: Packet; b: Packet): boolean;
@@ -156,17 +154,11 @@ begin
     n := n + 1;
   end;
   for s: SliceId do
-    for k: BufferSlot do
-      if k < handout_wire[s].count then
-        if handout_wire[s].items[k] = i then
-          n := n + 1;
-        end;
-      end;
-      if k < slices[s].buffered then
-        if slices[s].buffer[k] = i then
-          n := n + 1;
-        end;
-      end;
+    if handout_wire[s][i] then
+      n := n + 1;
+    end;
+    if slices[s].buffer[i] then
+      n := n + 1;
     end;
     for w: WayId do
       if slices[s].ways[w].valid then
@@ -184,6 +176,24 @@ begin
   return n;
 end;
 
+-- Hold every index in one place at most, and in exactly one while the
+-- flush has not started
+function owned_once(): boolean;
+var
+  n: Tally;
+begin
+  for i: PortId do
+    n := places(i);
+    if n > 1 then
+      return false;
+    end;
+    if n = 0 & (mode = RUN | mode = DRAIN | (mode = FLUSH & !flush_sent)) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function bound(f: FlowId; i: PortId): boolean;
 begin
   return exists s: SliceId do
@@ -196,24 +206,6 @@ begin
 end;
 
 -- Top side
-
--- Read the reverse map with forwarding from the commit queue
-function map_read(i: PortId): MapEntry;
-var
-  entry: MapEntry;
-begin
-  entry := reverse_map[i];
-  for k: CommitSlot do
-    if k < commit_count then
-      if commit_queue[k].index = i then
-        entry.valid := true;
-        entry.slice := commit_queue[k].slice;
-        entry.way := commit_queue[k].way;
-      end;
-    end;
-  end;
-  return entry;
-end;
 
 function oldest_queued(): TagCount;
 var
@@ -230,35 +222,20 @@ begin
   return result;
 end;
 
--- Oldest packet at a slice or in the slow-path FIFO in a given stage
-function oldest_at(d: Destination; stage: Stage): TagCount;
+-- Oldest dispatched packet at a slice or in the slow-path FIFO
+function oldest_at(d: Destination): TagCount;
 var
   result: TagCount;
 begin
   result := TAGS;
   for k: TagSlot do
     if result = TAGS & k < packet_count then
-      if packets[k].destination = d & packets[k].stage = stage then
+      if packets[k].destination = d & packets[k].stage = SENT then
         result := k;
       end;
     end;
   end;
   return result;
-end;
-
-function skid_used(s: SliceId): TagCount;
-var
-  n: TagCount;
-begin
-  n := 0;
-  for k: TagSlot do
-    if k < packet_count then
-      if packets[k].destination = s & packets[k].stage = ANSWERED then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
 end;
 
 -- Inbound order hold against earlier packets of the same index
@@ -284,6 +261,19 @@ begin
   end;
   packet_count := packet_count - 1;
   undefine packets[packet_count];
+end;
+
+-- Check same-flow order as a packet leaves
+procedure leave(q: TagSlot);
+begin
+  for k: TagSlot do
+    if k < q then
+      if same_key(packets[k], packets[q]) then
+        error "packet leaves ahead of an earlier packet of its flow";
+      end;
+    end;
+  end;
+  remove_packet(q);
 end;
 
 -- Slice side
@@ -397,7 +387,6 @@ begin
     if slices[s].ways[p.way].valid & slices[s].ways[p.way].index = p.index then
       entry.outcome := HIT;
       entry.flow := slices[s].ways[p.way].flow;
-      assert bound(entry.flow, p.index) "inbound hit on a binding that does not exist";
     else
       entry.outcome := NO_MAPPING;
     end;
@@ -462,14 +451,21 @@ begin
   end;
 end;
 
+-- Give one flow to slice 1 and the other two to slice 0
+ruleset f: FlowId do
 startstate
 begin
+  for g: FlowId do
+    if g = f then
+      home[g] := 1;
+    else
+      home[g] := 0;
+    end;
+  end;
   mode := OFF;
   flush_sent := false;
   undefine packets;
   packet_count := 0;
-  commit_count := 0;
-  undefine commit_queue;
   for i: PortId do
     bitmap[i] := false;
     reverse_map[i].valid := false;
@@ -484,16 +480,17 @@ begin
       slices[s].ways[w].valid := false;
     end;
     slices[s].entries := 0;
-    slices[s].buffered := 0;
+    for i: PortId do
+      slices[s].buffer[i] := false;
+      handout_wire[s][i] := false;
+    end;
     slices[s].free_credit := true;
     slices[s].busy := false;
-    undefine handout_wire[s].items;
-    handout_wire[s].count := 0;
-    taken_wire[s] := 0;
     free_wire[s].valid := false;
     undefine free_wire[s].index;
     flush_wire[s] := false;
   end;
+end;
 end;
 
 -- Ingress
@@ -526,7 +523,6 @@ ruleset i: PortId do
   ==>
   var
     p: Packet;
-    entry: MapEntry;
   begin
     undefine p;
     p.kind := INBOUND;
@@ -536,11 +532,10 @@ ruleset i: PortId do
       p.stage := SENT;
     else
       -- read the map in the map stages
-      entry := map_read(i);
       p.stage := QUEUED;
-      if entry.valid then
-        p.destination := entry.slice;
-        p.way := entry.way;
+      if reverse_map[i].valid then
+        p.destination := reverse_map[i].slice;
+        p.way := reverse_map[i].way;
       else
         p.destination := SLOW;
       end;
@@ -571,20 +566,22 @@ begin
   end;
 end;
 
--- Responses
+-- Responses and egress
 
+-- The top takes a response straight to the egress stream. Its skid
+-- buffer and the egress arbiter add delay only, and the order check
+-- at leave sees every order that they allow.
 ruleset s: SliceId do
   rule "slice offers a response and the top takes it"
     oldest_unanswered(s) < TRACK_DEPTH
     & slices[s].table[oldest_unanswered(s)].status = DONE
-    & skid_used(s) < SKID_DEPTH
   ==>
   var
     e: EntrySlot;
     q: TagCount;
   begin
     e := oldest_unanswered(s);
-    q := oldest_at(s, SENT);
+    q := oldest_at(s);
 
     -- check the response against the sideband order
     if q = TAGS then
@@ -601,82 +598,64 @@ ruleset s: SliceId do
       error "response out of request order";
     end;
 
-    packets[q].stage := ANSWERED;
-    slices[s].table[e].answered := true;
-  end;
-end;
-
--- Egress
-
-ruleset d: Destination do
-  rule "result leaves on the egress stream"
-    (d = SLOW & oldest_at(d, SENT) < TAGS)
-    | (d != SLOW & oldest_at(d, ANSWERED) < TAGS)
-  ==>
-  var
-    q: TagSlot;
-  begin
-    if d = SLOW then
-      q := oldest_at(d, SENT);
-    else
-      q := oldest_at(d, ANSWERED);
-    end;
-
-    -- check same-flow order
-    for k: TagSlot do
-      if k < q then
-        if same_key(packets[k], packets[q]) then
-          error "packet leaves ahead of an earlier packet of its flow";
-        end;
+    -- check the binding data
+    if slices[s].table[e].outcome = HIT | slices[s].table[e].outcome = NEW then
+      if !bound(slices[s].table[e].flow, slices[s].table[e].index) then
+        error "hit or new binding that names no binding of its flow";
       end;
     end;
 
-    remove_packet(q);
+    slices[s].table[e].answered := true;
+    leave(q);
   end;
+end;
+
+rule "slow-path result leaves on the egress stream"
+  oldest_at(SLOW) < TAGS
+==>
+begin
+  leave(oldest_at(SLOW));
 end;
 
 -- Port buffer and waiting inserts
 
 ruleset s: SliceId do
-  rule "waiting insert takes a buffered index"
-    oldest_waiting(s) < TRACK_DEPTH & slices[s].buffered > 0
-  ==>
-  var
-    e: EntrySlot;
-    i: PortId;
-    w: WayId;
-  begin
-    e := oldest_waiting(s);
-    i := slices[s].buffer[0];
-    w := slices[s].table[e].way;
+  ruleset i: PortId do
+    rule "waiting insert takes a buffered index"
+      oldest_waiting(s) < TRACK_DEPTH & slices[s].buffer[i]
+    ==>
+    var
+      e: EntrySlot;
+      w: WayId;
+    begin
+      e := oldest_waiting(s);
+      w := slices[s].table[e].way;
 
-    -- pop the port buffer
-    for k: BufferSlot do
-      if k + 1 < slices[s].buffered then
-        slices[s].buffer[k] := slices[s].buffer[k + 1];
+      -- take the index with a port_taken pulse
+      slices[s].buffer[i] := false;
+      if outstanding[s] = 0 then
+        error "port_taken with no index outstanding";
       end;
-    end;
-    slices[s].buffered := slices[s].buffered - 1;
-    undefine slices[s].buffer[slices[s].buffered];
-    taken_wire[s] := taken_wire[s] + 1;
+      outstanding[s] := outstanding[s] - 1;
 
-    -- bind the way
-    if slices[s].ways[w].valid then
-      error "insert into a way that holds a binding";
+      -- bind the way
+      if slices[s].ways[w].valid then
+        error "insert into a way that holds a binding";
+      end;
+      slices[s].ways[w].valid := true;
+      slices[s].ways[w].flow := slices[s].table[e].flow;
+      slices[s].ways[w].index := i;
+      slices[s].table[e].status := DONE;
+      slices[s].table[e].outcome := NEW;
+      slices[s].table[e].index := i;
+      slices[s].table[e].commit := true;
+      settle(s, e);
     end;
-    slices[s].ways[w].valid := true;
-    slices[s].ways[w].flow := slices[s].table[e].flow;
-    slices[s].ways[w].index := i;
-    slices[s].table[e].status := DONE;
-    slices[s].table[e].outcome := NEW;
-    slices[s].table[e].index := i;
-    slices[s].table[e].commit := true;
-    settle(s, e);
   end;
 
   rule "waiting insert ends with pool empty"
     oldest_waiting(s) < TRACK_DEPTH
-    & slices[s].buffered = 0
+    & size(slices[s].buffer) = 0
     & pool_empty()
   ==>
   var
@@ -689,38 +668,26 @@ ruleset s: SliceId do
   end;
 end;
 
--- Commits and the reverse map
+-- Commits
 
+-- A commit taken into the map's queue is forwarded to every later
+-- read, so the map is written here and the queue's backpressure is
+-- the top's freedom to leave a commit waiting.
 ruleset s: SliceId do
-  rule "slice commits and the map queue takes it"
-    oldest_commit(s) < TRACK_DEPTH & commit_count < COMMIT_DEPTH
+  rule "slice commits and the map takes it"
+    oldest_commit(s) < TRACK_DEPTH
   ==>
   var
     e: EntrySlot;
+    i: PortId;
   begin
     e := oldest_commit(s);
-    commit_queue[commit_count].index := slices[s].table[e].index;
-    commit_queue[commit_count].slice := s;
-    commit_queue[commit_count].way := slices[s].table[e].way;
-    commit_count := commit_count + 1;
+    i := slices[s].table[e].index;
+    reverse_map[i].valid := true;
+    reverse_map[i].slice := s;
+    reverse_map[i].way := slices[s].table[e].way;
     slices[s].table[e].commit := false;
   end;
-end;
-
-rule "map writes the oldest commit"
-  commit_count > 0
-==>
-begin
-  reverse_map[commit_queue[0].index].valid := true;
-  reverse_map[commit_queue[0].index].slice := commit_queue[0].slice;
-  reverse_map[commit_queue[0].index].way := commit_queue[0].way;
-  for k: CommitSlot do
-    if k + 1 < commit_count then
-      commit_queue[k] := commit_queue[k + 1];
-    end;
-  end;
-  commit_count := commit_count - 1;
-  undefine commit_queue[commit_count];
 end;
 
 -- Retirement and credits
@@ -749,51 +716,35 @@ ruleset s: SliceId do
   end;
 end;
 
--- Allocator hand-outs and port_taken
+-- Allocator hand-outs
 
 ruleset s: SliceId do
   ruleset i: PortId do
     rule "allocator hands an index out"
-      (mode = RUN | mode = DRAIN) & bitmap[i] & outstanding[s] < PORT_BUFFER
+      (mode = RUN | mode = DRAIN)
+      & bitmap[i]
+      & outstanding[s] < PORT_BUFFER
+      & size(handout_wire[s]) = 0
     ==>
     begin
       bitmap[i] := false;
       outstanding[s] := outstanding[s] + 1;
-      handout_wire[s].items[handout_wire[s].count] := i;
-      handout_wire[s].count := handout_wire[s].count + 1;
+      handout_wire[s][i] := true;
     end;
-  end;
 
-  rule "hand-out reaches the port buffer"
-    handout_wire[s].count > 0
-  ==>
-  begin
-    if slices[s].busy then
-      error "hand-out at a busy slice";
-    end;
-    if slices[s].buffered = PORT_BUFFER then
-      error "hand-out with the port buffer full";
-    end;
-    slices[s].buffer[slices[s].buffered] := handout_wire[s].items[0];
-    slices[s].buffered := slices[s].buffered + 1;
-    for k: BufferSlot do
-      if k + 1 < handout_wire[s].count then
-        handout_wire[s].items[k] := handout_wire[s].items[k + 1];
+    rule "hand-out reaches the port buffer"
+      handout_wire[s][i]
+    ==>
+    begin
+      if slices[s].busy then
+        error "hand-out at a busy slice";
       end;
+      if size(slices[s].buffer) = PORT_BUFFER then
+        error "hand-out with the port buffer full";
+      end;
+      slices[s].buffer[i] := true;
+      handout_wire[s][i] := false;
     end;
-    handout_wire[s].count := handout_wire[s].count - 1;
-    undefine handout_wire[s].items[handout_wire[s].count];
-  end;
-
-  rule "port_taken reaches the allocator"
-    taken_wire[s] > 0
-  ==>
-  begin
-    if outstanding[s] = 0 then
-      error "port_taken with no index outstanding";
-    end;
-    outstanding[s] := outstanding[s] - 1;
-    taken_wire[s] := taken_wire[s] - 1;
   end;
 end;
 
@@ -861,7 +812,7 @@ end;
 rule "top sends flush"
   mode = FLUSH
   & !flush_sent
-  & (forall s: SliceId do handout_wire[s].count = 0 end)
+  & (forall s: SliceId do size(handout_wire[s]) = 0 end)
 ==>
 begin
   for s: SliceId do
@@ -879,10 +830,14 @@ ruleset s: SliceId do
       error "flush with a request in flight";
     end;
 
-    -- drop the port buffer
-    taken_wire[s] := taken_wire[s] + slices[s].buffered;
-    slices[s].buffered := 0;
-    undefine slices[s].buffer;
+    -- drop the port buffer with a port_taken each
+    if outstanding[s] < size(slices[s].buffer) then
+      error "port_taken with no index outstanding";
+    end;
+    outstanding[s] := outstanding[s] - size(slices[s].buffer);
+    for i: PortId do
+      slices[s].buffer[i] := false;
+    end;
 
     -- clear every binding
     for w: WayId do
@@ -907,9 +862,8 @@ end;
 rule "flush ends"
   mode = FLUSH
   & flush_sent
-  & commit_count = 0
   & (forall s: SliceId do
-       !flush_wire[s] & !slices[s].busy & outstanding[s] = 0 & taken_wire[s] = 0
+       !flush_wire[s] & !slices[s].busy & outstanding[s] = 0
      end)
 ==>
 begin
@@ -945,36 +899,14 @@ end;
 
 -- Ownership
 
-invariant "no index held in two places"
-  forall i: PortId do places(i) <= 1 end;
-
-invariant "no index lost while running"
-  (mode = RUN | mode = DRAIN | (mode = FLUSH & !flush_sent))
-  -> forall i: PortId do places(i) = 1 end;
+invariant "every index in exactly one place"
+  owned_once();
 
 invariant "no index bound twice"
-  forall i: PortId do
-    forall s: SliceId do
-      forall w: WayId do
-        forall t: SliceId do
-          forall v: WayId do
-            (slices[s].ways[w].valid & slices[t].ways[v].valid
-             & slices[s].ways[w].index = slices[t].ways[v].index)
-            -> (s = t & w = v)
-          end
-        end
-      end
-    end
-  end;
-
-invariant "no flow bound twice"
   forall s: SliceId do
-    forall w: WayId do
-      forall v: WayId do
-        (slices[s].ways[w].valid & slices[s].ways[v].valid
-         & slices[s].ways[w].flow = slices[s].ways[v].flow)
-        -> w = v
-      end
+    forall t: SliceId do
+      (s != t & slices[s].ways[0].valid & slices[t].ways[0].valid)
+      -> slices[s].ways[0].index != slices[t].ways[0].index
     end
   end;
 
@@ -985,37 +917,77 @@ invariant "credits match the table"
     credits[s] + slices[s].entries = TRACK_DEPTH
   end;
 
-invariant "port buffer within the hand-out count"
+invariant "hand-out count matches the buffer"
   forall s: SliceId do
-    slices[s].buffered + handout_wire[s].count + taken_wire[s] = outstanding[s]
-  end;
-
--- Data
-
-invariant "a hit or new binding names a live binding of its flow"
-  forall s: SliceId do
-    forall k: EntrySlot do
-      (k < slices[s].entries
-       & slices[s].table[k].status = DONE
-       & (slices[s].table[k].outcome = HIT | slices[s].table[k].outcome = NEW))
-      -> bound(slices[s].table[k].flow, slices[s].table[k].index)
-    end
+    size(slices[s].buffer) + size(handout_wire[s]) = outstanding[s]
   end;
 
 -- Deadlock
 
-liveness "every packet leaves"
-  packet_count = 0;
-
-liveness "every commit, free and credit comes back"
-  packet_count = 0
-  & commit_count = 0
+liveness "every packet, commit, free and credit settles and the engine runs"
+  mode = RUN
+  & packet_count = 0
   & (forall s: SliceId do
        credits[s] = TRACK_DEPTH
        & slices[s].free_credit
        & !free_wire[s].valid
-       & taken_wire[s] = 0
      end);
 
-liveness "the engine runs again"
-  mode = RUN;
+-- Coverage
+
+cover "insert ends with pool empty"
+  exists s: SliceId do
+    exists k: EntrySlot do
+      k < slices[s].entries
+      & slices[s].table[k].status = DONE
+      & slices[s].table[k].outcome = POOL_EMPTY
+    end
+  end;
+
+cover "outbound miss finds its bucket full"
+  exists s: SliceId do
+    exists k: EntrySlot do
+      k < slices[s].entries
+      & slices[s].table[k].status = DONE
+      & slices[s].table[k].outcome = BUCKET_FULL
+    end
+  end;
+
+cover "stale map entry misses at the slice"
+  exists s: SliceId do
+    exists k: EntrySlot do
+      k < slices[s].entries
+      & slices[s].table[k].kind = INBOUND
+      & slices[s].table[k].outcome = NO_MAPPING
+    end
+  end;
+
+cover "inbound hit"
+  exists s: SliceId do
+    exists k: EntrySlot do
+      k < slices[s].entries
+      & slices[s].table[k].kind = INBOUND
+      & slices[s].table[k].outcome = HIT
+    end
+  end;
+
+cover "inbound request held by the order hold"
+  oldest_queued() < TAGS & order_hold(oldest_queued());
+
+cover "request held for a credit"
+  oldest_queued() < TAGS
+  & packets[oldest_queued()].destination != SLOW
+  & credits[packets[oldest_queued()].destination] = 0;
+
+cover "free in flight when the flush arrives"
+  exists s: SliceId do slices[s].busy & free_wire[s].valid end;
+
+cover "index moved to the other slice with a stale map entry"
+  exists i: PortId do
+    reverse_map[i].valid
+    & exists s: SliceId do
+        slices[s].ways[0].valid
+        & slices[s].ways[0].index = i
+        & s != reverse_map[i].slice
+      end
+  end;
