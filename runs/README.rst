@@ -402,6 +402,15 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - not recorded
+   * - :doc:`drc_1`
+     - nat64_slice
+     - final, supply via1 pads widened
+     - 0.0
+     - 0.0
+     - 4.0
+     - 0
+     - 0
+     - 4,943
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
