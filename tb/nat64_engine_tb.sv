@@ -362,22 +362,41 @@ module nat64_engine_tb;
   endfunction
 
   // Make a flow whose key falls in a slice and bucket (-1 for any)
+  // The CRC is affine in the key bits, so the port is walked in Gray-code
+  // order from a random start and the CRC follows with one XOR a step.
   function automatic flow_t make_flow(int protocol, int slice = -1, int bucket = -1);
     flow_t flow;
-    key_t key;
+    logic [15:0] step [16];
+    logic [15:0] base;
+    logic [15:0] crc;
+    int bit_number;
     flow.address = random_address();
     flow.protocol = protocol;
     flow.remote = 32'h0A00_0000 | 32'($urandom_range(32'hFFFFFF));
     flow.remote_port = 16'($urandom_range(1, 65535));
+    flow.port = 16'($urandom_range(1024, 65535));
+    base = crc16('0);
+    for (int k = 0; k < 16; k++) begin
+      step[k] = crc16(key_t'(1) << (2 + k)) ^ base;
+    end
     forever begin
-      flow.port = 16'($urandom_range(1024, 65535));
-      key = flow_key(flow);
-      if ((slice < 0 || key_slice(key) == slice) && (bucket < 0 || key_bucket(key) == bucket)) begin
-        break;
+      crc = crc16(flow_key(flow));
+      for (int i = 1; i <= 65536; i++) begin
+        if ((slice < 0 || int'(crc[1:0]) == slice) && (bucket < 0 || int'(crc[9:2]) == bucket) && flow.port >= 16'd1024) begin
+          if (crc != crc16(flow_key(flow))) begin
+            report_error("the stepped flow CRC differs from crc16 of the key");
+          end
+          return flow;
+        end
+        bit_number = 0;
+        while (bit_number < 15 && ((i >> bit_number) & 1) == 0) begin
+          bit_number++;
+        end
+        flow.port[bit_number] = ~flow.port[bit_number];
+        crc = crc ^ step[bit_number];
       end
       flow.address[31:0] = $urandom();
     end
-    return flow;
   endfunction
 
   function automatic int random_protocol();
@@ -501,6 +520,21 @@ module nat64_engine_tb;
       end
     end
     progress("counters checked");
+  endtask
+
+  // Read one counter in mid-traffic and hold it to the model's bounds over the read
+  task automatic check_counter(int number, string when);
+    logic [31:0] value;
+    longint low_start;
+    longint high_start;
+    longint low_end;
+    longint high_end;
+    u_sb.counter_bounds(number, low_start, high_start);
+    read_register(ADDRESS_COUNTER + 12'(4 * number), value);
+    u_sb.counter_bounds(number, low_end, high_end);
+    if (longint'(value) < low_start || longint'(value) > high_end) begin
+      report_error($sformatf("counter %0d reads %0d %s, expected %0d to %0d", number, value, when, low_start, high_end));
+    end
   endtask
 
   // Clear every counter while the engine is quiet
@@ -701,6 +735,16 @@ module nat64_engine_tb;
     $display("FIGURE headers_per_kcycle %.1f", figure);
     $display("FIGURE tracking_depth %0d", TRACK_DEPTH);
     $display("FIGURE cycles %0d", window);
+    check_throughput(figure, "workload");
+  endtask
+
+  // Hold a measured figure to the throughput clause
+  task automatic check_throughput(real figure, string what);
+    real floor;
+    floor = (TRACK_DEPTH >= 7) ? 950.0 : 900.0;
+    a_throughput: assert (figure >= floor)
+      else report_error($sformatf("assertion a_throughput: %s sustained %.1f headers per 1000 cycles, below %.0f", what,
+                                  figure, floor));
   endtask
 
   // Inbound-heavy mix: 75% inbound, 10% new
@@ -712,6 +756,7 @@ module nat64_engine_tb;
     measure_mix(1500, 6000, 10, 75, figure);
     drain();
     $display("FIGURE inbound_heavy_headers_per_kcycle %.1f", figure);
+    check_throughput(figure, "75% inbound at 10% new");
   endtask
 
   // ------------------------------------------------------------------
@@ -1021,6 +1066,7 @@ module nat64_engine_tb;
     flow_t flow;
     flow_t word_flows [$];
     flow_t burst [$];
+    flow_t hot [$];
     int latency_new;
     int latency_hit;
     int latency_in;
@@ -1125,6 +1171,116 @@ module nat64_engine_tb;
       report_error($sformatf("%0d of 40 replies to the burst were translated", u_sb.inbound_translated - mark));
     end
 
+    // Same-word inserts with a pass operation between them, and insert bursts
+    // held behind hits so that their writes queue (R1, R4). The rounds move
+    // the pattern over every table entry.
+    progress("same-word inserts around pass operations, insert bursts behind hits");
+    for (int slice = 0; slice < 4; slice++) begin
+      hot.delete();
+      burst.delete();
+      for (int i = 0; i < 8; i++) begin
+        hot.push_back(make_sparse_flow(6, slice));
+        send(outbound_beat(hot[i]));
+      end
+      drain();
+      for (int round = 0; round < 24; round++) begin
+        bucket = fresh_bucket(slice);
+        for (int i = 0; i < 2; i++) begin
+          flow = make_flow(random_protocol(), slice, bucket);
+          burst.push_back(flow);
+          send(outbound_beat(flow), (i == 0) ? 0 : round % 4);
+          if (i == 0) begin
+            send(keyed_slow_outbound(hot[round % 8], round % 4));
+          end
+        end
+        if (round % 2 == 1) begin
+          for (int i = 0; i < 3; i++) begin
+            flow = make_sparse_flow(random_protocol(), slice);
+            burst.push_back(flow);
+            send(outbound_beat(flow));
+          end
+          for (int i = 0; i < 6; i++) begin
+            send(outbound_beat(hot[(round + i) % 8]));
+          end
+        end
+        wait_core(12 + round % 5);
+      end
+      drain();
+      wait_core(COMMIT_WAIT);
+      foreach (burst[i]) begin
+        index = flow_index(burst[i]);
+        if (index < 0) begin
+          report_error($sformatf("new flow %0d of the rounds in slice %0d has no binding", i, slice));
+        end else begin
+          send(outbound_beat(burst[i]));
+          send(inbound_beat(burst[i], index));
+        end
+      end
+      drain();
+      foreach (burst[i]) begin
+        flows.push_back(burst[i]);
+      end
+    end
+
+    // Commits under backpressure (second review, case 5). In each round four
+    // new flows of other slices fill the reverse map's commit queue, and
+    // replies keep its port busy, while three new flows of one slice wait to
+    // commit, the last two with eight replies of that slice between them. The
+    // rounds move the pattern over every table entry, and every new flow is
+    // answered later.
+    progress("commits held back by inbound reads");
+    for (int slice = 0; slice < 4; slice++) begin
+      hot.delete();
+      word_flows.delete();
+      burst.delete();
+      for (int i = 0; i < 8; i++) begin
+        hot.push_back(make_sparse_flow(random_protocol(), slice));
+        send(outbound_beat(hot[i]));
+      end
+      for (int i = 0; i < 24; i++) begin
+        word_flows.push_back(make_sparse_flow(random_protocol(), (slice + 1 + i % 3) % 4));
+        send(outbound_beat(word_flows[i]));
+      end
+      drain();
+      wait_core(COMMIT_WAIT);
+      for (int round = 0; round < 12; round++) begin
+        send(inbound_beat(hot[round % 8], flow_index(hot[round % 8])));
+        for (int i = 0; i < 4; i++) begin
+          flow = make_sparse_flow(random_protocol(), (slice + 1 + i % 3) % 4);
+          burst.push_back(flow);
+          send(outbound_beat(flow));
+        end
+        flow = make_sparse_flow(random_protocol(), slice);
+        burst.push_back(flow);
+        send(outbound_beat(flow));
+        for (int k = 0; k < 2; k++) begin
+          flow = make_sparse_flow(random_protocol(), slice);
+          burst.push_back(flow);
+          send(outbound_beat(flow));
+          for (int i = 0; i < ((k == 0) ? 24 : 30); i++) begin
+            if (k == 0 && i % 3 == 0) begin
+              send(inbound_beat(hot[i / 3], flow_index(hot[i / 3])));
+            end else begin
+              send(inbound_beat(word_flows[(round + i) % 24], flow_index(word_flows[(round + i) % 24])));
+            end
+          end
+        end
+        wait_core(30);
+      end
+      drain();
+      wait_core(COMMIT_WAIT);
+      foreach (burst[i]) begin
+        index = flow_index(burst[i]);
+        if (index < 0) begin
+          report_error($sformatf("new flow %0d of the commit rounds of slice %0d has no binding", i, slice));
+        end else begin
+          send(inbound_beat(burst[i], index));
+        end
+        flows.push_back(burst[i]);
+      end
+      drain();
+    end
+
     // Colliding responses of two slices with a toggling ready (R2)
     progress("colliding responses under a toggling out_tready");
     u_sink.set_mode(1, 50);
@@ -1195,6 +1351,7 @@ module nat64_engine_tb;
   task automatic test_pool();
     flow_t flow;
     flow_t movers [$];
+    flow_t busy [$];
     int index;
     int moved;
     longint mark;
@@ -1254,12 +1411,17 @@ module nat64_engine_tb;
     end
     check_counters();
 
-    // Every index comes back, with movers in slice 0 that expire sooner
+    // Every index comes back, with movers and two busy flows in slice 0
     progress("all indices come back");
-    for (int i = 0; i < 8; i++) begin
+    set_timeouts(63, 63);
+    for (int i = 0; i < 4; i++) begin
       flow = make_flow(17, 0);
       movers.push_back(flow);
       send(outbound_beat(flow));
+    end
+    for (int i = 0; i < 2; i++) begin
+      busy.push_back(make_flow(6, 0));
+      send(outbound_beat(busy[i]));
     end
     for (int i = 0; i < 280; i++) begin
       flow = make_flow(6, i % 4);
@@ -1275,42 +1437,54 @@ module nat64_engine_tb;
     end
     check_pool_full(256, "after the pool came back");
 
-    // Inbound packets of the movers while their indices move (second review, case 6)
-    progress("inbound packets while indices move between slices, out_tready mostly low");
+    // Age the movers out: a hit under a UDP timeout of one tick shortens their life
+    set_timeouts(63, 1);
     foreach (movers[i]) begin
       mover_index.push_back(flow_index(movers[i]));
+      send(outbound_beat(movers[i]));
     end
-    u_sink.set_mode(1, 25);
-    for (int t = 0; t < 8 * 1024; t += 8) begin
-      wait_core(8);
-      // Send TCP replies, which the UDP movers refuse without a refresh
-      index = mover_index[$urandom_range(mover_index.size() - 1)];
-      if (index >= 0) begin
-        flow = flow_of_key({128'h0, 16'h0, 2'd1});
-        if (u_sb.index_bound(index)) begin
-          flow = flow_of_key(u_sb.key_at(index));
-          flow.protocol = 6;
-        end
-        send(($urandom_range(3) == 0) ? inbound_beat(flow, index, 8'd1) : inbound_beat(flow, index));
-      end
-      if (t % 64 == 0) begin
-        flow = make_flow(6, 1 + (t / 64) % 3);
-        flows.push_back(flow);
-        send(outbound_beat(flow));
-      end
+    drain();
+    wait_core(5 * 1024 + 300);
+
+    // Inbound packets of one index while it moves to another slice (second review, case 6).
+    // With the egress held off and filled by slow-path beats, P1 of each mover index goes
+    // by its stale map entry to slice 0 behind two busy hits, the freed indices are bound
+    // again in slices 1 to 3, and P2 of each index follows once those commits are in.
+    // P2 must wait for P1.
+    progress("inbound packets of indices that move to another slice, egress held off");
+    u_sink.set_mode(2);
+    for (int i = 0; i < 10; i++) begin
+      send(outbound_beat(make_flow(6), 8'd64, 16'h0000, 8'h04));
     end
+    foreach (busy[i]) begin
+      send(outbound_beat(busy[i]));
+    end
+    foreach (movers[i]) begin
+      send(inbound_beat(movers[i], mover_index[i]));
+    end
+    for (int i = 0; i < 3; i++) begin
+      flow = make_sparse_flow(6, 1 + i);
+      flows.push_back(flow);
+      send(outbound_beat(flow));
+    end
+    wait_core(150);
+    foreach (movers[i]) begin
+      flow = movers[i];
+      flow.protocol = 6;
+      send(inbound_beat(flow, mover_index[i]));
+    end
+    wait_core(60);
     u_sink.set_mode(0);
     drain();
     moved = 0;
     foreach (mover_index[i]) begin
-      if (mover_index[i] >= 0 && u_sb.index_bound(mover_index[i]) &&
-          key_slice(u_sb.key_at(mover_index[i])) != 0) begin
+      if (u_sb.index_bound(mover_index[i]) && key_slice(u_sb.key_at(mover_index[i])) != 0) begin
         moved++;
       end
     end
-    progress($sformatf("%0d of 8 mover indices now bound in another slice", moved));
+    progress($sformatf("%0d of 4 mover indices bound again in another slice", moved));
     if (moved == 0) begin
-      report_error("no index moved to another slice, so the order check of moving indices did not run");
+      report_error("no mover index was bound again in another slice, so the order of moving indices went unchecked");
     end
   endtask
 
@@ -1377,6 +1551,7 @@ module nat64_engine_tb;
     int first_index;
     int refreshed_index [$];
     int buckets [$];
+    int bucket;
     longint start;
     real figure;
 
@@ -1398,6 +1573,52 @@ module nat64_engine_tb;
     read_register(ADDRESS_TIMEOUT, value);
     check_tick_rate(3, 3);
     check_tick_rate(1, 4);
+
+    // Aging in every lane of one age word in every slice: bindings keep their
+    // port until they expire and leave within three ticks after
+    progress("aging in every slice");
+    write_register(ADDRESS_TICK_PERIOD, 32'd1);
+    set_timeouts(3, 2);
+    write_register(ADDRESS_COUNTER + 12'(4 * COUNTER_BINDINGS_EXPIRED), 32'h0);
+    refreshed.delete();
+    refreshed_index.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      bucket = 2 * $urandom_range(127);
+      for (int i = 0; i < 8; i++) begin
+        flow = make_flow((i % 2 == 0) ? 17 : 6, slice, bucket + i / 4);
+        refreshed.push_back(flow);
+        send(outbound_beat(flow));
+      end
+    end
+    drain();
+    foreach (refreshed[i]) begin
+      refreshed_index.push_back(flow_index(refreshed[i]));
+    end
+    wait_core(850);
+    check_counter(COUNTER_BINDINGS_EXPIRED, "before the first expiry tick");
+    foreach (refreshed[i]) begin
+      send(outbound_beat(refreshed[i]));
+    end
+    drain();
+    start = core_cycle;
+    foreach (refreshed[i]) begin
+      if (flow_index(refreshed[i]) != refreshed_index[i]) begin
+        report_error($sformatf("flow %0d of slice %0d moved from index %0d to %0d within its timeout", i, i / 8,
+                               refreshed_index[i], flow_index(refreshed[i])));
+      end
+    end
+    for (int protocol = 17; protocol >= 6; protocol -= 11) begin
+      wait_core(((protocol == 17) ? 6 : 7) * 1024 + 300 - int'(core_cycle - start));
+      foreach (refreshed[i]) begin
+        if (refreshed[i].protocol == protocol) begin
+          send(inbound_beat(refreshed[i], refreshed_index[i]));
+        end
+      end
+      drain();
+      check_counter(COUNTER_BINDINGS_EXPIRED, (protocol == 17) ? "after the UDP bindings expired" : "after every binding expired");
+    end
+    refreshed.delete();
+    refreshed_index.delete();
 
     // A short aging run at TICK_PERIOD 2 and a UDP timeout of 2
     progress("aging at TICK_PERIOD 2");
@@ -1581,6 +1802,106 @@ module nat64_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Churn with the pool used up
+
+  // Pick one of the last flows made
+  function automatic int recent_flow(int window);
+    int low;
+    low = (flows.size() > window) ? flows.size() - window : 0;
+    return $urandom_range(low, flows.size() - 1);
+  endfunction
+
+  // New flows come back once after a fixed delay, inside their timeout
+  int revisit_flow [$];
+  longint revisit_due [$];
+
+  // Offer one beat of the churn mix: pairs of new flows in one bucket, some
+  // sent twice back to back, revisits, repeats, replies and keyed slow-path beats
+  task automatic churn_beat(int new_percent);
+    int draw;
+    int choice;
+    int index;
+    int slice;
+    int bucket;
+    flow_t flow;
+    draw = $urandom_range(99);
+    if (revisit_due.size() > 0 && revisit_due[0] <= core_cycle) begin
+      choice = revisit_flow.pop_front();
+      void'(revisit_due.pop_front());
+      index = flow_index(flows[choice]);
+      send((index >= 0 && $urandom_range(1) == 0) ? inbound_beat(flows[choice], index) : outbound_beat(flows[choice]));
+    end else if (flows.size() < 8 || draw < new_percent) begin
+      slice = $urandom_range(3);
+      bucket = $urandom_range(255);
+      for (int pair = 0; pair < 2; pair++) begin
+        flow = make_flow(($urandom_range(3) == 0) ? 6 : 17, slice, bucket);
+        flows.push_back(flow);
+        revisit_flow.push_back(flows.size() - 1);
+        revisit_due.push_back(core_cycle + 400);
+        send(outbound_beat(flow));
+        if ($urandom_range(3) == 0) begin
+          send(outbound_beat(flow));
+        end
+      end
+    end else if (draw < new_percent + 35) begin
+      send(outbound_beat(flows[recent_flow(200)]));
+    end else if (draw < new_percent + 62) begin
+      choice = recent_flow(200);
+      index = flow_index(flows[choice]);
+      if (index >= 0) begin
+        send(inbound_beat(flows[choice], index));
+      end else begin
+        send(outbound_beat(flows[choice]));
+      end
+    end else begin
+      send(keyed_slow_outbound(flows[recent_flow(200)], $urandom_range(3)));
+    end
+  endtask
+
+  task automatic test_churn();
+    int cycles;
+    int new_percent;
+    int index;
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      cycles = 24000;
+    end
+    if (!$value$plusargs("new=%d", new_percent)) begin
+      new_percent = 15;
+    end
+    configure_and_enable(16'h0100, 4, 2, 1);
+    u_sb.strict_aging = 1'b1;
+    u_sb.tolerate_failed_insert = 1'b1;
+    progress("churn with one pool entry used up");
+    for (int phase = 0; phase < cycles / 2000; phase++) begin
+      if (phase % 2 == 0) begin
+        u_sink.set_mode(0);
+      end else begin
+        u_sink.set_mode(1, 60);
+      end
+      for (int i = 0; i < 2000; i++) begin
+        @(posedge core_clk);
+        while (u_source.queue.size() < 3) begin
+          churn_beat(new_percent);
+        end
+      end
+      progress($sformatf("%0d flows, %0d bound, reasons%s", flows.size(), u_sb.bound_count(), reason_summary()));
+    end
+    u_sink.set_mode(0);
+    drain();
+
+    // Revisit every bound flow from both sides
+    for (int i = 0; i < flows.size(); i++) begin
+      index = flow_index(flows[i]);
+      if (index >= 0) begin
+        send(outbound_beat(flows[i]));
+        send(inbound_beat(flows[i], index));
+      end
+    end
+    drain();
+    progress($sformatf("%0d packets decided on their own after an older insert failed", u_sb.tolerated_count));
+  endtask
+
+  // ------------------------------------------------------------------
   // Enable, disable, flush and registers
 
   task automatic test_enable();
@@ -1589,6 +1910,7 @@ module nat64_engine_tb;
     flow_t flow;
     flow_t old_flows [$];
     int index;
+    longint mark;
 
     // Reset values
     progress("register reset values");
@@ -1731,19 +2053,24 @@ module nat64_engine_tb;
       exhaust_slice(slice, 17, 4);
     end
     check_pool_full(256, "mark the quick disable and enable");
+    // The enable written during the drain takes effect once the flush ends, so
+    // in_tready stays low from the disable until the engine runs and no beat
+    // leaves with DISABLED.
+    mark = reasons_left(REASON_DISABLED);
     fork
       run_mix(1000, 30, 30);
       begin
         wait_core(100);
-        u_sb.test_ambiguous = 1'b1;
         write_register(ADDRESS_CTRL, 32'h0);
         write_register(ADDRESS_CTRL, 32'h1);
         wait_status(1, 1'b1, 5000, "running after the quick enable");
-        drain();
-        u_sb.test_ambiguous = 1'b0;
       end
     join
     drain();
+    if (reasons_left(REASON_DISABLED) != mark) begin
+      report_error($sformatf("%0d beats left with DISABLED around an enable written during the drain",
+                             reasons_left(REASON_DISABLED) - mark));
+    end
     flows.delete();
     for (int i = 0; i < 300; i++) begin
       send(mix_beat(100, 0));
@@ -2085,6 +2412,7 @@ module nat64_engine_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "mixed": test_mixed();
+      "churn": test_churn();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -101,7 +101,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=churn"
     ]
   },
   "spec": "doc/interface.rst",
