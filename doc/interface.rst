@@ -417,8 +417,9 @@ index is not bound, or whose map entry is stale, takes the slow path with
 ``NO_MAPPING``.
 
 Two packets of one flow that arrive back to back see each other: the second
-sees the binding that the first made, or the first's failure. A flow never
-gets two bindings.
+sees the binding that the first made. After the first's failure the second
+may fail too, or make the binding once a way or an index is free. A flow
+never gets two bindings.
 
 Index allocation order is free: any free index of an enabled pool entry may
 be given to a new binding.
@@ -698,8 +699,10 @@ Requests that meet on one resource
      - They leave in arrival order.
    * - One flow, new
      - Back-to-back packets
-     - The first makes the binding (or fails), and every later one hits it
-       (or fails the same way, while the first's failure is still in flight).
+     - The first makes the binding (or fails), and every later one hits it.
+       When the first fails, a later one either fails too or, once a way or
+       an index has become free, makes the binding itself. The flow never
+       holds two bindings.
    * - One bucket
      - Inserts, hits and evictions in consecutive cycles
      - Each sees the effect of every earlier one. Responses leave in order.

@@ -198,7 +198,7 @@ core cycles and prints its progress.
        inserts into one bucket word 1 to 4 cycles apart and a fifth flow in
        the bucket; 40 new flows in consecutive cycles over all slices and a
        reply to each; in every slice, pairs of inserts into one bucket word
-       0 to 3 cycles apart with a pass operation between them, and insert
+       2 to 5 cycles apart with a pass operation between them, and insert
        bursts behind hits, repeated over every table entry; new flows of
        every slice whose commits wait behind a full commit queue while
        replies keep the reverse map busy, each answered later; colliding
@@ -474,9 +474,10 @@ Not checked
   credit loop is 11 cycles, so no slice receives more than 10 requests in a
   row and the rule never acts (measured with all traffic on one slice:
   904 beats per 1,000 cycles, runs of 10).
-* Extra holds of the inbound order hold. They only delay packets, and they
-  only matter with 53 or more tags in use, which takes a stalled egress.
-  With ``out_tready`` high at most 15 beats are inside the engine.
+* Holds of the inbound order hold that order does not need. They only delay
+  packets, and the only clause that bounds the delay is the throughput
+  clause, under which at most 15 beats are inside the engine, so a hold tied
+  to one of the higher tags never shows.
 * Tick periods above 1,024 units, which take more than a million cycles
   before the unit count passes 1,023.
 * A random start state in Verilator, which starts the engine from its own
