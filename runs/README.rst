@@ -402,6 +402,24 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - not recorded
+   * - :doc:`ir_1`
+     - nat64_slice
+     - final, new grid
+     - 0.0
+     - 0.0
+     - 3.8
+     - 0
+     - 0
+     - 4,896
+   * - :doc:`ir_1`
+     - nat64_engine
+     - final, new grid
+     - 0.0
+     - 0.0
+     - 10.3
+     - 0
+     - 0
+     - 7,893
    * - :doc:`drc_1`
      - nat64_slice
      - final, supply via1 pads widened

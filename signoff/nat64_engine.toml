@@ -1,5 +1,5 @@
 # Engine top level sign-off
-include = "signoff/nat64_engine.limits.toml"
+include = ["signoff/nat64_engine.limits.toml", "signoff/nat64_engine.bumps.toml"]
 design = "signoff/designs/nat64_engine.json"
 
 # Layout stage under judgement: final, or place for the placed checks

@@ -14,8 +14,27 @@ foreach net {VDD VSS} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getName] eq $supply_pin_layer} {
-          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$layer getName] ne $supply_pin_layer} {
+          continue
+        }
+
+        # Cut a long strap pin into pieces where the level asks for it. The
+        # drop analysis of the level above draws a block's current at the
+        # middle of each pin shape, so a whole strap would take it at one point.
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        set pieces 1
+        if {[info exists supply_pin_piece]} {
+          set pieces [expr {max(1, int(ceil($length / ($supply_pin_piece * $database_units))))}]
+        }
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+          set from [expr {$piece * $length / $pieces}]
+          set to [expr {($piece + 1) * $length / $pieces}]
+          if {$x2 - $x1 >= $y2 - $y1} {
+            lappend kept [list $layer [expr {$x1 + $from}] $y1 [expr {$x1 + $to}] $y2]
+          } else {
+            lappend kept [list $layer $x1 [expr {$y1 + $from}] $x2 [expr {$y1 + $to}]]
+          }
         }
       }
       odb::dbBPin_destroy $bpin
