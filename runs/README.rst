@@ -429,6 +429,24 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 4,943
+   * - :doc:`slice_signoff_3`
+     - nat64_slice
+     - final, sign-off timing (setup +20.7)
+     - 0.0
+     - 0.0
+     - 2.9
+     - 0
+     - 0
+     - 4,894.5
+   * - :doc:`top_signoff_2`
+     - nat64_engine
+     - final, sign-off timing (setup +38.7)
+     - 0.0
+     - 0.0
+     - 1.8
+     - 0
+     - 0
+     - 7,872.6
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
