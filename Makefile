@@ -17,6 +17,7 @@ export SDC_HELPER ?= $(SIGNOFF_HOME)/sdc.tcl
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 .PHONY: all synth place early check-floorplan eqcheck bench signoff model views clean ci \
   early-nat64_slice early-nat64_engine signoff-nat64_slice signoff-nat64_engine ci-design placed-checks
@@ -96,7 +97,7 @@ bench:
 	$(SIGNOFF) run signoff/nat64_engine.toml --only design,bench --out $(BUILD)/nat64_engine/signoff/bench -j $(THREADS)
 
 # Full sign-off, the slice first since the top reads its run
-signoff: signoff-nat64_slice signoff-nat64_engine $(OWN_CHECKS)
+signoff: signoff-nat64_slice signoff-nat64_engine $(OWN_CHECKS) own-check-cases
 
 signoff-nat64_slice: $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
 	$(SIGNOFF) run signoff/nat64_slice.toml -j $(THREADS)

@@ -138,11 +138,13 @@ def cell_models(folder, output):
     return paths + [stub]
 
 
-def simulation_netlist(path, output):
+def simulation_netlist(path, output, index):
     """Copy a netlist with every flavor's cells named as the RVT models."""
     text = open(path).read()
     text = re.sub(r"\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b", r"\1_R", text)
-    copy = os.path.join(output, os.path.basename(path))
+
+    # Number the copies, since both levels' netlists may have one file name
+    copy = os.path.join(output, f"netlist_{index}_{os.path.basename(path)}")
     with open(copy, "w") as handle:
         handle.write(text)
     return copy
@@ -289,7 +291,7 @@ def main():
         with open(bench_path, "w") as handle:
             handle.write(bench(module, width, cycles, clocks, pattern_path))
         models = cell_models(arguments.cell_models, arguments.output)
-        netlists = [simulation_netlist(path, arguments.output) for path in paths]
+        netlists = [simulation_netlist(path, arguments.output, index) for index, path in enumerate(paths)]
         for path in arguments.macro_models:
             support.require_file(path, "macro model")
         file_list = os.path.join(arguments.output, "files.f")
