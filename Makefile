@@ -113,15 +113,37 @@ model:
 	@echo "model: model/protocol/model.mk is missing"; exit 1
 endif
 
-# Hand-off views
-VIEW_FILES ?= $(slice_views) $(foreach level,$(LEVELS),$(foreach mode,func shift,$(BUILD)/$(level)/views/$(level).$(mode).sdc))
+# Hand-off views: each level's final database, DEF, GDS, netlist, parasitics
+# and constraints, and the slice's abstract and timing views
+HANDOFF := $(BUILD)/handoff
+handoff_final = $(foreach suffix,odb def gds v spef,$(HANDOFF)/$(1)/$(1).$(suffix))
+VIEW_FILES ?= $(foreach level,$(LEVELS),$(call handoff_final,$(level)) \
+  $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
+  $(patsubst $(BUILD)/nat64_slice/views/%,$(HANDOFF)/nat64_slice/%,$(slice_views))
 views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) files under $(HANDOFF)"
 
-$(BUILD)/nat64_slice/views/%.sdc: constraints/%.sdc
+$(HANDOFF)/nat64_slice/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/nat64_engine/views/%.sdc: constraints/%.sdc
+$(HANDOFF)/nat64_engine/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/nat64_slice/%: $(BUILD)/nat64_slice/final/% $(BUILD)/nat64_slice/final/nat64_slice.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/nat64_engine/%: $(BUILD)/nat64_engine/final/% $(BUILD)/nat64_engine/final/nat64_engine.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/nat64_slice/%.lib: $(BUILD)/nat64_slice/views/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/nat64_slice/%.lef: $(BUILD)/nat64_slice/views/%.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
