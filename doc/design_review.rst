@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had
-no part in it, each working concrete cases through it. Every finding below
-was worked through the plan, which now carries the fix. The table gives the
+The plan went through two reviews against the requirements, each working
+concrete cases through it. Every finding below was worked through the plan,
+which now carries the fix. The table gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs (see
 :doc:`verification`), model checks by their model (see :doc:`models`).
@@ -130,7 +130,7 @@ First review
      - The A0 flow repairs hold at macro inputs and top-to-slice paths with
        5 ps beyond A0's uncertainty, and data slew to 90 ps. A0 is still
        signed off at its own figures.
-     - Repair margins of the layout flow (runs/slice_route_1); the B0 ECO record, not yet run
+     - Repair margins of the layout flow (runs/slice_route_1), hold and slew of both levels at sign-off (runs/slice_signoff_3, runs/top_signoff_2); the B0 ECO record, not yet run
    * - R14
      - B0's figures, the 90 ps clock-net slew and the macro power for the
        drop analysis were locked nowhere.
@@ -138,14 +138,14 @@ First review
      - Macro power is locked. B0 limits are locked before the ECO starts. A
        project script reads the slew at every clock-tree pin at every corner
        and mode and fails ``make signoff`` above 90 ps.
-     - ``checks/clock_tree.py``, seen to fail on its bad input; the B0 configuration, not yet written
+     - ``checks/clock_tree.py`` on both final layouts (runs/own_checks_1), seen to fail on its bad input; the B0 configuration, not yet written
    * - R15
      - The east slices' common clock ends at the cross, so their top-to-slice
        hold paths see about 25 ps of OCV, not 15.
      - medium
      - East-slice interface paths get a 25 ps hold allowance in the slice's
        port budgets.
-     - ``checks/flat_timing.py`` at FF
+     - ``checks/flat_timing.py`` at FF (runs/own_checks_1)
    * - R16
      - A burst of expiries sends four frees a cycle to one bitmap write
        port. A free with no room is lost and its port leaks.
