@@ -108,16 +108,17 @@ layout-estimate: layout-nat64_slice-groute layout-nat64_engine-groute
 layout: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds) $(slice_views)
 
 # Draw each placed and routed level small enough to keep in the repository
-layout-images: $(foreach level,nat64_slice nat64_engine,$(foreach stage,placed routed,$(IMAGE_FOLDER)/$(level)_$(stage).png))
-image_stage = $(if $(filter routed,$(1)),final,place)
+layout-images: $(foreach level,nat64_slice nat64_engine,$(foreach stage,placed congestion routed,$(IMAGE_FOLDER)/$(level)_$(stage).png))
+image_stage = $(if $(filter routed,$(1)),final,$(if $(filter congestion,$(1)),global_route,place))
 
 define layout_image
 $(IMAGE_FOLDER)/$(1)_$(2).png: $(BUILD)/$(1)/$(call image_stage,$(2))/$(1).def flow/scripts/image.tcl
 	@mkdir -p $$(@D) $(BUILD)/$(1)/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(BUILD) LAYOUT_DEF=$$< LAYOUT_IMAGE=$(BUILD)/$(1)/images/$(2).png \
 	  LAYOUT_IMAGE_RESOLUTION=$(if $(filter nat64_slice,$(1)),0.1,0.2) LAYOUT_IMAGE_WIRING=$(if $(filter routed,$(2)),1,0) \
+	  LAYOUT_IMAGE_CONGESTION=$(if $(filter congestion,$(2)),1,0) \
 	  openroad -exit flow/scripts/image.tcl > $(BUILD)/$(1)/images/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/images/$(2).log; exit 1; }
 	convert $(BUILD)/$(1)/images/$(2).png -resize 50% -colors 64 $$@
 endef
-$(foreach level,nat64_slice nat64_engine,$(foreach stage,placed routed,$(eval $(call layout_image,$(level),$(stage)))))
+$(foreach level,nat64_slice nat64_engine,$(foreach stage,placed congestion routed,$(eval $(call layout_image,$(level),$(stage)))))
