@@ -58,3 +58,18 @@ simulation of all twelve bench runs from four start states, LVS by tracing
 The hold margin of 2.9 ps is thin, since the slice's own paths read a few
 picoseconds worse in the flat timing of the whole engine than alone. The
 flat timing check of the top settles whether it holds there.
+
+.. figure:: ../doc/images/nat64_slice_congestion.png
+   :width: 480
+   :alt: Routing congestion of the slice at global route
+
+   Routing congestion at global route (``make layout-images``). The
+   channels between the bucket macros are busiest at their south ends,
+   where the table's logic meets them. The final global route had no
+   overflow.
+
+.. figure:: ../doc/images/nat64_slice_routed.png
+   :width: 480
+   :alt: The routed slice
+
+   The routed slice, with the age macro upright at the south-west corner.
