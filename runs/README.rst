@@ -447,6 +447,15 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 7,872.6
+   * - :doc:`top_signoff_3`
+     - nat64_engine
+     - final, south-east cut, sign-off timing (setup +45.8)
+     - 0.0
+     - 0.0
+     - 0.4
+     - 0
+     - 0
+     - 8,036.2
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and

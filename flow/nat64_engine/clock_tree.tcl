@@ -26,12 +26,15 @@ set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 # Repair the reset pins' hold as the shift mode times them. In test mode the
 # tester drives each pin with a minimum delay of 0, so its path into the
 # synchronizer's first stage needs hold padding that the functional
-# constraints, which drop the check, would never ask for.
+# constraints, which drop the check, would never ask for. Test mode is freed
+# as well, because the synchronizers then pass each pin straight on to the
+# registers' reset logic, a path that the functional constraints switch off.
 proc add_shift_hold_checks {} {
   global core_outside fabric_outside
+  unset_case_analysis [get_ports test_mode]
   unset_path_exceptions -hold -from [get_ports {core_rst_n fabric_rst_n}]
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
   set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
   set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
-  puts "repair margins: reset pins' hold checked as in the shift mode"
+  puts "repair margins: reset pins' hold checked as in the shift mode, test mode free"
 }

@@ -1,4 +1,4 @@
-# North-east slice's interface repeaters
+# East slices' interface repeaters
 
 # The north-east slice's buses run up the vertical channel and west along
 # the north channel, and the south-east slice's up to the cross and west
@@ -9,19 +9,23 @@
 set turn_buffer BUFx6f_ASAP7_75t_L
 set entry_buffer BUFx6f_ASAP7_75t_L
 set split_slice u_slice1
+set south_split_slice u_slice3
 set split_skip {core_clk scan_*}
 
-# Find the cuts: the corner above the vertical channel, and the north
-# channel's west end at the band's edge
-foreach name {u_slice0 u_slice1} {
+# Find the cuts: the corner above the vertical channel, the north channel's
+# west end at the band's edge, and the vertical channel just below the cross
+foreach name {u_slice0 u_slice1 u_slice2} {
   set box [[$block findInst $name] getBBox]
   set edges($name) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($database_units)}}]
 }
 lassign $edges(u_slice0) northwest_west northwest_south northwest_east northwest_north
 lassign $edges(u_slice1) northeast_west northeast_south northeast_east northeast_north
+lassign $edges(u_slice2) southwest_west southwest_south southwest_east southwest_north
 set north_y [expr {($northwest_north + $die_height) / 2}]
-set turn_place [list [expr {($northwest_east + $northeast_west) / 2}] $north_y]
+set vertical_x [expr {($northwest_east + $northeast_west) / 2}]
+set turn_place [list $vertical_x $north_y]
 set entry_place [list [expr {$northwest_west - 2.0}] $north_y]
+set south_turn_place [list $vertical_x [expr {$southwest_north - 6.0}]]
 
 # Place a repeater at x, y in um from an input net to an output net, a new
 # one unless given, and return the output net
@@ -40,25 +44,32 @@ proc add_repeater {name master place input_net {output_net ""}} {
   return $output_net
 }
 
-# Cut each signal net at the slice's pins twice, in the direction of its
-# data, and keep the repeaters as they are
-set split_count 0
-foreach iterm [[$block findInst $split_slice] getITerms] {
+# Tell whether a slice's pin is on a signal net that a repeater may cut:
+# not a skipped pin, and not tied off
+proc cut_allowed {iterm} {
+  global split_skip
   set pin_name [[$iterm getMTerm] getName]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -glob [lmap pattern $split_skip {string match $pattern $pin_name}] 1] >= 0} {
-    continue
+    return 0
   }
-  set tied 0
   foreach other [$net getITerms] {
     if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
-      set tied 1
+      return 0
     }
   }
-  if {$tied} {
+  return 1
+}
+
+# Cut each north-east net at the slice's pins twice, in the direction of
+# its data, and keep the repeaters as they are
+set split_count 0
+foreach iterm [[$block findInst $split_slice] getITerms] {
+  if {![cut_allowed $iterm]} {
     continue
   }
-  set base [regsub -all {[^A-Za-z0-9_]} "split_$pin_name" _]
+  set net [$iterm getNet]
+  set base [regsub -all {[^A-Za-z0-9_]} "split_[[$iterm getMTerm] getName]" _]
   $iterm disconnect
   if {[$iterm getIoType] eq "INPUT"} {
     set entry_net [add_repeater ${base}_entry $entry_buffer $entry_place $net]
@@ -74,3 +85,26 @@ foreach iterm [[$block findInst $split_slice] getITerms] {
   incr split_count
 }
 puts [format "channel split: %d nets of %s cut at %.1f, %.1f and %.1f, %.1f um" $split_count $split_slice {*}$turn_place {*}$entry_place]
+
+# Cut each south-east input once, in the vertical channel just below the
+# cross. Most of these nets also reach the south-west slice's pins at the
+# same height, so the repairs would put their buffers on both sides of that
+# slice, and the router would join them in the 0.8 um strip at the die's
+# south edge, where no row lies for a further repeater. Cut here, each runs
+# along the horizontal channel, where the repairs can add repeaters. The
+# outputs go to the band at the channel's height and take the channel as
+# they are. A cut near the band would crowd the channel's mouth, where the
+# clock taps and the response skid registers stand.
+set south_count 0
+foreach iterm [[$block findInst $south_split_slice] getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || ![cut_allowed $iterm]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set repeater_name [regsub -all {[^A-Za-z0-9_]} "split_south_[[$iterm getMTerm] getName]" _]
+  $iterm disconnect
+  $iterm connect [add_repeater $repeater_name $turn_buffer $south_turn_place $net]
+  set_dont_touch [get_cells $repeater_name]
+  incr south_count
+}
+puts [format "channel split: %d inputs of %s cut at %.1f, %.1f um" $south_count $south_split_slice {*}$south_turn_place]
