@@ -717,7 +717,11 @@ Requests that meet on one resource
    * - One reverse-map word
      - An inbound read and a commit of a binding in the same word
      - The read sees every commit that entered the map's queue before it.
-       A read that comes before a commit misses with ``NO_MAPPING``.
+       A read that comes before a commit misses with ``NO_MAPPING``,
+       unless the index's earlier entry, still in the map, names the same
+       slice, bucket and way, and the slice already holds the new binding
+       there (an index bound again to the way that it last had). The packet
+       is then translated by the new binding.
    * - One pool index
      - Inbound packets while its binding moves to another slice
      - A later packet waits until every earlier packet of the same index has

@@ -18,7 +18,8 @@ repository. It generates each checker, compiles it with ``-O2 -mcx16``, runs
 it on two threads and fails on any error, on a cover property that is never
 reached, and on a run longer than five minutes. The log of each run, with the
 trace of any error, is written to ``build/model/messages.log`` and
-``build/model/pipeline.log``. ``make model-messages`` and ``make model-pipeline``
+``build/model/pipeline.log`` and ``build/model/pipeline_rtl.log``.
+``make model-messages``, ``make model-pipeline`` and ``make model-pipeline_rtl``
 run one model. The target runs outside CI.
 
 .. list-table:: Results
@@ -44,8 +45,15 @@ run one model. The target runs outside CI.
      - 6,749,025
      - 131 s
      - pass
+   * - pipeline_rtl
+     - as pipeline, in the slice RTL's form (see `Cross-check against the
+       RTL`_)
+     - 1,288,811
+     - 8,392,180
+     - 196 s
+     - pass
 
-Both models also pass their liveness property, and every cover property is
+All three models also pass their liveness property, and every cover property is
 reached. Each model was seen to fail on the weakened rules listed under
 `Counterexamples`_.
 
@@ -501,3 +509,272 @@ Pipeline model
      - An insert waits, and its index arrives in the cycle a hit of another
        flow reaches E. The insert must complete one cycle later, and both
        stamps must hold (neither binding is evicted at the next scan).
+
+Cross-check against the RTL
+---------------------------
+
+The pipeline model was written before the slice RTL. The table below maps each
+of its rules, and each guard or action that stands for a slice mechanism, to
+the lines of ``rtl/slice`` that implement it. Model lines refer to
+``model/protocol/pipeline.m``. The verdict is *exact* when the RTL does what
+the model does, *more* when the RTL adds a condition or does work that the
+model leaves out, and *differs* when the RTL reaches the same property by
+another mechanism. No rule is implemented with less than the model asks. Rules
+1 to 3 and 6 of `Decisions the models forced`_ belong to the top and the
+message model, so they have no row here.
+
+The RTL differs from the model in three of the rules that the model forced.
+It builds the other way of a bucket write at stage E and lets a missing index
+arrive later (rule 10), so it needs no retirement hold for waiting inserts
+(rule 9). It also completes a waiting insert in any cycle and writes its stamp
+later (rule 8). The pass of ``make model`` covers these rules only in the
+model's form. No difference was found that can give a wrong result at the
+slice's ports. The notes give the reason for each, and the cases at the end
+of this section exercise the RTL's own forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule or mechanism
+     - Model lines
+     - RTL lines
+     - Verdict
+     - Note
+   * - Allocation at stage A
+     - 902-936
+     - ``slice_request.sv`` 74-83, ``slice_table.sv`` 141-156,
+       ``slice_entry.sv`` 117-132
+     - more
+     - An evict op takes an idle slot only while no bucket write waits
+       (``slice_aging.sv`` 284), so a queued write gets the slot first. This
+       delays an eviction and changes no outcome.
+   * - At most ``TRACK_DEPTH`` requests and one evict op in the table
+     - 840, 897-899, 905-907, 920-922, 1036-1039
+     - ``slice_table.sv`` 133-139, 212, ``slice_aging.sv`` 192, 265-274
+     - exact
+     - ``credit`` pulses in the cycle after the retirement.
+   * - Overlay of the older entries at stage D
+     - 313-325, 743-766
+     - ``slice_decide.sv`` 135-159, 169-175, ``slice_table.sv`` 185-189,
+       ``slice_update.sv`` 253-255
+     - exact
+     - The RTL overlays the entries of the bucket-match vector and the stage
+       E register. An insert wins over an eviction of the same way instead of
+       the later one winning. This is the same, because an insert claims only
+       a free way and an eviction refuses a touched way.
+   * - Hit, follow, new on the lowest free way, or full
+     - 768-798
+     - ``slice_decide.sv`` 161-180, 291-300
+     - exact
+     - A request behind a finished insert of its key follows it, and stage E
+       makes it a hit with the insert's index and a stamp
+       (``slice_update.sv`` 160, 250-252, 267). The model decides that hit at
+       D. Outcome and stamp are the same.
+   * - Rule 5, a claimed way counts as taken
+     - 313-318, 796-797
+     - ``slice_decide.sv`` 153, 172, 179, ``slice_entry.sv`` 154-159,
+       ``slice_update.sv`` 253
+     - exact
+     - The claim is cleared when the insert fails, as the model drops a
+       failed insert from the overlay.
+   * - Rule 11, a follower takes its leader's outcome as it settles
+     - 549-586
+     - ``slice_decide.sv`` 161-167, ``slice_update.sv`` 144-163,
+       ``slice_entry.sv`` 87-97, 160-163, 232-238
+     - exact
+     - The follower reads the hand-out and failure vectors of the same cycle.
+   * - Rule 12, stamps of followers
+     - 500-507, 514-521, 564-586
+     - ``slice_update.sv`` 160, 267, ``slice_entry.sv`` 160-163
+     - exact
+     -
+   * - Indices go to the oldest waiting insert first
+     - 162-180, 451-466, 587-590
+     - ``slice_update.sv`` 106-142
+     - exact
+     - The oldest waiting insert is picked a cycle ahead.
+   * - Rule 4, a waiting insert reads ``pool_empty`` every cycle
+     - 508-523, 636-639
+     - ``slice_update.sv`` 137, 140, ``slice_entry.sv`` 154-159, 235-238,
+       ``slice_port_buffer.sv`` 79-81
+     - more
+     - Every waiting insert and the insert at stage E fail in the same cycle.
+       The model ends one a cycle, with the same outcomes.
+   * - Rule 8, a waiting insert completes only while stage E is empty
+     - 456-458
+     - ``slice_entry.sv`` 148-153, ``slice_aging.sv`` 129-149, 166-188,
+       ``slice_table.sv`` 125
+     - differs
+     - The insert completes in any cycle. Its stamp is written in the first
+       cycle whose stage E writes none, and the entry does not retire before.
+       Until then the lane is not live, so the scanner cannot nominate it, and
+       an evict op of the bucket sees the entry's touched way. The expiry can
+       only come later, by a few cycles.
+   * - Rule 13, the eviction check at stage D
+     - 799-813
+     - ``slice_decide.sv`` 201-208, 296-300
+     - more
+     - A free way with a live, expired stamp only has its live bit cleared.
+       The model's stamp invariant makes that case unreachable. A failed
+       insert keeps its touched way, which only refuses more evictions.
+   * - Eviction at stage E and the free credit
+     - 646-693
+     - ``slice_update.sv`` 262, 267-275, ``slice_aging.sv`` 286-305
+     - exact
+     -
+   * - An age read that meets a write
+     - 696-706, 825-835, 845
+     - ``slice_aging.sv`` 197-208, 243-258, ``slice_decide.sv`` 205
+     - more
+     - The scanner reads the word again instead of taking the lane as
+       expired. The unknown lane of an evict op is masked by the writer's
+       touched way, as in the model.
+   * - Scanner nomination
+     - 839-853
+     - ``slice_aging.sv`` 190-194, 230-241, 265-281
+     - exact
+     -
+   * - Bucket writes
+     - 708-735
+     - ``slice_writer.sv`` 53-68, 88-98, 121-141
+     - differs
+     - The RTL stages the oldest write whose index and neighbour are known and
+       performs it in any cycle with no read at B, including the cycle of a
+       pass operation. The model performs writes in build order. Within one
+       other-fields word the RTL order is the age order, because a younger
+       write of a word cannot be ready while an older one waits.
+   * - Rule 10, the neighbour way of a write
+     - 182-200, 471-486, 607-622, 655-670
+     - ``slice_decide.sv`` 230-262, 288-290, ``slice_update.sv`` 165-220,
+       ``slice_entry.sv`` 96, 164-166, 239-244
+     - differs
+     - The RTL takes the youngest older writer of the word, chosen at D, and
+       captures the neighbour at E. An index that is still to come names the
+       waiting entry and is filled in by its hand-out, or the way turns invalid
+       when that entry fails. With writes in age order this gives the words
+       that the latest-writer flag gives.
+   * - Rule 9, waiting inserts count as in flight
+     - 855-871
+     - ``slice_table.sv`` 107-131, ``slice_pipeline.sv`` 135-153
+     - differs
+     - The head does not wait for waiting inserts. An insert or eviction
+       waits while a younger entry of its bucket is in stages B to E, a hit
+       while a younger evict op is there, and other entries wait for nobody.
+       A younger entry has taken all it needs from older entries by the end of
+       its stage E, so nothing is lost.
+   * - Other retirement conditions
+     - 861-864
+     - ``slice_table.sv`` 121-126
+     - more
+     - The head also waits for its deferred stamp.
+   * - Commits
+     - 413-424, 491, 627, 864
+     - ``slice_commit.sv`` 166-203, ``slice_entry.sv`` 146, 152, 177-182,
+       ``slice_table.sv`` 126
+     - more
+     - A commit is offered only after its bucket write, oldest first, and held
+       until ``commit_ready``. The model offers it from the completion. The
+       head waits for its commit in both, so a held commit stops the credits.
+   * - Rule 7, responses in request order
+     - 391-411
+     - ``slice_response.sv`` 51-110, ``slice_update.sv`` 277-305
+     - exact
+     - The request at the front is also answered straight from stage E.
+   * - Inbound lookups
+     - not modelled
+     - ``slice_decide.sv`` 191-199
+     - differs
+     - The list of what the pipeline model leaves out says that inbound
+       lookups follow the same overlay, but the RTL does not overlay them. It
+       answers ``NO_MAPPING`` when the named way has an older insert whose
+       write is open, or an older eviction without a later insert, and
+       otherwise checks the bucket that it read. A binding reaches
+       the reverse map only after its write, so no bound index is missed.
+   * - Pass operations
+     - not modelled
+     - ``slice_table.sv`` 187-188, ``slice_pipeline.sv`` 95,
+       ``slice_writer.sv`` 89
+     - more
+     - A pass operation reads nothing, matches no entry and gives its stage B
+       cycle to a bucket write.
+
+The RTL's forms of rules 8 to 10 are checked by
+``model/protocol/pipeline_rtl.m``, a copy of the pipeline model with the
+slice's write forwarding, write order, deferred stamps, retirement and commit
+rules. It has the same size and properties, except that a binding may be
+without a live stamp while its entry's stamp waits. Each of three weakened
+forms was seen to fail: a write staged before its neighbour's index is known
+and a write built from the bucket read alone both break the bucket data, and a
+writer that retires once no younger entry is at stage E is still named as a
+forward source.
+
+.. list-table:: Cross-check runs
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make model-pipeline``
+     - pass, 1,060,550 states, 6,749,025 rules fired, 137 s
+   * - ``make model-pipeline_rtl``
+     - pass, 1,288,811 states, 8,392,180 rules fired, 196 s, liveness and
+       every cover reached
+   * - Slice unit bench before the cases below, default seed and seeds 2
+       to 9
+     - 17 of 17 tests pass with each seed
+   * - Slice unit bench with the cases below, default seed
+     - 23 of 23 tests pass
+   * - Engine bench (``signoff run`` with ``--only design,bench``)
+     - 16 of 16 items pass
+
+The slice unit testbench (``tb/unit/slice/run.sh``) runs the cases below in
+its cross-check step, each at every delay given, and counts how often each
+of the RTL's own forms was reached. Every form was reached but a commit
+offered ahead of an older one, which the RTL never does. Cycles are counted
+at the slice pins as in `Counterexamples`_, and "hold the eviction" means
+keeping the nominated evict op out of stage A until the step given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Stimulus and check
+   * - 10
+     - Bind flow F1 (TCP, timeout 1 tick) on way 0 of bucket *b*. Stop the
+       allocator and use up the port buffer with new flows of other buckets,
+       so that ``pool_empty`` stays low. Move ``now`` on by 2 ticks and hold
+       the eviction of way 0. Send new flow F0 of bucket *b* in cycle *n*, so
+       that it waits at E from *n*\+5 on way 1. Let the evict op enter A in
+       *n*\+2, *n*\+3 or *n*\+4, and restart the allocator 0 to 8 cycles
+       later, so that the evict op's neighbour waits for F0's index. F0 must be
+       a new binding on way 1, one free must name F1's index, way 0 must be
+       invalid and way 1 valid in ``u_oth01``, a later packet of F0 must hit
+       and one of F1 must bind again.
+   * - 9
+     - Flush with the allocator stopped and hand out exactly one index. Send
+       new flows F1 and F0 of one bucket in *n* and *n*\+1 (also *n*\+2 and
+       *n*\+3). Keep the allocator stopped for 0 to 12 cycles, so that F1 is
+       answered, written, committed and retired while F0 waits. Both must be
+       new bindings on ways 0 and 1, both ways valid in the memory, and later
+       packets of both must hit.
+   * - 8
+     - Bind flow H of bucket *b* with both timeouts at 2 and ``now`` at 0, then
+       stop the allocator and use up the port buffer. Send new flow N of
+       bucket *b* (also of the bucket that shares *b*'s age word) in *n* and
+       hits of H in *n*\+1 to *n*\+6. Restart the allocator 0 to 7 cycles after
+       the last hit. At some of these delays N takes its index in a cycle in
+       which a hit of H writes its stamp at E. Both stamps must read live with
+       expiry 2, and no free may come in 300 cycles at ``now`` = 1.
+   * - 11
+     - Flush with the allocator stopped. Send two packets of one new flow in
+       *n* and *n*\+1 (also *n*\+2), and 0 to 8 cycles later empty the pool, so
+       that the leader fails in the cycle that the follower is at E. Both must
+       end with ``POOL_EMPTY``, with no valid way, no stamp and no commit.
+       If the allocator is restarted instead of the pool being emptied, the
+       leader must be a new binding and the follower a hit with the same
+       index.
+   * - Inbound
+     - Bind a flow (TCP, timeout 1 tick) and let its binding expire. Send an
+       inbound lookup of its index, bucket and way 1 to 3 cycles before and 0
+       to 3 cycles after the evict op enters A. A lookup ahead of the evict op
+       must hit, and the evict op must then free nothing. A lookup behind it
+       must end with ``NO_MAPPING``, and the binding must be freed.

@@ -5,7 +5,7 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 2
 MODEL_LIMIT := 300
 MODEL_CC ?= cc
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline pipeline_rtl
 MODEL_CHECKERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 
 .PHONY: model $(addprefix model-,$(MODEL_NAMES))

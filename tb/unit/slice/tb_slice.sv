@@ -103,6 +103,7 @@ module tb_slice;
   int          commit_mode = 0;
   int          response_mode = 0;
   int          free_ack_delay = 2;
+  int          grant_limit = -1;
 
   // Top-side model state
   int          credits = TRACK_DEPTH;
@@ -248,9 +249,12 @@ module tb_slice;
   // Port allocator with five indices outstanding at most
   always @(negedge clk) begin
     port_valid <= 1'b0;
-    if (rst_n && allocator_on && !busy && outstanding < BUFFER_DEPTH && pool.size() > 0) begin
+    if (rst_n && allocator_on && grant_limit != 0 && !busy && outstanding < BUFFER_DEPTH && pool.size() > 0) begin
       port_valid <= 1'b1;
       port_index <= pool[0];
+      if (grant_limit > 0) begin
+        grant_limit--;
+      end
     end
   end
 
@@ -771,6 +775,7 @@ module tb_slice;
   endtask
 
   `include "tb_slice_tests.svh"
+  `include "tb_slice_crosscheck.svh"
 
   // Run the tests
   initial begin
@@ -794,6 +799,7 @@ module tb_slice;
     test_flush_eviction();
     test_stray_stamp();
     test_response_backpressure();
+    test_crosscheck();
     test_random();
     drain();
     $display("checked %0d responses, %0d new bindings, %0d commits, %0d frees, longest latency %0d", checks, new_seen, commits_seen, frees_seen, max_latency);
