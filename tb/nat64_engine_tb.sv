@@ -1833,6 +1833,14 @@ module nat64_engine_tb;
     end else if (flows.size() < 8 || draw < new_percent) begin
       slice = $urandom_range(3);
       bucket = $urandom_range(255);
+
+      // Aim half of the pairs at the bucket of an older flow, whose binding
+      // may be expiring or evicted just then
+      if (flows.size() >= 8 && $urandom_range(1) == 0) begin
+        choice = recent_flow(600);
+        slice = key_slice(flow_key(flows[choice]));
+        bucket = key_bucket(flow_key(flows[choice]));
+      end
       for (int pair = 0; pair < 2; pair++) begin
         flow = make_flow(($urandom_range(3) == 0) ? 6 : 17, slice, bucket);
         flows.push_back(flow);
@@ -1866,7 +1874,7 @@ module nat64_engine_tb;
       cycles = 24000;
     end
     if (!$value$plusargs("new=%d", new_percent)) begin
-      new_percent = 15;
+      new_percent = 30;
     end
     configure_and_enable(16'h0100, 4, 2, 1);
     u_sb.strict_aging = 1'b1;

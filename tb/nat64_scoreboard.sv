@@ -96,6 +96,7 @@ module nat64_scoreboard
   binding_t binding_at [int];
   int index_of [key_t];
   int bucket_members [1024][$];
+  longint removed_at [1024][$];
 
   // Event counts for the counter registers
   longint count [COUNTERS];
@@ -111,7 +112,7 @@ module nat64_scoreboard
   // counts those cases instead of failing on them.
   bit tolerate_failed_insert = 1'b0;
   longint tolerated_count = 0;
-  longint pool_empty_taken [1024][$];
+  longint pool_empty_left [1024][$];
 
   // Statistics for the tests
   int latency_limit = 0;
@@ -176,6 +177,7 @@ module nat64_scoreboard
     index_of.delete();
     for (int i = 0; i < 1024; i++) begin
       bucket_members[i].delete();
+      removed_at[i].delete();
     end
   endfunction
 
@@ -267,6 +269,12 @@ module nat64_scoreboard
         bucket_members[slot].delete(i);
         break;
       end
+    end
+
+    // Note when the binding was last known, since the engine may have held it until then
+    removed_at[slot].push_back(cycle);
+    if (removed_at[slot].size() > 4) begin
+      void'(removed_at[slot].pop_front());
     end
     index_of.delete(binding.key);
     binding_at.delete(index);
@@ -415,12 +423,14 @@ module nat64_scoreboard
     end
   endfunction
 
-  // Count the inserts of a bucket that failed for want of an index shortly before a packet
+  // Count the inserts of a bucket that failed for want of an index while a
+  // packet was in flight. Such an insert may have waited long for an index and
+  // claimed its way all that time.
   function automatic int recent_pool_empty(int slot, longint cycle_in);
     int recent;
     recent = 0;
-    foreach (pool_empty_taken[slot][i]) begin
-      if (cycle_in - pool_empty_taken[slot][i] <= 32) begin
+    foreach (pool_empty_left[slot][i]) begin
+      if (pool_empty_left[slot][i] >= cycle_in) begin
         recent++;
       end
     end
@@ -442,6 +452,13 @@ module nat64_scoreboard
       if (reason == REASON_BUCKET_FULL) begin
         slot = bucket_slot(packet.info.key);
         others = bucket_members[slot].size();
+
+        // Count the bindings that left the model while the packet was in flight
+        foreach (removed_at[slot][i]) begin
+          if (removed_at[slot][i] >= packet.cycle_in) begin
+            others++;
+          end
+        end
         if (others < 4 && tolerate_failed_insert && others + recent_pool_empty(slot, packet.cycle_in) >= 4) begin
           tolerated_count++;
         end else if (others < 4) begin
@@ -622,9 +639,9 @@ module nat64_scoreboard
       end
       last_outcome_by_key[packet.info.key] = '{packet.serial, slow ? reason : 0, index};
       if (slow && reason == REASON_POOL_EMPTY) begin
-        pool_empty_taken[bucket_slot(packet.info.key)].push_back(packet.cycle_in);
-        if (pool_empty_taken[bucket_slot(packet.info.key)].size() > 4) begin
-          void'(pool_empty_taken[bucket_slot(packet.info.key)].pop_front());
+        pool_empty_left[bucket_slot(packet.info.key)].push_back(cycle);
+        if (pool_empty_left[bucket_slot(packet.info.key)].size() > 4) begin
+          void'(pool_empty_left[bucket_slot(packet.info.key)].pop_front());
         end
       end
     end else begin
