@@ -151,12 +151,10 @@ $(HANDOFF)/nat64_slice/%.lef: $(BUILD)/nat64_slice/views/%.lef
 ci: ci-design place eqcheck early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
-# The slice's mutant draw runs in CI. The engine's control score sits on its
-# bar and its bench catches different mutants from run to run, so it is judged
-# by make signoff and listed in signoff/pending until the bench is sharper.
+# Both levels' functional checks, with their mutant draws
 ci-design:
 	$(SIGNOFF) run signoff/nat64_slice.toml --only lock,design,bench,mutants --out $(BUILD)/nat64_slice/signoff/ci -j $(THREADS)
-	$(SIGNOFF) run signoff/nat64_engine.toml --only lock,design,bench --out $(BUILD)/nat64_engine/signoff/ci -j $(THREADS)
+	$(SIGNOFF) run signoff/nat64_engine.toml --only lock,design,bench,mutants --out $(BUILD)/nat64_engine/signoff/ci -j $(THREADS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff

@@ -262,17 +262,18 @@ core cycles and prints its progress.
        enable.
      -
    * - ``+test=churn``
-     - One pool entry kept used up by 24,000 cycles of traffic: pairs of new
-       flows in one bucket, some sent twice back to back, each new flow
-       revisited 400 cycles later, repeats, replies and keyed slow-path
-       beats, with phases of random backpressure, a UDP timeout of 2 and a
-       TCP timeout of 4 ticks. Inserts wait for indices that evictions free,
+     - One pool entry kept used up by 24,000 cycles of traffic with 30% new
+       flows: pairs of new flows in one bucket, half of them in the bucket
+       of an older flow that may be expiring, some sent twice back to back,
+       each new flow revisited 400 cycles later, repeats, replies and keyed
+       slow-path beats, with phases of random backpressure, a UDP timeout of
+       2 and a TCP timeout of 4 ticks. Inserts wait for indices that evictions free,
        and inserts into the other way of their word wait on them. Every bound
        flow is revisited from both sides at the end.
      - R1, S1, S3
 
 Every run ends by draining the engine and reading all ten counters, which
-must match the scoreboard's counts. The twelve runs take about 11 s
+must match the scoreboard's counts. The twelve runs take about 16 s
 together in Verilator.
 
 Figures
@@ -447,6 +448,107 @@ copies of the case files with one digit changed.
      - any
      - case-file cross-check
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules of a level and 20
+more in its control logic, and runs the twelve runs of this testbench
+against each. The slice's draw mutates ``u_slice0`` inside the engine, so
+both levels are judged by the same runs. Every run is repeatable: its random
+numbers come from ``+seed`` (1 when the plusarg is absent), and two draws of
+the same files give every mutant the same verdict, also when two draws run
+at once on a loaded machine. The command may number the mutants of a draw
+differently from one run to the next, so you should compare two draws by the
+change text in ``mutants/mutants.csv`` and never by the mutant's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``nat64_engine``
+     - 27 of 30 (90%, limit 85%)
+     - 14 of 20 (70%, limit 70%)
+   * - ``nat64_slice``
+     - 22 of 30 (73%, limit 85%)
+     - 15 of 20 (75%, limit 70%)
+
+The slice's draw misses its limit for all modules, and it is listed as open
+in ``signoff/pending``. The survivors below are known. Those marked as
+equivalent cannot change anything at the engine's ports. The others need a
+coincidence of table state and timing that the runs do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutated line
+     - Reason it survives
+   * - engine
+     - ``reverse_map.sv:172``, ``~|queue_valid`` stuck at 0 in
+       ``commit_idle``
+     - Equivalent. ``commit_idle`` is read only in the drain, when every tag
+       is free and no inbound read takes the map port, so a queued commit
+       always shows in ``start``, ``word_read`` or ``word_held``.
+   * - engine
+     - ``slice_entry.sv:220``, ``allocate`` stuck at 0 in ``reason``
+       (entry 7 of slice 1)
+     - Equivalent. The entry's outcome and reason are written again at
+       stage E, before any response reads them.
+   * - slice
+     - ``slice_entry.sv:220``, ``allocate`` stuck at 0 in ``neighbor``
+       (entry 3)
+     - Equivalent. The neighbour fields are written again at stage E, before
+       the writer or a younger entry reads them.
+   * - slice
+     - ``slice_sweep.sv:22``, ``sweep_address[7]`` inverted
+     - Equivalent. The sweep visits the same 256 addresses in another order
+       and ends in the same cycle, with the scanner and all traffic at rest.
+   * - slice
+     - ``slice_request.sv:52`` and ``slice_aging.sv:288``, reset of
+       ``request_valid`` and of ``free_valid`` lost
+     - Not visible through the engine. The top resets ``req_valid`` and the
+       allocator one cycle before the slice's reset arrives, so neither
+       register can hold a live value into the slice's reset.
+   * - engine
+     - ``dispatch.sv:183``, bit 0 of ``run_length`` stuck at 0
+     - The credit loop of a slice is 11 cycles at a ``TRACK_DEPTH`` of 10,
+       so no run sends more than 10 requests in a row to one slice (the
+       measured longest run in every test) and the idle-slot rule never acts.
+   * - engine
+     - ``tick_counter.sv:44``, bit 10 of ``units_done`` stuck at 0
+     - Needs a ``TICK_PERIOD`` above 1,024 and more than a million cycles.
+   * - engine
+     - ``order_hold.sv:68``, the index compare of tag 52 stuck at 1
+     - Only delays packets while 53 tags are in flight, which happens only
+       under egress backpressure, where the specification gives no bound.
+   * - engine, slice
+     - ``slice_table.sv:164`` (``older``, entries 0 and 9, and entries 8 and
+       6) and ``slice_age_select.sv:19`` (commit pick, entries 3 and 1)
+     - Each needs two entries nine places apart in the table that wait for
+       the same pick (a commit, a bucket write or an index) with none
+       waiting between them. The runs fill the table but never leave such a
+       pair alone.
+   * - engine, slice
+     - ``slice_update.sv:183`` and ``:184`` (``copied_take``,
+       ``copied_fail``), ``slice_entry.sv:97`` (entries 4 and 10),
+       ``slice_entry.sv:219`` (``neighbor_source`` of entry 1),
+       ``slice_entry.sv:168`` (``write_staged`` of entry 7)
+     - Each needs an insert that waits for an index while another write of
+       the same bucket word is forwarded from it, and a hand-out or failure
+       in one exact cycle. Inserts wait only at the pool's edge, where the
+       churn run hands about 120 indices a slice to waiting inserts, too few
+       to meet these cycles.
+   * - engine, slice
+     - ``slice_entry.sv:137`` (``touched`` of entry 5),
+       ``slice_decide.sv:157`` (``e_older`` for one way) and
+       ``slice_decide.sv:202`` (``stamp[5]``)
+     - Each needs an eviction that reads its stamp just before a hit on the
+       same binding writes it, in one exact cycle. The aging and churn runs
+       race hits with evictions, but the eviction takes the next idle slot,
+       which leaves a window of one or two cycles.
+
 Not checked
 -----------
 
@@ -469,7 +571,9 @@ Not checked
   one's failure is still in flight. The engine does this and the
   specification does not allow it (see the Lookup outcomes and Requests
   that meet on one resource sections), so the run counts these cases and
-  prints the count instead of failing. Every other run checks them.
+  prints the count instead of failing. Such a failure counts while any
+  insert that failed with ``POOL_EMPTY`` was still in flight when the packet
+  arrived. Every other run checks them.
 * The idle-slot rule of dispatch. At a ``TRACK_DEPTH`` of 10 a slice's
   credit loop is 11 cycles, so no slice receives more than 10 requests in a
   row and the rule never acts (measured with all traffic on one slice:
