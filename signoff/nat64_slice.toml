@@ -65,3 +65,11 @@ reason = "the layout swaps in scan flops after the floorplan and stitches the ch
 # Activity from the top's sustained workload
 [power]
 workload = "test=workload"
+
+# Port bench of the slice alone, for the table states that the engine's runs miss
+[[extra_bench]]
+top = "tb_slice_ports"
+files = ["tb/unit/slice/tb_slice_ports.sv"]
+inc = ["tb/unit/slice"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Slice unit testbench
+# Slice unit testbenches
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,20 +9,38 @@ root=$(cd "$here/../../.." && pwd)
 out=${1:-$root/build/unit_slice}
 shift || true
 
-# Build the bench
-echo "building the slice unit bench in $out"
-mkdir -p "$out"
-rm -rf "$out/obj"
-verilator --binary --timing -j "${JOBS:-3}" --timescale 1ns/1ps \
-  -Wno-fatal -Wno-SPECIFYIGN -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-  -I"$here" --top-module tb_slice -F "$here/files.f" \
-  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  --Mdir "$out/obj" -o tb_slice > "$out/build.log" 2>&1 || {
-    grep -i error "$out/build.log"
-    echo "build failed, see $out/build.log"
+# Build one bench from its file list
+build() {
+  local top=$1
+  local list=$2
+  echo "building $top in $out/$top"
+  mkdir -p "$out"
+  rm -rf "$out/$top"
+  verilator --binary --timing -j "${JOBS:-3}" --timescale 1ns/1ps \
+    -Wno-fatal -Wno-SPECIFYIGN -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+    -I"$here" --top-module "$top" -F "$here/$list" \
+    "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    --Mdir "$out/$top" -o "$top" > "$out/$top.build.log" 2>&1 || {
+      grep -i error "$out/$top.build.log"
+      echo "build failed, see $out/$top.build.log"
+      exit 1
+    }
+}
+
+build tb_slice files.f
+build tb_slice_ports ports.f
+
+# Run the white-box bench, then the port bench's runs
+echo "running the slice unit bench"
+"$out/tb_slice/tb_slice" "$@"
+for plusargs in "+test=directed" "+test=random +seed=1" "+test=random +seed=2"; do
+  log="$out/tb_slice_ports.$(echo "$plusargs" | tr -d '+' | tr ' =' ',_').log"
+  echo "running the slice port bench with $plusargs"
+  # shellcheck disable=SC2086
+  "$out/tb_slice_ports/tb_slice_ports" $plusargs "$@" > "$log" 2>&1 || true
+  grep -E "passed|failed|BENCH" "$log"
+  grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL" "$log" || {
+    echo "slice port bench failed with $plusargs, see $log"
     exit 1
   }
-
-# Run it
-echo "running the slice unit bench"
-"$out/obj/tb_slice" "$@"
+done

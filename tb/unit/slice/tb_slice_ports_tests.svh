@@ -1,0 +1,563 @@
+// Tests of the session slice port testbench
+
+  // Wait for a number of frees in all
+  task automatic wait_frees(input int count, input int limit = 3000);
+    int guard = 0;
+    while (frees_seen < count && guard < limit) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= limit) begin
+      fail($sformatf("expected %0d frees, saw %0d", count, frees_seen));
+    end
+  endtask
+
+  // Wait for the slice to ask for an idle slot
+  task automatic wait_slot_want(input int limit = 1000);
+    int guard = 0;
+    while (!slot_want && guard < limit) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= limit) begin
+      fail("the slice never asked for a slot");
+    end
+  endtask
+
+  // Rotate the table by pass ops, so a later request lands on another entry
+  task automatic rotate(input int count);
+    int unsigned id;
+    for (int i = 0; i < count; i++) begin
+      send(OP_PASS, '0, id);
+    end
+    drain();
+  endtask
+
+  // Fill a bucket to four bindings, then expect it full
+  task automatic fill_bucket(input logic [BUCKET_BITS-1:0] bucket);
+    int unsigned id;
+    int unsigned ids[$];
+    int room;
+    room = 4 - bound_in_bucket(bucket);
+    for (int i = 0; i <= room; i++) begin
+      send(OP_OUTBOUND, key_in_bucket(bucket, PROTOCOL_UDP), id);
+      ids.push_back(id);
+    end
+    drain();
+    foreach (ids[i]) begin
+      if (i < room) begin
+        expect_result(ids[i], OUTCOME_NEW);
+      end else begin
+        expect_result(ids[i], OUTCOME_NO_BINDING, SLICE_REASON_BUCKET_FULL);
+      end
+    end
+  endtask
+
+  // Lookups, inserts, a full bucket, an empty pool and inbound answers
+  task automatic test_basic();
+    int unsigned ids[6];
+    logic [KEY_BITS-1:0] key;
+    logic [BUCKET_BITS-1:0] bucket;
+    start_test("basic lookups");
+    allocator_on = 1'b1;
+    key = random_key(PROTOCOL_TCP);
+    send(OP_OUTBOUND, key, ids[0]);
+    send(OP_OUTBOUND, key, ids[1]);
+    send(OP_PASS, '0, ids[2]);
+    drain();
+    expect_result(ids[0], OUTCOME_NEW);
+    expect_result(ids[1], OUTCOME_HIT);
+    expect_result(ids[2], OUTCOME_PASS);
+    expect_latency(ids[0], 6);
+    send(OP_OUTBOUND, key, ids[0]);
+    send(OP_INBOUND, {144'b0, PROTOCOL_UDP}, ids[1], results[ids[1]].index, bucket_of(key), committed_way[int'(results[ids[1]].index)]);
+    drain();
+    expect_result(ids[0], OUTCOME_HIT);
+    expect_result(ids[1], OUTCOME_NO_BINDING, SLICE_REASON_NO_MAPPING);
+    bucket = BUCKET_BITS'($urandom);
+    fill_bucket(bucket);
+    probe_bindings();
+
+    // Empty pool
+    allocator_on = 1'b0;
+    idle(4);
+    for (int i = 0; i < 6; i++) begin
+      send(OP_OUTBOUND, random_key(PROTOCOL_UDP), ids[i]);
+    end
+    idle(2);
+    pool.delete();
+    drain();
+    refill_pool(256, 1024);
+    allocator_on = 1'b1;
+    idle(10);
+    probe_bindings();
+
+    // Flush: every binding goes, and the buffered indices come back
+    flush_slice();
+    send(OP_OUTBOUND, key, ids[0]);
+    drain();
+    expect_result(ids[0], OUTCOME_NEW);
+    check_accounting();
+    probe_bindings();
+    end_test("basic lookups");
+  endtask
+
+  // A request offered while the slice is in reset is never taken
+  task automatic test_reset_request();
+    int unsigned ids[8];
+    logic [KEY_BITS-1:0] keys[8];
+    start_test("request during reset");
+    allocator_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        keys[i] = random_key(PROTOCOL_TCP);
+        send(OP_OUTBOUND, keys[i], ids[i]);
+      end
+      if (round == 2) begin
+        drain();
+      end
+      reset_slice(3 + round, round != 1, 1'b1);
+      idle(40);
+      if (in_flight.size() != 0) begin
+        fail("response model not empty after reset");
+      end
+      for (int i = 0; i < 8; i++) begin
+        send(OP_OUTBOUND, keys[i], ids[i]);
+      end
+      drain();
+      for (int i = 0; i < 8; i++) begin
+        expect_result(ids[i], OUTCOME_NEW);
+      end
+      probe_bindings();
+    end
+    end_test("request during reset");
+  endtask
+
+  // A reset in each cycle around a free ends it; no free leaves in reset
+  task automatic age_one(input logic [KEY_BITS-1:0] key);
+    int unsigned id;
+    reset_slice();
+    allocator_on = 1'b1;
+    now = 7'd0;
+    tcp_timeout = 6'd1;
+    idle(8);
+    send(OP_OUTBOUND, key, id);
+    drain();
+    expect_result(id, OUTCOME_NEW);
+  endtask
+
+  task automatic test_reset_free();
+    logic [KEY_BITS-1:0] key;
+    int unsigned start;
+    int free_cycle;
+    int frees_before;
+    start_test("reset around a free");
+    key = random_key(PROTOCOL_TCP);
+
+    // Time the free from the tick
+    age_one(key);
+    frees_before = frees_seen;
+    start = cycle;
+    now = 7'd2;
+    wait_frees(frees_before + 1);
+    free_cycle = int'(cycle - start);
+    drain();
+
+    for (int delay = free_cycle - 6; delay <= free_cycle + 1; delay++) begin
+      age_one(key);
+      start = cycle;
+      now = 7'd2;
+      while (int'(cycle - start) < delay) begin
+        @(negedge clk);
+      end
+      reset_slice(3);
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    idle(10);
+    end_test("reset around a free");
+  endtask
+
+  // A hit races the eviction of its binding, the eviction entering 1 to 10 cycles later
+  task automatic expired_one(input logic [KEY_BITS-1:0] key, input logic [KEY_BITS-1:0] fillers[3], input int way);
+    int unsigned id;
+    reset_slice();
+    allocator_on = 1'b1;
+    tcp_timeout = 6'd1;
+    udp_timeout = 6'd63;
+    now = 7'd29;
+    idle(8);
+    for (int i = 0; i < way; i++) begin
+      send(OP_OUTBOUND, fillers[i], id);
+    end
+    send(OP_OUTBOUND, key, id);
+    drain();
+    expect_result(id, OUTCOME_NEW);
+  endtask
+
+  task automatic test_hit_race();
+    logic [KEY_BITS-1:0] key;
+    logic [KEY_BITS-1:0] fillers[3];
+    int unsigned start;
+    int unsigned id;
+    int unsigned hit;
+    int want_cycle;
+    int frees_before;
+    start_test("hit against an eviction");
+    for (int way = 0; way < 4; way++) begin
+      key = random_key(PROTOCOL_TCP);
+      for (int i = 0; i < 3; i++) begin
+        fillers[i] = key_in_bucket(bucket_of(key), PROTOCOL_UDP);
+      end
+
+      // Time the request for a slot from the tick
+      expired_one(key, fillers, way);
+      start = cycle;
+      now = 7'd31;
+      wait_slot_want();
+      want_cycle = int'(cycle - start);
+      drain();
+
+      // The hit moves the expiry to tick 32, whose bit 5 alone differs from the old stamp's
+      for (int lead = 0; lead <= 4; lead++) begin
+        for (int distance = 0; distance < ((way == 0) ? TRACK_DEPTH : 3); distance++) begin
+          expired_one(key, fillers, way);
+          frees_before = frees_seen;
+          start = cycle;
+          now = 7'd31;
+          while (int'(cycle - start) < want_cycle - lead) begin
+            @(negedge clk);
+          end
+          send(OP_OUTBOUND, key, hit);
+          for (int i = 0; i < distance; i++) begin
+            send(OP_PASS, '0, id);
+          end
+          idle(300);
+          drain();
+          if (results[hit].outcome == OUTCOME_HIT && frees_seen != frees_before) begin
+            fail($sformatf("way %0d lead %0d distance %0d: refreshed binding evicted", way, lead, distance));
+          end
+          if (lead >= 2 && results[hit].outcome != OUTCOME_HIT) begin
+            fail($sformatf("way %0d lead %0d distance %0d: hit lost to the eviction", way, lead, distance));
+          end
+          send(OP_OUTBOUND, key, id);
+          drain();
+          expect_result(id, OUTCOME_HIT);
+        end
+      end
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("hit against an eviction");
+  endtask
+
+  // Two inserts of one word wait for their index, which comes or fails later
+  task automatic test_wait_pair();
+    int unsigned id;
+    int unsigned first;
+    int unsigned second;
+    logic [KEY_BITS-1:0] first_key;
+    logic [KEY_BITS-1:0] second_key;
+    logic [BUCKET_BITS-1:0] bucket;
+    start_test("inserts of one word waiting for an index");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      for (int resolve = 0; resolve < 2; resolve++) begin
+        for (int delay = 0; delay <= 8; delay += 4) begin
+          allocator_on = 1'b0;
+          reset_slice();
+          rotate(offset);
+          bucket = BUCKET_BITS'($urandom);
+          first_key = key_in_bucket(bucket, PROTOCOL_TCP);
+          second_key = key_in_bucket(bucket, PROTOCOL_UDP);
+          send(OP_OUTBOUND, first_key, first);
+          send(OP_OUTBOUND, second_key, second);
+
+          // A later request ages the pair's order in the table
+          if (delay == 4) begin
+            send(OP_PASS, '0, id);
+          end
+          idle(delay);
+          if (resolve == 0) begin
+            allocator_on = 1'b1;
+          end else begin
+            pool.delete();
+          end
+          drain();
+          if (resolve == 0) begin
+            expect_result(first, OUTCOME_NEW);
+            expect_result(second, OUTCOME_NEW);
+          end else begin
+            expect_result(first, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+            expect_result(second, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+            refill_pool(256, 256);
+            allocator_on = 1'b1;
+            idle(10);
+          end
+          fill_bucket(bucket);
+          probe_bindings();
+        end
+      end
+    end
+    end_test("inserts of one word waiting for an index");
+  endtask
+
+  // An insert waits for its index while an eviction and a second insert of the
+  // same word copy its fields
+  task automatic test_wait_evict();
+    int unsigned id;
+    int unsigned waiting;
+    int unsigned copying;
+    logic [KEY_BITS-1:0] keys[2];
+    logic [KEY_BITS-1:0] waiting_key;
+    logic [KEY_BITS-1:0] copying_key;
+    logic [BUCKET_BITS-1:0] bucket;
+    int frees_before;
+    start_test("eviction and insert copying a waiting insert");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      for (int resolve = 0; resolve < 2; resolve++) begin
+        for (int variant = 0; variant < 2; variant++) begin
+          allocator_on = 1'b0;
+          reset_slice();
+          now = 7'd0;
+          tcp_timeout = 6'd1;
+          bucket = BUCKET_BITS'($urandom);
+          keys[0] = key_in_bucket(bucket, PROTOCOL_TCP);
+          keys[1] = key_in_bucket(bucket, PROTOCOL_TCP);
+          waiting_key = key_in_bucket(bucket, PROTOCOL_TCP);
+          copying_key = key_in_bucket(bucket, PROTOCOL_TCP);
+
+          // Bind two ways with the last two indices of the pool
+          refill_pool(2, 16);
+          allocator_on = 1'b1;
+          rotate(offset);
+          send(OP_OUTBOUND, keys[0], id);
+          send(OP_OUTBOUND, keys[1], id);
+          drain();
+          allocator_on = 1'b0;
+          refill_pool(256, 512);
+
+          // Age both out, and hold the second eviction back by the free credit
+          frees_before = frees_seen;
+          hold_free_ack = 1'b1;
+          now = 7'd2;
+          wait_frees(frees_before + 1);
+
+          // Insert into the freed way, then let the second eviction in
+          send(OP_OUTBOUND, waiting_key, waiting);
+          idle(8);
+          hold_free_ack = 1'b0;
+          if (variant == 0) begin
+            wait_slot_want();
+          end else begin
+            wait_frees(frees_before + 2);
+          end
+          send(OP_OUTBOUND, copying_key, copying);
+          idle(6);
+          if (resolve == 0) begin
+            allocator_on = 1'b1;
+          end else begin
+            pool.delete();
+          end
+          drain();
+          if (frees_seen != frees_before + 2) begin
+            fail($sformatf("offset %0d: %0d frees, expected 2", offset, frees_seen - frees_before));
+          end
+          if (resolve == 0) begin
+            expect_result(waiting, OUTCOME_NEW);
+            expect_result(copying, OUTCOME_NEW);
+          end else begin
+            expect_result(waiting, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+            expect_result(copying, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+            refill_pool(256, 1024);
+            allocator_on = 1'b1;
+            idle(10);
+          end
+          send(OP_OUTBOUND, waiting_key, id);
+          drain();
+          fill_bucket(bucket);
+          probe_bindings();
+        end
+      end
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("eviction and insert copying a waiting insert");
+  endtask
+
+  // Two inserts nine entries apart wait for an index, with an eviction
+  // allocated after the younger one
+  task automatic test_wait_far();
+    int unsigned id;
+    int unsigned ids[2];
+    logic [KEY_BITS-1:0] aged[2];
+    logic [BUCKET_BITS-1:0] bucket;
+    int frees_before;
+    start_test("inserts nine entries apart waiting for an index");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      allocator_on = 1'b0;
+      reset_slice();
+      now = 7'd0;
+      tcp_timeout = 6'd1;
+      bucket = BUCKET_BITS'($urandom);
+      aged[0] = key_in_bucket(bucket, PROTOCOL_TCP);
+      aged[1] = key_in_bucket(bucket, PROTOCOL_TCP);
+
+      // Bind two ways with the only two indices of the pool
+      refill_pool(2, 32);
+      allocator_on = 1'b1;
+      rotate(offset);
+      send(OP_OUTBOUND, aged[0], id);
+      send(OP_OUTBOUND, aged[1], id);
+      drain();
+      allocator_on = 1'b0;
+      refill_pool(256, 512);
+
+      // Age both out, and hold the second eviction back by the free credit
+      frees_before = frees_seen;
+      hold_free_ack = 1'b1;
+      now = 7'd2;
+      wait_frees(frees_before + 1);
+
+      // Fill the table around two waiting inserts, then let the eviction in
+      send(OP_OUTBOUND, key_in_bucket(bucket + 8'd1, PROTOCOL_UDP), ids[0]);
+      for (int i = 0; i < TRACK_DEPTH - 2; i++) begin
+        send(OP_PASS, '0, id);
+      end
+      send(OP_OUTBOUND, key_in_bucket(bucket + 8'd2, PROTOCOL_UDP), ids[1]);
+      idle(2);
+      hold_free_ack = 1'b0;
+      wait_frees(frees_before + 2);
+      idle(4);
+      allocator_on = 1'b1;
+      drain();
+      expect_result(ids[0], OUTCOME_NEW);
+      expect_result(ids[1], OUTCOME_NEW);
+      probe_bindings();
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("inserts nine entries apart waiting for an index");
+  endtask
+
+  // Two finished inserts nine entries apart wait for the commit port, with
+  // only pass ops and one eviction between them
+  task automatic test_commit_pick();
+    int unsigned id;
+    int unsigned ids[3];
+    logic [KEY_BITS-1:0] aged[2];
+    logic [BUCKET_BITS-1:0] bucket;
+    int frees_before;
+    start_test("commits of entries nine apart");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      allocator_on = 1'b1;
+      reset_slice();
+      now = 7'd0;
+      tcp_timeout = 6'd1;
+      bucket = BUCKET_BITS'($urandom);
+      aged[0] = key_in_bucket(bucket, PROTOCOL_TCP);
+      aged[1] = key_in_bucket(bucket, PROTOCOL_TCP);
+      rotate(offset);
+      send(OP_OUTBOUND, aged[0], id);
+      send(OP_OUTBOUND, aged[1], id);
+      drain();
+
+      // Age both out, and hold the second eviction back by the free credit
+      frees_before = frees_seen;
+      hold_free_ack = 1'b1;
+      now = 7'd2;
+      wait_frees(frees_before + 1);
+
+      // Hold the commit port, then fill the table around one eviction
+      commit_mode = 1;
+      idle(2);
+      send(OP_OUTBOUND, key_in_bucket(bucket + 8'd1, PROTOCOL_UDP), ids[0]);
+      send(OP_OUTBOUND, key_in_bucket(bucket + 8'd2, PROTOCOL_UDP), ids[1]);
+      idle(6);
+      hold_free_ack = 1'b0;
+      wait_frees(frees_before + 2);
+      for (int i = 0; i < TRACK_DEPTH - 3; i++) begin
+        send(OP_PASS, '0, id);
+      end
+      send(OP_OUTBOUND, key_in_bucket(bucket + 8'd3, PROTOCOL_UDP), ids[2]);
+      idle(20);
+      commit_mode = 0;
+      drain();
+      for (int i = 0; i < 3; i++) begin
+        expect_result(ids[i], OUTCOME_NEW);
+      end
+      if (frees_seen != frees_before + 2) begin
+        fail($sformatf("offset %0d: %0d frees, expected 2", offset, frees_seen - frees_before));
+      end
+      probe_bindings();
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("commits of entries nine apart");
+  endtask
+
+  // Random traffic with aging and back-pressure, checked at the ports
+  task automatic run_traffic(input int count, input bit aging, input int bucket_count);
+    logic [KEY_BITS-1:0] keys[48];
+    logic [BUCKET_BITS-1:0] base;
+    int unsigned id;
+    int choice;
+    base = BUCKET_BITS'($urandom);
+    for (int i = 0; i < 48; i++) begin
+      keys[i] = key_in_bucket(base + BUCKET_BITS'(i % bucket_count), (i % 3 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP);
+    end
+    for (int n = 0; n < count; n++) begin
+      if (aging && n % 40 == 0) begin
+        now = now + 7'd1;
+      end
+      choice = $urandom % 100;
+      if (choice < 60) begin
+        send(OP_OUTBOUND, keys[$urandom % 48], id);
+      end else if (choice < 80) begin
+        int picks[$];
+        foreach (committed_bucket[index]) begin
+          if (index_owner.exists(index)) begin
+            picks.push_back(index);
+          end
+        end
+        if (picks.size() > 0) begin
+          int index;
+          index = picks[$urandom % picks.size()];
+          if ($urandom % 8 == 0) begin
+            send(OP_INBOUND, {144'b0, 2'($urandom % 3)}, id, INDEX_BITS'(index), committed_bucket[index], committed_way[index]);
+          end else begin
+            send(OP_INBOUND, {144'b0, index_owner[index][1:0]}, id, INDEX_BITS'(index), committed_bucket[index], committed_way[index]);
+          end
+        end
+      end else if (choice < 90) begin
+        send(OP_PASS, '0, id);
+      end else begin
+        idle(1 + $urandom % 3);
+      end
+      if (n % 500 == 499) begin
+        drain();
+        probe_bindings(!aging);
+        check_accounting();
+      end
+    end
+    drain();
+    probe_bindings(!aging);
+    check_accounting();
+  endtask
+
+  task automatic test_random_ports();
+    start_test("random traffic");
+    reset_slice();
+    allocator_on = 1'b1;
+    refill_pool(64, 2048);
+    response_mode = 1;
+    commit_mode = 2;
+    run_traffic(2000, 1'b0, 6);
+    tcp_timeout = 6'd1;
+    udp_timeout = 6'd2;
+    run_traffic(4000, 1'b1, 4);
+    response_mode = 0;
+    commit_mode = 0;
+    tcp_timeout = 6'd63;
+    udp_timeout = 6'd63;
+    end_test("random traffic");
+  endtask
