@@ -531,8 +531,10 @@ gates, and SLVT cells are 3.5% of the cells.
 Developer tests
 ---------------
 
-``tb/unit/slice/run.sh`` builds a directed bench of the slice alone with
-Verilator, in about 20 seconds, and runs it in under a second. Give it a build
+``tb/unit/slice/run.sh`` builds two benches of the slice alone with
+Verilator, in about 20 seconds each, and runs them in under a second: the
+white-box directed bench below, and the port testbench ``tb_slice_ports``
+that the sign-off command also runs (see :doc:`verification`). Give it a build
 folder, and ``+trace`` to print every request, allocation, retirement,
 response, hand-out, commit and free. A small model of the top hands out
 indices five at a time, counts credits, acknowledges frees and toggles the

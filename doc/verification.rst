@@ -470,12 +470,17 @@ change text in ``mutants/mutants.csv`` and never by the mutant's number.
    * - ``nat64_engine``
      - 27 of 30 (90%, limit 85%)
      - 14 of 20 (70%, limit 70%)
-   * - ``nat64_slice``
+   * - ``nat64_slice``, the engine's runs alone
      - 22 of 30 (73%, limit 85%)
      - 15 of 20 (75%, limit 70%)
+   * - ``nat64_slice``, with its port testbench
+     - 29 of 30 (97%, limit 85%)
+     - 18 of 20 (90%, limit 70%)
 
-The slice's draw misses its limit for all modules, and it is listed as open
-in ``signoff/pending``. The survivors below are known. Those marked as
+The engine's runs alone miss the slice's limit for all modules. The slice's
+port testbench (below) catches most of the slice's survivors, but the
+sign-off command does not count an extra bench at a release. The survivors
+of the engine's runs below are known. Those marked as
 equivalent cannot change anything at the engine's ports. The others need a
 coincidence of table state and timing that the runs do not reach.
 
@@ -548,6 +553,73 @@ coincidence of table state and timing that the runs do not reach.
        same binding writes it, in one exact cycle. The aging and churn runs
        race hits with evictions, but the eviction takes the next idle slot,
        which leaves a window of one or two cycles.
+
+Slice port testbench
+--------------------
+
+The slice has a testbench of its own, ``tb_slice_ports``, which drives
+``nat64_slice`` from a model of the top's side (credits, port allocator, free
+acknowledge, commit and response handshakes) and checks every response, commit
+and free against the specification. It uses the slice's ports alone, so it
+runs on a mutated or synthesized slice as well as on the RTL. A binding held
+in the bucket memories is checked by later lookups: an outbound lookup must
+hit with the binding's index, and an inbound lookup at the committed bucket
+and way must hit with the binding's address and port.
+
+The sign-off command runs it as an extra bench of ``nat64_slice``, beside the
+engine's runs, for the mutant check. Its directed tests set up table states
+that are hard to reach through the engine:
+
+* a request offered during a reset, and a reset in each cycle around a free,
+* a hit that races the eviction of its binding, with the eviction 1 to 10
+  cycles behind, on each of the four ways,
+* inserts of one other-fields word that wait for an index while an eviction
+  and a second insert copy their fields, with the index handed out or the
+  pool found empty,
+* two inserts or commits nine table entries apart that wait for the same
+  pick, on every rotation of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Content
+   * - directed
+     - ``+test=directed``
+     - The directed tests above, and basic lookups
+   * - random
+     - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 6,000 random steps of lookups, inbound lookups and pass ops, with aging,
+       and back-pressure on responses and commits
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The random numbers come
+from ``+seed`` (1 when absent), and the clock from ``+period_ns``. You can run
+it, together with the white-box unit bench, by ``tb/unit/slice/run.sh``, and
+add ``+trace`` to print the port traffic.
+
+With this bench the slice's draw catches 29 of 30 mutants (97%, limit 85%)
+and 18 of 20 in control logic (90%, limit 70%). Note that an extra bench does
+not count at a release, where the engine's runs alone give 73% and 75%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - ``slice_sweep.sv:22``, ``sweep_address[7]`` inverted
+     - Equivalent. The sweep visits the same 256 addresses in another order
+       and ends in the same cycle.
+   * - ``slice_entry.sv:220``, ``allocate`` stuck at 0 in ``neighbor``
+       (entry 3)
+     - Equivalent. The neighbour fields are written again at stage E before
+       they are read.
+   * - ``slice_entry.sv:168``, ``write_staged`` of entry 7 never set
+     - The write is staged twice. The second copy is harmful only if it is
+       still staged when the entry has been reused by a new insert that has
+       passed stage E. The table has one entry more than the credits, so the
+       bench must leave an idle cycle before that, and the copy is written
+       there with the same data.
 
 Not checked
 -----------
