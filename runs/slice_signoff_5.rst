@@ -22,6 +22,6 @@ failed.
 With the port testbench the draw caught 29 of 30 mutants and 18 of 20 in
 control logic. The survivors are the sweep address bit and the neighbour
 fields of entry 3, both equivalent, and the second staging of entry 7's
-write (see :doc:`../doc/verification`). At a release the sign-off command
+write (see ``doc/verification.rst``). At a release the sign-off command
 counts the engine's runs alone, which catch 73% of all and 75% of control,
 so a release run of the slice would fail the mutant check.
