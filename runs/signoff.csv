@@ -1,4 +1,24 @@
 name,figure,value
+nat64_engine,bench_cycles,12000
+nat64_engine,bench_headers_per_kcycle,999.8
+nat64_engine,bench_idle_latency_cycles,15
+nat64_engine,bench_inbound_heavy_headers_per_kcycle,990.5
+nat64_engine,bench_one_slice_headers_per_kcycle,573.2
+nat64_engine,bench_tracking_depth,10
+nat64_engine,cell_area_um2,8036.23
+nat64_engine,core_area_um2,96165.4
+nat64_engine,die_area_um2,96377.4
+nat64_engine,excepted_endpoints,4154
+nat64_engine,exceptions,14
+nat64_engine,hold_slack_ns,0.000395
+nat64_engine,max_delays_ns,11.111
+nat64_engine,period_ns,1.111
+nat64_engine,power_mw,221.093
+nat64_engine,setup_slack_ns,0.045813
+nat64_engine,synth_cells,30482
+nat64_engine,throughput_margin_per_kcycle,49.8
+nat64_engine,timed_endpoints,46972
+nat64_engine,wire_length_um,600635
 nat64_slice,bench_cycles,12000
 nat64_slice,bench_headers_per_kcycle,999.8
 nat64_slice,bench_idle_latency_cycles,15
