@@ -474,3 +474,47 @@ on the M4 tracks and an M5 track runs just outside them (see
 ``tests/cases/floorplan_targets/slice_bad.def`` fails 21 targets against the
 current floorplan, as it should, and the top's channel split failed on the
 earlier layout without it (see :doc:`top_route_2`).
+
+Sign-off runs
+-------------
+
+Each full run of the sign-off command and of the project's own checks has
+its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Verdict
+   * - :doc:`slice_signoff_1`, :doc:`slice_signoff_2`
+     - nat64_slice
+     - FAIL
+   * - :doc:`slice_signoff_3`
+     - nat64_slice
+     - FAIL on a pending row left with nothing to cover
+   * - :doc:`slice_signoff_4`
+     - nat64_slice
+     - OPEN on mutants, figures recorded
+   * - :doc:`slice_signoff_5`
+     - nat64_slice
+     - PASS
+   * - :doc:`top_signoff_1`, :doc:`top_signoff_fixes_1`
+     - nat64_engine
+     - FAIL
+   * - :doc:`top_signoff_2`
+     - nat64_engine
+     - FAIL on structure and two pending rows left with nothing to cover
+   * - :doc:`top_slew_1`
+     - nat64_engine
+     - parasitics, electrical and timing only
+   * - :doc:`top_signoff_3`
+     - nat64_engine
+     - OPEN on levels and record
+   * - :doc:`top_signoff_4`
+     - nat64_engine
+     - PASS, figures recorded
+   * - :doc:`own_checks_1`
+     - both
+     - every own check but the top's starting utilization and the ECO's
+       changes, which cannot run before the ECO
