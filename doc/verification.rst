@@ -461,6 +461,17 @@ at once on a loaded machine. The command may number the mutants of a draw
 differently from one run to the next, so you should compare two draws by the
 change text in ``mutants/mutants.csv`` and never by the mutant's number.
 
+The draw itself moved once without any change to the RTL or the bench: at
+the current commit the command draws, in place of ``slice_update.sv:199``
+(``e_source_own`` inverted, caught), the control mutant ``order_hold.sv:51``
+(the clock gate of the order record of tag 41 always enabled), and the same
+draw came out in a clean checkout and in the working one. That mutant
+survives, because the runs hold tag 41 in flight only while dozens of beats
+wait at a stalled egress, and the inbound order test keeps its moving
+indices on low tags, with fewer than 25 beats in flight. The engine's
+control score is then 13 of 20, under its bar of 14. This is a listed miss of
+the bench (``signoff/pending``), and CI judges the slice's draw alone.
+
 .. list-table::
    :header-rows: 1
 

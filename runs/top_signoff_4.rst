@@ -27,3 +27,11 @@ The own checks of :doc:`top_signoff_3` stand for this layout. The top's
 starting utilization (20.63% against 52%) stays a listed miss of the own
 floorplan check, which the sign-off command does not judge, and the hold
 margin of 0.4 ps is left to the B0 hold repair.
+
+A later draw of the engine's mutants, at a commit that changed only
+documents and ``runs/signoff.csv``, came out different: it holds
+``order_hold.sv:51`` (the order record gate of tag 41 always enabled) in
+place of a caught mutant, and the control score is 13 of 20 (65%), under
+the bar. The same draw came out in a clean checkout's CI run and in the
+working checkout. The miss is listed in ``signoff/pending``, so a full run
+of the top at the current commit is OPEN on mutants rather than PASS.
