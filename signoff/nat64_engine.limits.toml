@@ -75,3 +75,10 @@ min = 0
 figure = "bench_tracking_depth"
 min = 6
 max = 12
+
+# outline at RTL freeze: the slices, the three 12 um channels and the 1.6:1
+# ratio set it at 392.7 x 245.4 um; at 52% the top's own cells would need an
+# outline smaller than the cluster of slices, so the utilization cannot set it
+[[goal]]
+figure = "die_area_um2"
+max = 96400

@@ -33,3 +33,9 @@ uncertainty_ns = [0.005, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeregfile_128x64 = 1.0
+
+# outline at RTL freeze: the 53% starting utilization gives about 15,770 um2
+# for the cells measured beside 8,708 um2 of macros; the rest is row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 15900
