@@ -15,8 +15,8 @@ slow_libraries = $(sort $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIM
 # Layout scripts run in the placer and router
 LAYOUT_RUN = $(LAYPNR) -no_init -no_splash -threads $(or $(LAYOUT_THREADS),$(THREADS)) -exit
 
-# Simulation
-SIMULATION_RUN = $(POPPY) sim
+# Four-state runs of the unit benches; each bench's script fills in files, top and seed
+UNIT_FOUR_STATE_SIMULATE = $(POPPY) sim --timescale 1ps/1ps {files} --top {top} --seed {seed}
 
 # Synthesize a level: $(call synthesize,TOP,FILES,SDC,MACROS,BLACKBOXES,VIEWS,REPORT)
 # The netlist, the stages for equivalence and the reports go to $(@D). The
