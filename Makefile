@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
 
-.PHONY: all synth place early check-floorplan eqcheck bench signoff model views clean ci \
+.PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state signoff model views clean ci \
   early-nat64_slice early-nat64_engine signoff-nat64_slice signoff-nat64_engine ci-design placed-checks
 
 all: synth
@@ -39,9 +39,9 @@ nat64_engine_REPORT := --split 'u_dispatch' 'u_response_merge' \
   --storage 'u_ingress_skid' 'u_header_rebuild' 'u_response_merge*' 'u_dispatch.g_sideband*' \
   'u_dispatch.u_slow_fifo' 'u_dispatch.u_queue' 'u_dispatch.u_order_hold' 'u_engine_registers'
 
-# The top takes the slice as a black box, timed by the slice's latest slow view
-# where one exists; synthesis does not wait for the slice's layout.
-nat64_engine_BLOCK_VIEWS ?= $(wildcard $(BUILD)/nat64_slice/views/nat64_slice_slow.lib)
+# The top takes the slice as a black box, timed by the routed slice's slow
+# view, so that every build of a commit gives the same netlist
+nat64_engine_BLOCK_VIEWS := $(BUILD)/nat64_slice/views/nat64_slice_slow.lib
 
 # Stage whose database holds global placement with scan stitched
 PLACED_STAGE ?= place
@@ -59,7 +59,7 @@ synth: $(BUILD)/nat64_slice/synth/nat64_slice.v $(BUILD)/nat64_engine/synth/nat6
 $(BUILD)/nat64_slice/synth/nat64_slice.v: $(nat64_slice_FILES) constraints/nat64_slice.func.sdc tools/synth.tcl
 	$(call synthesize,nat64_slice,$(nat64_slice_FILES),constraints/nat64_slice.func.sdc,$(nat64_slice_MACROS),,,$(nat64_slice_REPORT))
 
-$(BUILD)/nat64_engine/synth/nat64_engine.v: $(nat64_engine_FILES) constraints/nat64_engine.func.sdc tools/synth.tcl
+$(BUILD)/nat64_engine/synth/nat64_engine.v: $(nat64_engine_FILES) constraints/nat64_engine.func.sdc tools/synth.tcl $(nat64_engine_BLOCK_VIEWS)
 	$(call synthesize,nat64_engine,$(nat64_engine_FILES),constraints/nat64_engine.func.sdc,$(nat64_engine_MACROS),nat64_slice,$(nat64_engine_BLOCK_VIEWS),$(nat64_engine_REPORT))
 
 # Global placement with scan stitched, by the layout scripts
@@ -83,7 +83,7 @@ check-floorplan: $(call placed_def,nat64_slice)
 	$(PYTHON) checks/floorplan_targets.py nat64_slice
 
 # Placed slice against its RTL
-eqcheck: $(BUILD)/nat64_slice/equivalence/proved
+equivalence: $(BUILD)/nat64_slice/equivalence/proved
 
 $(BUILD)/nat64_slice/netlist/nat64_slice.placed.v: $(call placed_odb,nat64_slice)
 	$(call export_netlist,$<,$@)
@@ -95,6 +95,15 @@ $(BUILD)/nat64_slice/equivalence/proved: $(BUILD)/nat64_slice/netlist/nat64_slic
 # Testbench on the RTL
 bench:
 	$(SIGNOFF) run signoff/nat64_engine.toml --only design,bench --out $(BUILD)/nat64_engine/signoff/bench -j $(THREADS)
+
+# Unit benches of the header rebuild and the register path
+unit-tests:
+	tb/unit/rebuild/run.sh
+	tb/unit/registers/run.sh
+
+unit-four-state:
+	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' tb/unit/rebuild/run.sh --four-state
+	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' tb/unit/registers/run.sh --four-state
 
 # Full sign-off, the slice first since the top reads its run
 signoff: signoff-nat64_slice signoff-nat64_engine $(OWN_CHECKS) own-check-cases
@@ -148,7 +157,7 @@ $(HANDOFF)/nat64_slice/%.lef: $(BUILD)/nat64_slice/views/%.lef
 	cp $< $@
 
 # Continuous integration
-ci: ci-design place eqcheck early placed-checks check-floorplan
+ci: ci-design place equivalence early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
 # Both levels' functional checks, and the slice's mutant draw. The engine's

@@ -528,9 +528,10 @@ allocator that counts a take only once its count has dropped, and one without
 the spare word.
 
 The header rebuild and the register path have benches of their own, run by
-``tb/unit/rebuild/run.sh`` (seed by ``SEED=n``) and
-``tb/unit/registers/run.sh`` (seeds by ``SEEDS="1 2 3"``), and both scripts
-take ``--poppy`` for a four-state run. The benches drive their stimulus on the
+``make unit-tests`` in Verilator and by ``make unit-four-state`` in the
+four-state simulator. Each script also runs alone:
+``tb/unit/rebuild/run.sh`` takes a seed by ``SEED=n`` and
+``tb/unit/registers/run.sh`` seeds by ``SEEDS="1 2 3"``. The benches drive their stimulus on the
 falling clock edge, because in Verilator a flop behind a clock gate can
 otherwise sample an input that changes at the same rising edge. The rebuild
 bench and the register map bench start from random flop values, so that a

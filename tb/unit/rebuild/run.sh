@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run the header rebuild unit test in Verilator, and in the four-state simulator with --poppy
+# Run the header rebuild unit test in Verilator, or in four states with --four-state
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/rebuild}
@@ -13,9 +13,16 @@ sources=(
   "$root/tb/unit/rebuild/tb_header_rebuild.sv"
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 )
-if [ "${1:-}" = "--poppy" ]; then
+if [ "${1:-}" = "--four-state" ]; then
+  if [ -z "${FOUR_STATE_SIMULATE:-}" ]; then
+    echo "rebuild: FOUR_STATE_SIMULATE is not set; run make unit-four-state"
+    exit 2
+  fi
   echo "rebuild: four-state run, seed $seed"
-  poppy sim --timescale 1ps/1ps "${sources[@]}" --top tb_header_rebuild --seed "$seed"
+  command=${FOUR_STATE_SIMULATE//\{top\}/tb_header_rebuild}
+  command=${command//\{seed\}/$seed}
+  command=${command//\{files\}/${sources[*]}}
+  $command
 else
   echo "rebuild: building in Verilator"
   verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-initial unique -j 2 --top-module tb_header_rebuild \

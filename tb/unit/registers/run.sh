@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run the register path unit tests over several seeds, in Verilator, or in the four-state simulator with --poppy
+# Run the register path unit tests over several seeds, in Verilator, or in four states with --four-state
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/registers}
@@ -31,10 +31,13 @@ run_bench() {
   if [ "$start" = random ]; then
     init=2
   fi
-  if [ "$mode" = poppy ]; then
+  if [ "$mode" = four-state ]; then
     for seed in $seeds; do
       echo "registers: $top, four-state, seed $seed"
-      if poppy sim --timescale 1ps/1ps "$@" --top "$top" --seed "$seed"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+      command=${FOUR_STATE_SIMULATE//\{top\}/$top}
+      command=${command//\{seed\}/$seed}
+      command=${command//\{files\}/$*}
+      if $command; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
     done
   else
     echo "registers: building $top in Verilator"
@@ -47,8 +50,14 @@ run_bench() {
   fi
 }
 mode=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  mode=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  mode=four-state
+fi
+
+# Take the four-state simulator's command from make unit-four-state
+if [ "$mode" = four-state ] && [ -z "${FOUR_STATE_SIMULATE:-}" ]; then
+  echo "registers: FOUR_STATE_SIMULATE is not set; run make unit-four-state"
+  exit 2
 fi
 run_bench tb_register_access zero "${access_sources[@]}"
 
