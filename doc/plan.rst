@@ -269,28 +269,61 @@ its own route: NE's buses run up the vertical channel and west along the
 north channel, and SE's run up to the cross and west along the horizontal
 channel.
 
+The top's own cells measure 5,840 um2 at the floorplan with the scan flops
+swapped in, and the slices and macros cover 67,856 um2. At 52% the core
+may hold only 11,231 um2 beyond them, so at 1.6:1 the die can be at most
+222.5 um tall, against 220.9 um for two slices stacked. The table gives each
+arrangement of the same parts, as measured in runs/top_utilization_1.
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Area (um2)
-   * - outline 384 x 240
-     - 92,160
-   * - four slices
-     - 60,480
-   * - top macros
-     - 4,432
-   * - area for the top's cells
-     - 27,248
-   * - 16,000 cells at 0.14 um2
-     - 2,240, about 8% utilization
+   * - Arrangement
+     - Die (um)
+     - Die area (um2)
+     - Utilization
+     - What rules it out
+   * - three 12 um channels (A0)
+     - 392.7 x 245.4
+     - 96,377
+     - 20.6%
+     - nothing, it routes
+   * - north and horizontal channels at 9.72 um
+     - 385.8 x 241.1
+     - 93,015
+     - 23.4%
+     - nothing, it routes at global route, but the outline is frozen for A0
+   * - channels at the width of their tracks (7.83 and 7.56 um)
+     - 379.3 x 237.1
+     - 89,916
+     - 26.7%
+     - global route overflows on 1,136 gcell edges
+   * - north channel for the clock trunk alone (2.16 um)
+     - 377.1 x 235.7
+     - 88,895
+     - 28.0%
+     - 693 nets on 697 tracks of the horizontal channel, 4,641 gcell edges
+       over
+   * - slices abutted, band to the west
+     - 356.8 x 223.0
+     - 79,581
+     - 50.6%
+     - no wire reaches the east slices' west pins, only M7 (north and south)
+       crosses a slice, and the clock has no path from its corner
+   * - band between the slice columns, 12 um north channel
+     - 375.4 x 234.6
+     - 88,082
+     - 29.2%
+     - an 88 um channel between partitions, and AHB cut off from the band
 
-The top's own cells fill only about a tenth of the area that the outline
-leaves them, against the 52% starting utilization of the specification. The
-1.6:1 outline, a 2 x 2 cluster of 1.3:1 slices and the 12 um channel limit fix
-the outline, and no arrangement of the same parts reaches 52%: even with the
-slices abutted the figure stays under 30%. The floorplan keeps the outline,
-and the top's utilization stands as a listed miss with its measured figure.
+A 12 um channel offers 697 tracks on M2, M4 and M6 (22.2, 20.8 and 15.6 per
+um). The north channel carries 451 nets and the horizontal one 407. At
+9.72 um the north channel's nets take 79% of its tracks and still route,
+and at 7.83 um (98%) global route overflows. Even abutted slices miss
+52%, because the mirrored slices' track offset (0.81 um) and the step
+between the slices (1.08 um) make the die 0.5 um too tall. The A0 layout
+keeps its outline, and the top's utilization stands as a listed miss with
+its measured figure.
 
 Channels
 ~~~~~~~~
@@ -298,12 +331,14 @@ Channels
 A slice has about 430 signal pins: 177 for the shared request bus, 168 for
 its response bus and about 85 for credits, port hand-outs, commits, frees,
 the tick, timeouts, flush, scan and reset. Along a 12 um channel the top has
-three horizontal layers within M7: M2 at 36 nm, M4 at 48 nm and M6 at 64 nm,
-which gives 333, 250 and 187 tracks. With M2 largely taken by rails and
-local wiring, about 500 tracks are usable, so each east channel carries one
-slice's 430 signals at about 86% of what it offers. The vertical channel
-offers M3, M5 and M7 likewise. The first global route of the top confirms or
-refutes this, and its figures are in the run records.
+three horizontal layers within M7 (M2, M4 and M6). Counted on the kit's
+track grid, an 11.88 um channel offers 697 horizontal tracks: 22.2 per um on
+M2 (one track of each row lies under the rail), 20.8 on M4 and 15.6 on M6.
+In the routed A0 layout 415 wires cross the middle of the north channel
+(140 on M2, 154 on M4 and 121 on M6), which is 60% of its tracks. The
+vertical channel offers M3, M5 and M7 likewise. Narrowed to 9.72 um, the
+channels still routed globally at 79% of their tracks, and at 7.8 um they
+overflowed (``runs/top_utilization_1``).
 
 Clock structure
 ---------------
