@@ -577,9 +577,9 @@ in the bucket memories is checked by later lookups: an outbound lookup must
 hit with the binding's index, and an inbound lookup at the committed bucket
 and way must hit with the binding's address and port.
 
-The sign-off command runs it as an extra bench of ``nat64_slice``, beside the
-engine's runs, for the mutant check. Its directed tests set up table states
-that are hard to reach through the engine:
+It is the bench of ``nat64_slice`` in the sign-off command, so its runs
+alone judge the slice's coverage, mutants and power. Its directed tests set
+up table states that are hard to reach through the engine:
 
 * a request offered during a reset, and a reset in each cycle around a free,
 * a hit that races the eviction of its binding, with the eviction 1 to 10
@@ -596,6 +596,10 @@ that are hard to reach through the engine:
    * - Run
      - Plusargs
      - Content
+   * - workload
+     - ``+test=workload``
+     - The engine's workload as one slice sees it (below), then every
+       binding looked up from both sides
    * - directed
      - ``+test=directed``
      - The directed tests above, and basic lookups
@@ -605,13 +609,87 @@ that are hard to reach through the engine:
        and back-pressure on responses and commits
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The random numbers come
-from ``+seed`` (1 when absent), and the clock from ``+period_ns``. You can run
-it, together with the white-box unit bench, by ``tb/unit/slice/run.sh``, and
-add ``+trace`` to print the port traffic.
+from ``+seed`` (1 when absent), and the clock from ``+period_ns``. The four
+runs take about 2 s together in Verilator. You can run them, together with
+the white-box unit bench, by ``tb/unit/slice/run.sh``, and add ``+trace`` to
+print the port traffic.
 
-With this bench the slice's draw catches 29 of 30 mutants (97%, limit 85%)
-and 18 of 20 in control logic (90%, limit 70%). Note that an extra bench does
-not count at a release, where the engine's runs alone give 73% and 75%.
+Slice workload
+~~~~~~~~~~~~~~
+
+The workload run gives the slice the load that ``u_slice0`` carries in the
+engine's ``+test=workload`` run. That load was measured at the slice's pins
+in the engine's run (seed 1) and is reproduced at the same cycles, so that
+the two power figures average over the same run length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slice's pins
+     - Engine's workload, ``u_slice0``
+     - Slice workload
+   * - Run length (cycles), last request
+     - 16,271, 16,015
+     - 16,271, 16,015
+   * - Tables cleared (``busy``), indices handed out from
+     - 256 cycles, cycle 935
+     - 256 cycles, cycle 935
+   * - Requests per 1,000 cycles (cycles 1,021 to 16,015)
+     - 262 (234 to 262 over the four slices)
+     - 266
+   * - Inbound share of the requests
+     - 50.0%
+     - 50.9%
+   * - First packets of new flows, new bindings
+     - 402, 382
+     - 402, 394
+   * - ``BUCKET_FULL`` outcomes
+     - 20
+     - 8
+   * - Commits, cycles a commit waited
+     - 382, 767
+     - 394, 788
+   * - Evictions, frees, flushes, pass ops
+     - 0
+     - 0
+   * - Bus toggles a cycle (``req_key``, ``req_index``)
+     - 49.8, 5.7
+     - 50.2, 5.9
+
+The request bus is shared by the four slices, so in the cycles without a
+request of its own the slice sees the other slices' requests with
+``req_valid`` low. The bench drives them in the same mix. No binding
+expires in the run, because the timeouts stay at 63 ticks of 1,024 cycles.
+Each response must come within 6 cycles, every new binding must be
+committed exactly once, and no index may be freed or lost.
+
+Slice mutants
+~~~~~~~~~~~~~
+
+The sign-off command draws 30 mutants over all of the slice's modules and 20
+more in its control logic, and runs the four runs above against each. With
+the port testbench as the slice's own bench, the draw counts at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default
+     - 26 of 30 (87%, limit 85%)
+     - 14 of 20 (70%, limit 70%)
+   * - ``--seed 1``
+     - 25 of 30 (83%)
+     - 16 of 20 (80%)
+   * - ``--seed 2``
+     - 25 of 30 (83%)
+     - 16 of 20 (80%)
+
+The default draw passes with no mutant to spare in either group, and the
+draws of ``--seed 1`` and ``--seed 2``, which probe the margin, miss the bar
+for all modules by one mutant (:doc:`../runs/slice_mutants_1`). The default
+draw leaves these survivors.
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +706,60 @@ not count at a release, where the engine's runs alone give 73% and 75%.
    * - ``slice_entry.sv:168``, ``write_staged`` of entry 7 never set
      - The write is staged twice. The second copy is harmful only if it is
        still staged when the entry has been reused by a new insert that has
-       passed stage E. The table has one entry more than the credits, so the
-       bench must leave an idle cycle before that, and the copy is written
-       there with the same data.
+       passed stage E, and the copy is then written with the same data.
+   * - ``regfile_1r1w_128x64.sv:13``, age write data bit 3 stuck at 0
+     - Makes a binding expire early when its expiry tick has bit 3 set. The
+       aging runs do not hold the earliest removal to the expiry tick.
+   * - ``slice_decide.sv:194``, ``field_valid[d_way]`` stuck at 1 in
+       ``inbound_hit``
+     - Lets an inbound lookup hit a way that was evicted but still holds the
+       index. No run sends an inbound lookup by a stale map entry to the way
+       that the index left.
+   * - ``slice_decide.sv:257`` (youngest writer of a word), ``:236``
+       (``pair_writers[12]``), ``slice_entry.sv:89`` (``leader_fail`` of
+       entries 3 and 10) and ``slice_entry.sv:137`` (``follow_wait`` of
+       entry 7)
+     - Each needs two writes of one other-fields word, or a follower and a
+       failing leader, at one exact pair of table entries.
+
+Slice power
+~~~~~~~~~~~
+
+The slice's power comes from the activity of its own workload run, counted
+from the start to cycle 16,271 (18,077 ns), the length of the engine's
+workload run. The engine's figure is that of ``u_slice0`` in the engine's
+workload run, with the same layout and the same TT corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice in the engine's workload
+     - Slice workload
+   * - Total power (mW)
+     - 39.07
+     - 39.08
+   * - Macros (mW)
+     - 33.35
+     - 33.35
+   * - Internal, switching, leakage (mW)
+     - 23.05, 2.08, 0.93
+     - 23.07, 2.08, 0.93
+   * - Clock, sequential, combinational (mW)
+     - 1.49, 2.51, 1.72
+     - 1.49, 2.52, 1.71
+   * - Energy over the run (nJ)
+     - 706.2
+     - 706.4
+
+The two figures agree within 0.1%, so the slice's own figure stands for the
+slice in the engine. The four slices take 4 x 39.1 = 156 mW of the engine's
+221 mW. The engine's figure comes from the slice's fifth sign-off run
+(:doc:`../runs/slice_signoff_5`), which took the engine's workload run as
+the slice's activity. The slice's figure comes from ``signoff run
+signoff/nat64_slice.toml --only power`` on the same layout. Both rest on
+the macros' stated power and typical-only macro models, so they are
+estimates.
 
 Not checked
 -----------

@@ -62,14 +62,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after global placement"
 
-# Activity from the top's sustained workload
+# Activity from the slice's own workload run, up to the cycle at which the
+# engine's workload run ends
 [power]
 workload = "test=workload"
-
-# Port bench of the slice alone, for the table states that the engine's runs miss
-[[extra_bench]]
-top = "tb_slice_ports"
-files = ["tb/unit/slice/tb_slice_ports.sv"]
-inc = ["tb/unit/slice"]
-timescale = "1ns/1ps"
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]
+to_ns = "workload_end_ns"

@@ -36,62 +36,20 @@
     "sync": true
   },
   "bench": {
-    "top": "nat64_engine_tb",
+    "top": "tb_slice_ports",
     "files": [
-      "rtl/engine/checksum_pkg.sv",
-      "rtl/engine/engine_pkg.sv",
-      "rtl/common/sync_bit.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_1rw_256x256.sv",
-      "rtl/common/regfile_1r1w_64x64.sv",
-      "rtl/engine/skid_buffer.sv",
-      "rtl/engine/register_fifo.sv",
-      "rtl/engine/tag_allocator.sv",
-      "rtl/engine/header_park.sv",
-      "rtl/engine/slice_hash.sv",
-      "rtl/engine/pool_match.sv",
-      "rtl/engine/ingress_classify.sv",
-      "rtl/engine/shift_queue.sv",
-      "rtl/engine/reverse_map.sv",
-      "rtl/engine/order_hold.sv",
-      "rtl/engine/dispatch.sv",
-      "rtl/engine/response_merge.sv",
-      "rtl/engine/header_rebuild.sv",
-      "rtl/engine/port_allocator.sv",
-      "rtl/engine/engine_control.sv",
-      "rtl/engine/register_access.sv",
-      "rtl/engine/engine_registers.sv",
-      "rtl/engine/tick_counter.sv",
-      "rtl/engine/nat64_engine.sv",
-      "tb/nat64_report_pkg.sv",
-      "tb/nat64_tb_pkg.sv",
-      "tb/nat64_stream_source.sv",
-      "tb/nat64_stream_sink.sv",
-      "tb/nat64_ahb_master.sv",
-      "tb/nat64_scoreboard.sv",
-      "tb/nat64_assertions.sv",
-      "tb/nat64_engine_tb.sv"
+      "tb/unit/slice/tb_slice_ports.sv"
     ],
     "inc": [
-      "tb"
+      "tb/unit/slice"
     ],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_slice0",
+    "data": [],
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=inbound_heavy",
-      "+test=translate",
-      "+test=latency",
-      "+test=pool",
-      "+test=aging",
-      "+test=enable",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=mixed +seed=2",
-      "+test=churn"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,7 +33,7 @@ build tb_slice_ports ports.f
 # Run the white-box bench, then the port bench's runs
 echo "running the slice unit bench"
 "$out/tb_slice/tb_slice" "$@"
-for plusargs in "+test=directed" "+test=random +seed=1" "+test=random +seed=2"; do
+for plusargs in "+test=workload" "+test=directed" "+test=random +seed=1" "+test=random +seed=2"; do
   log="$out/tb_slice_ports.$(echo "$plusargs" | tr -d '+' | tr ' =' ',_').log"
   echo "running the slice port bench with $plusargs"
   # shellcheck disable=SC2086

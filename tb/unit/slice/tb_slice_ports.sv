@@ -194,6 +194,15 @@ module tb_slice_ports;
     cycle <= cycle + 1;
   end
 
+  // Tick every 1024 cycles from the start, as TICK_PERIOD's reset value gives
+  bit tick_from_cycle = 1'b0;
+
+  always @(negedge clk) begin
+    if (tick_from_cycle) begin
+      now <= 7'(cycle / 1024);
+    end
+  end
+
   // Print the port traffic with +trace
   bit trace = 1'b0;
 
@@ -294,11 +303,21 @@ module tb_slice_ports;
     end
   end
 
+  // Count the cycles that a commit has waited
+  int commit_wait = 0;
+
+  always @(posedge clk) begin
+    commit_wait <= (commit_valid && !commit_ready) ? commit_wait + 1 : 0;
+  end
+
   // Commit and response readiness
+  // Mode 3 takes each commit in its third cycle, as the reverse map's
+  // read-modify-write queue did on average in the engine's workload.
   always @(negedge clk) begin
     case (commit_mode)
       0: commit_ready <= 1'b1;
       1: commit_ready <= 1'b0;
+      3: commit_ready <= commit_valid && commit_wait >= 2;
       default: commit_ready <= ($urandom % 4) != 0;
     endcase
     case (response_mode)
@@ -716,6 +735,13 @@ module tb_slice_ports;
     void'($urandom(seed));
     $display("slice port bench: test %s, seed %0d", test_name, seed);
     refill_pool(256, 0);
+
+    // Keep the pool empty through the clear, as a disabled engine does
+    if (test_name == "workload") begin
+      allocator_on = 1'b0;
+      pool.delete();
+      tick_from_cycle = 1'b1;
+    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
@@ -735,6 +761,9 @@ module tb_slice_ports;
     end
     if (test_name == "all" || test_name == "random") begin
       test_random_ports();
+    end
+    if (test_name == "workload") begin
+      test_workload();
     end
     drain();
     $display("checked %0d responses, %0d new bindings, %0d commits, %0d frees, longest latency %0d", checks, new_seen, commits_seen, frees_seen, max_latency);

@@ -561,3 +561,154 @@
     udp_timeout = 6'd63;
     end_test("random traffic");
   endtask
+
+  // Sustained workload at the load that one slice sees in the engine's workload
+  // The engine's run gives u_slice0 a request in 26.2% of the cycles from
+  // cycle 1,021 to 16,015, half of them inbound and 10% of them the first
+  // packet of a new flow. Its bitmap is swept by cycle 935, and the run ends
+  // at cycle 16,271. The shared request bus carries the other slices'
+  // requests in the remaining cycles.
+  localparam int WORKLOAD_PORTS_CYCLE = 935;
+  localparam int WORKLOAD_START_CYCLE = 1021;
+  localparam int WORKLOAD_CYCLES = 14995;
+  localparam int WORKLOAD_END_CYCLE = 16271;
+  localparam int WORKLOAD_SHARE = 2624;
+  localparam int WORKLOAD_NEW_PERCENT = 10;
+  localparam int WORKLOAD_INBOUND_PERCENT = 50;
+
+  task automatic wait_cycle(input int unsigned target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Draw a flow's key from the documentation prefix, with a port of 1024 or above
+  function automatic logic [KEY_BITS-1:0] flow_key();
+    logic [1:0] protocol;
+    protocol = ($urandom % 2 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP;
+    return {32'h2001_0DB8, $urandom, $urandom, $urandom, 16'(1024 + $urandom % 64512), protocol};
+  endfunction
+
+  // Put one request on the shared bus; the engine carries the index, bucket
+  // and way of an inbound request in key bits that the request ignores
+  task automatic bus_request(input bit own, input logic [1:0] op, input logic [KEY_BITS-1:0] key);
+    request_t request;
+    req_valid = own;
+    req_op = op;
+    req_tag = next_tag;
+    req_key = key;
+    req_index = key[23:12];
+    req_bucket = key[11:4];
+    req_way = key[3:2];
+    if (own) begin
+      request.id = next_id;
+      request.op = op;
+      request.tag = next_tag;
+      request.key = key;
+      request.index = key[23:12];
+      request.bucket = key[11:4];
+      request.way = key[3:2];
+      request.sent = cycle;
+      in_flight.push_back(request);
+      next_id++;
+    end
+    next_tag++;
+  endtask
+
+  function automatic logic [KEY_BITS-1:0] inbound_key(input logic [1:0] protocol, input int index, input logic [BUCKET_BITS-1:0] bucket, input logic [1:0] way);
+    return {122'b0, INDEX_BITS'(index), bucket, way, protocol};
+  endfunction
+
+  task automatic test_workload();
+    logic [KEY_BITS-1:0] flows[$];
+    logic [KEY_BITS-1:0] key;
+    int draw;
+    int choice;
+    int own_count = 0;
+    int new_count = 0;
+    int inbound_count = 0;
+    int ports_before;
+    real end_ns;
+    start_test("sustained workload");
+    tcp_timeout = 6'd63;
+    udp_timeout = 6'd63;
+
+    // Hand out indices once the bitmap is swept, every fourth one to this slice
+    wait_cycle(WORKLOAD_PORTS_CYCLE);
+    pool.delete();
+    for (int i = 0; i < 1024; i++) begin
+      pool.push_back(INDEX_BITS'(4 * i));
+    end
+    pool_total = 1024;
+    allocator_on = 1'b1;
+    commit_mode = 3;
+    wait_cycle(WORKLOAD_START_CYCLE);
+    $display("[%0d] workload: %0d cycles, %0d requests in 10,000 cycles", cycle, WORKLOAD_CYCLES, WORKLOAD_SHARE);
+
+    // Offer one request a cycle, this slice's at its share
+    for (int n = 0; n < WORKLOAD_CYCLES; n++) begin
+      if (int'($urandom % 10000) < WORKLOAD_SHARE && credits - int'(req_valid) > 0) begin
+        draw = $urandom % 100;
+        choice = -1;
+        if (draw >= WORKLOAD_NEW_PERCENT && draw < WORKLOAD_NEW_PERCENT + WORKLOAD_INBOUND_PERCENT && flows.size() > 0) begin
+          for (int attempt = 0; attempt < 6 && choice < 0; attempt++) begin
+            choice = $urandom % flows.size();
+            if (!bound_index.exists(flows[choice]) || !committed_bucket.exists(int'(bound_index[flows[choice]]))) begin
+              choice = -1;
+            end
+          end
+        end
+        if (flows.size() == 0 || draw < WORKLOAD_NEW_PERCENT) begin
+          key = flow_key();
+          flows.push_back(key);
+          bus_request(1'b1, OP_OUTBOUND, key);
+          new_count++;
+        end else if (choice >= 0) begin
+          int index;
+          index = int'(bound_index[flows[choice]]);
+          bus_request(1'b1, OP_INBOUND, inbound_key(flows[choice][1:0], index, committed_bucket[index], committed_way[index]));
+          inbound_count++;
+        end else begin
+          bus_request(1'b1, OP_OUTBOUND, flows[$urandom % flows.size()]);
+        end
+        own_count++;
+      end else if ($urandom % 2 == 0) begin
+        bus_request(1'b0, OP_OUTBOUND, flow_key());
+      end else begin
+        bus_request(1'b0, OP_INBOUND, inbound_key(($urandom % 2 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP, $urandom % 4096, BUCKET_BITS'($urandom), 2'($urandom)));
+      end
+      @(negedge clk);
+      if (n % 5000 == 4999) begin
+        $display("[%0d] workload: %0d requests, %0d responses, %0d new bindings", cycle, own_count, checks, new_seen);
+      end
+    end
+    req_valid = 1'b0;
+    drain();
+    wait_cycle(WORKLOAD_END_CYCLE);
+    end_ns = $realtime;
+
+    // Hold the load to its figures and the responses to the stated latency
+    $display("[%0d] workload: %0d requests (%0d inbound, %0d of new flows), %0d new bindings, %0d commits, %0d indices taken, %0d frees",
+             cycle, own_count, inbound_count, new_count, new_seen, commits_seen, pool_total - pool.size() - outstanding, frees_seen);
+    $display("FIGURE slice_requests_per_kcycle %.1f", 1000.0 * real'(own_count) / real'(WORKLOAD_CYCLES));
+    $display("FIGURE slice_latency_cycles %0d", max_latency);
+    $display("FIGURE workload_end_ns %.3f", end_ns);
+    if (checks != own_count) begin
+      fail($sformatf("%0d responses to %0d requests", checks, own_count));
+    end
+    if (commits_seen != new_seen) begin
+      fail($sformatf("%0d commits for %0d new bindings", commits_seen, new_seen));
+    end
+    if (max_latency > 6) begin
+      fail($sformatf("a response took %0d cycles, more than 6", max_latency));
+    end
+    if (frees_seen != 0) begin
+      fail($sformatf("%0d frees of bindings that cannot have expired", frees_seen));
+    end
+    check_accounting();
+
+    // Look every binding up from both sides after the measured run
+    commit_mode = 0;
+    probe_bindings();
+    end_test("sustained workload");
+  endtask
