@@ -20,7 +20,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state signoff model views clean ci \
-  early-nat64_slice early-nat64_engine signoff-nat64_slice signoff-nat64_engine ci-design placed-checks
+  early-nat64_slice early-nat64_engine ci-design placed-checks
 
 all: synth
 
@@ -105,14 +105,39 @@ unit-four-state:
 	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' tb/unit/rebuild/run.sh --four-state
 	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' tb/unit/registers/run.sh --four-state
 
-# Full sign-off, the slice first since the top reads its run
-signoff: signoff-nat64_slice signoff-nat64_engine $(OWN_CHECKS) own-check-cases
+# Full sign-off of both revisions, each level with and without the release
+# bars, then the own checks of each revision. The slice goes first, since
+# the top's run reads the slice's run. Run it as make -k -j 4 signoff, so
+# that a listed miss does not stop the rest.
+SIGNOFF_RECORD ?=
+SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix release-,$(SIGNOFF_CONFIGS)) \
+  own-checks-a0 own-checks-b0 own-check-cases
 
-signoff-nat64_slice: $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
-	$(SIGNOFF) run signoff/nat64_slice.toml -j $(THREADS)
+signoff_inputs_nat64_slice := $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
+signoff_inputs_nat64_engine := signoff-nat64_slice $(slice_signoff_views) $(call final_def,nat64_engine) $(call final_gds,nat64_engine)
+signoff_inputs_nat64_slice_b0 := $(BUILD)/nat64_slice/eco/nat64_slice.def $(BUILD)/nat64_slice/eco/nat64_slice.gds
+signoff_inputs_nat64_engine_b0 := signoff-nat64_slice_b0 $(slice_b0_views) $(BUILD)/nat64_engine/eco/nat64_engine.def \
+  $(BUILD)/nat64_engine/eco/nat64_engine.gds
 
-signoff-nat64_engine: signoff-nat64_slice $(slice_signoff_views) $(call final_def,nat64_engine) $(call final_gds,nat64_engine)
-	$(SIGNOFF) run signoff/nat64_engine.toml -j $(THREADS)
+define signoff_config
+.PHONY: signoff-$(1) release-$(1)
+signoff-$(1): $$(signoff_inputs_$(1))
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(THREADS) > $(BUILD)/signoff-$(1).log 2>&1; status=$$$$?; \
+	  tail -n 3 $(BUILD)/signoff-$(1).log; exit $$$$status
+
+release-$(1): signoff-$(1)
+	$(SIGNOFF) run signoff/$(1).toml --release --out $(BUILD)/signoff/$(1)-release -j $(THREADS) > $(BUILD)/release-$(1).log 2>&1; \
+	  status=$$$$?; tail -n 3 $(BUILD)/release-$(1).log; exit $$$$status
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
+
+.PHONY: own-checks-a0 own-checks-b0
+own-checks-a0: signoff-nat64_slice signoff-nat64_engine
+	$(MAKE) --no-print-directory own-checks REVISION=a0
+
+own-checks-b0: signoff-nat64_slice_b0 signoff-nat64_engine_b0
+	$(MAKE) --no-print-directory own-checks REVISION=b0
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/protocol/model.mk),)
@@ -122,37 +147,40 @@ model:
 	@echo "model: model/protocol/model.mk is missing"; exit 1
 endif
 
-# Hand-off views: each level's final database, DEF, GDS, netlist, parasitics
-# and constraints, and the slice's abstract and timing views
+# Hand-off views of each revision: each level's database, DEF, GDS and
+# netlist, sign-off's parasitics by corner, the constraints by mode, and the
+# slice's abstract and timing views by corner
 HANDOFF := $(BUILD)/handoff
-handoff_final = $(foreach suffix,odb def gds v spef,$(HANDOFF)/$(1)/$(1).$(suffix))
-VIEW_FILES ?= $(foreach level,$(LEVELS),$(call handoff_final,$(level)) \
-  $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
-  $(patsubst $(BUILD)/nat64_slice/views/%,$(HANDOFF)/nat64_slice/%,$(slice_views))
+handoff_stage = $(if $(filter b0,$(1)),eco,final)
+handoff_suffix = $(if $(filter b0,$(1)),_b0)
+handoff_level = $(foreach suffix,odb def gds v,$(HANDOFF)/$(1)/$(2)/$(2).$(suffix)) \
+  $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef) \
+  $(foreach mode,func shift,$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc $(if $(filter b0,$(1)),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).b0.sdc))
+handoff_slice_views = $(foreach view,nat64_slice.lef nat64_slice_slow.lib nat64_slice_typical.lib nat64_slice_fast.lib,$(HANDOFF)/$(1)/nat64_slice/$(view))
+VIEW_FILES ?= $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(call handoff_level,$(revision),$(level))) $(call handoff_slice_views,$(revision)))
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files under $(HANDOFF)"
 
-$(HANDOFF)/nat64_slice/%.sdc: constraints/%.sdc
+define handoff_rules
+$(HANDOFF)/$(1)/$(2)/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(BUILD)/signoff/$(2)$(call handoff_suffix,$(1))/parasitics/%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).%: $(BUILD)/$(2)/$(call handoff_stage,$(1))/$(2).% $(BUILD)/$(2)/$(call handoff_stage,$(1))/$(2).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(revision),$(level)))))
+
+$(call handoff_slice_views,a0): $(HANDOFF)/a0/nat64_slice/%: $(BUILD)/nat64_slice/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/nat64_engine/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/nat64_slice/%: $(BUILD)/nat64_slice/final/% $(BUILD)/nat64_slice/final/nat64_slice.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/nat64_engine/%: $(BUILD)/nat64_engine/final/% $(BUILD)/nat64_engine/final/nat64_engine.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/nat64_slice/%.lib: $(BUILD)/nat64_slice/views/%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/nat64_slice/%.lef: $(BUILD)/nat64_slice/views/%.lef
+$(call handoff_slice_views,b0): $(HANDOFF)/b0/nat64_slice/%: $(BUILD)/nat64_slice/views_b0/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -160,12 +188,12 @@ $(HANDOFF)/nat64_slice/%.lef: $(BUILD)/nat64_slice/views/%.lef
 ci: ci-design place equivalence early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
-# Both levels' functional checks, and the slice's mutant draw. The engine's
-# draw now holds a control mutant that no run reaches (13 of 20, under its
-# bar), a listed miss that make signoff judges (doc/verification.rst).
-ci-design:
-	$(SIGNOFF) run signoff/nat64_slice.toml --only lock,design,bench,mutants --out $(BUILD)/nat64_slice/signoff/ci -j $(THREADS)
-	$(SIGNOFF) run signoff/nat64_engine.toml --only lock,design,bench --out $(BUILD)/nat64_engine/signoff/ci -j $(THREADS)
+# Both levels' functional checks, coverage and mutant draws, side by side
+.PHONY: ci-design-nat64_slice ci-design-nat64_engine
+ci-design: ci-design-nat64_slice ci-design-nat64_engine
+
+ci-design-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/$*/signoff/ci -j $(THREADS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff

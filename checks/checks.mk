@@ -7,9 +7,14 @@ BUILD ?= build
 CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
+# Revision under judgement: a0, the routed layouts, or b0, their ECO
+REVISION ?= a0
+revision_suffix = $(if $(filter b0,$(REVISION)),_b0)
+CHECK_FOLDER := checks$(revision_suffix)
+
 # Database under judgement, and the stage whose stitch report lists the chains.
 # The checks read what the layout has built and never build it themselves.
-CHECK_STAGE ?= final
+CHECK_STAGE ?= $(if $(filter b0,$(REVISION)),eco,final)
 SCAN_CHAIN_STAGE ?= place
 
 # ECO databases, and the stage before hold repair where one is kept
@@ -39,10 +44,10 @@ CHECK_ESTIMATE ?= $(if $(filter groute global_route,$(CHECK_STAGE)),global_routi
 # written from the database; sign-off's extraction with its own netlist.
 define check_views
 $(1)_CHECK_DATABASE ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb
-$(1)_CHECK_PARASITICS ?= $(if $(check_estimated),estimate,$(BUILD)/signoff/$(1)/parasitics/{corner}.spef)
-$(1)_CHECK_VIEWS := $(BUILD)/$(1)/checks/views/$(CHECK_STAGE)
+$(1)_CHECK_PARASITICS ?= $(if $(check_estimated),estimate,$(BUILD)/signoff/$(1)$(revision_suffix)/parasitics/{corner}.spef)
+$(1)_CHECK_VIEWS := $(BUILD)/$(1)/$(CHECK_FOLDER)/views/$(CHECK_STAGE)
 $(1)_CHECK_ESTIMATED = $$(filter estimate,$$($(1)_CHECK_PARASITICS))
-$(1)_CHECK_NETLIST ?= $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).v,$(BUILD)/signoff/$(1)/layout/final.v)
+$(1)_CHECK_NETLIST ?= $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).v,$(BUILD)/signoff/$(1)$(revision_suffix)/layout/final.v)
 $(1)_CHECK_SPEF = $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).spef,$$($(1)_CHECK_PARASITICS))
 $(1)_CHECK_DEF ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).def
 $(1)_CHECK_FLOORPLAN_DEF ?= $(BUILD)/$(1)/floorplan/$(1).def
@@ -73,14 +78,19 @@ endef
 $(foreach level,nat64_slice nat64_engine,$(eval $(call check_views,$(level))))
 
 # Arguments of the flat sessions
-check_modes = --mode func=constraints/$(1).func.sdc --mode shift=constraints/$(1).shift.sdc
+check_sdc = constraints/$(1).$(2)$(if $(filter b0,$(REVISION)),.b0).sdc
+check_modes = --mode func=$(call check_sdc,$(1),func) --mode shift=$(call check_sdc,$(1),shift)
 check_slice_block = --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETLIST) --block-parasitics '$(nat64_slice_CHECK_SPEF)'
-CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views/nat64_slice.lef
+CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views$(revision_suffix)/nat64_slice.lef
 
+# Both revisions take the scan, clock, timing, SLVT and hold buffer checks.
+# The starting utilization belongs to the A0 floorplan, and the cells that
+# the ECO added and moved to B0.
 OWN_CHECK_TARGETS := scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
   clock-tree-nat64_slice clock-tree-nat64_engine flat-timing \
-  slvt-share-nat64_slice slvt-share-nat64_engine utilization-nat64_slice utilization-nat64_engine \
-  hold-buffers-nat64_slice hold-buffers-nat64_engine eco-changes-nat64_slice eco-changes-nat64_engine
+  slvt-share-nat64_slice slvt-share-nat64_engine \
+  hold-buffers-nat64_slice hold-buffers-nat64_engine \
+  $(if $(filter b0,$(REVISION)),eco-changes-nat64_slice eco-changes-nat64_engine,utilization-nat64_slice utilization-nat64_engine)
 OWN_CHECKS := own-checks
 
 .PHONY: own-checks own-check-cases $(OWN_CHECK_TARGETS)
@@ -92,15 +102,15 @@ own-checks:
 	  echo "==== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks: FAIL,$$failed"; exit 1; fi; \
-	echo "own checks: PASS, $(words $(OWN_CHECK_TARGETS)) checks"
+	if [ -n "$$failed" ]; then echo "own checks $(REVISION): FAIL,$$failed"; exit 1; fi; \
+	echo "own checks $(REVISION): PASS, $(words $(OWN_CHECK_TARGETS)) checks"
 
 # Scan shift through every chain
 scan-shift-nat64_slice: check-views-nat64_slice
 	CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level nat64_slice \
 	  --netlist $(nat64_slice_CHECK_NETLIST) --chains $(nat64_slice_CHECK_CHAINS) \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
-	  --output $(BUILD)/nat64_slice/checks/scan_shift --report $(BUILD)/nat64_slice/checks/scan_shift.log
+	  --output $(BUILD)/nat64_slice/$(CHECK_FOLDER)/scan_shift --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/scan_shift.log
 
 scan-shift-nat64_engine: check-views-nat64_engine check-views-nat64_slice
 	CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level nat64_engine \
@@ -108,13 +118,13 @@ scan-shift-nat64_engine: check-views-nat64_engine check-views-nat64_slice
 	  --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETLIST) \
 	  --block-chains $(nat64_slice_CHECK_CHAINS) \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
-	  --output $(BUILD)/nat64_engine/checks/scan_shift --report $(BUILD)/nat64_engine/checks/scan_shift.log
+	  --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/scan_shift --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/scan_shift.log
 
 # Control outputs after reset, on the RTL in four states
 reset-x:
 	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py --design signoff/designs/nat64_engine.json \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) \
-	  --output $(BUILD)/nat64_engine/checks/reset_x --report $(BUILD)/nat64_engine/checks/reset_x.log
+	  --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/reset_x --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/reset_x.log
 
 # Insertion delay, skew and clock-net slew, flat across the hierarchy
 clock_tree_limits := --slew-limit $(CLOCK_SLEW_LIMIT_PS) --latency-limit $(INSERTION_DELAY_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS)
@@ -123,63 +133,63 @@ clock-tree-nat64_slice: check-views-nat64_slice
 	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_slice \
 	  --netlist $(nat64_slice_CHECK_NETLIST) --parasitics '$(nat64_slice_CHECK_SPEF)' $(call check_modes,nat64_slice) \
 	  --clocks $(CHECK_CLOCKS) $(clock_tree_limits) $(CLOCK_TREE_OPTIONS) \
-	  --output $(BUILD)/nat64_slice/checks/clock_tree --report $(BUILD)/nat64_slice/checks/clock_tree.log
+	  --output $(BUILD)/nat64_slice/$(CHECK_FOLDER)/clock_tree --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/clock_tree.log
 
 clock-tree-nat64_engine: check-views-nat64_engine check-views-nat64_slice
 	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_engine \
 	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
 	  $(call check_modes,nat64_engine) --clocks $(CHECK_CLOCKS) $(clock_tree_limits) $(CLOCK_TREE_OPTIONS) \
-	  --output $(BUILD)/nat64_engine/checks/clock_tree --report $(BUILD)/nat64_engine/checks/clock_tree.log
+	  --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/clock_tree --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/clock_tree.log
 
 # Setup and hold of the top with its four slices, flat
 flat-timing: check-views-nat64_engine check-views-nat64_slice
 	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/flat_timing.py --level nat64_engine \
 	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
 	  $(call check_modes,nat64_engine) --clocks $(CHECK_CLOCKS) $(FLAT_TIMING_OPTIONS) \
-	  --output $(BUILD)/nat64_engine/checks/flat_timing --report $(BUILD)/nat64_engine/checks/flat_timing.log
+	  --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/flat_timing --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/flat_timing.log
 
 # SLVT share, of each level and of the whole engine
 slvt-share-nat64_slice:
 	$(PYTHON) checks/slvt_share.py --level nat64_slice --def $(nat64_slice_CHECK_DEF) --limit $(SLVT_LIMIT) \
-	  --report $(BUILD)/nat64_slice/checks/slvt_share.log
+	  --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/slvt_share.log
 
 slvt-share-nat64_engine:
 	$(PYTHON) checks/slvt_share.py --level nat64_engine --def $(nat64_engine_CHECK_DEF) \
-	  --block nat64_slice=$(nat64_slice_CHECK_DEF) --limit $(SLVT_LIMIT) --report $(BUILD)/nat64_engine/checks/slvt_share.log
+	  --block nat64_slice=$(nat64_slice_CHECK_DEF) --limit $(SLVT_LIMIT) --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/slvt_share.log
 
 # Starting utilization, and its growth up to the stage under judgement
 utilization-nat64_slice:
 	$(PYTHON) checks/utilization.py --level nat64_slice --start $(nat64_slice_CHECK_FLOORPLAN_DEF) \
 	  --stage $(CHECK_STAGE)=$(nat64_slice_CHECK_DEF) --target $(nat64_slice_UTILIZATION) \
-	  --report $(BUILD)/nat64_slice/checks/utilization.log
+	  --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/utilization.log
 
 utilization-nat64_engine:
 	$(PYTHON) checks/utilization.py --level nat64_engine --start $(nat64_engine_CHECK_FLOORPLAN_DEF) \
 	  --stage $(CHECK_STAGE)=$(nat64_engine_CHECK_DEF) --target $(nat64_engine_UTILIZATION) --block-lef $(CHECK_SLICE_LEF) \
-	  --report $(BUILD)/nat64_engine/checks/utilization.log
+	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/utilization.log
 
 # Hold buffers against the cell area
 hold_before = $(if $(HOLD_BEFORE_STAGE),--before $(BUILD)/$(1)/$(HOLD_BEFORE_STAGE)/$(1).def)
 
 hold-buffers-nat64_slice:
 	$(PYTHON) checks/hold_buffers.py --level nat64_slice --def $(nat64_slice_CHECK_DEF) $(call hold_before,nat64_slice) \
-	  --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_slice/checks/hold_buffers.log
+	  --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/hold_buffers.log
 
 hold-buffers-nat64_engine:
 	$(PYTHON) checks/hold_buffers.py --level nat64_engine --def $(nat64_engine_CHECK_DEF) $(call hold_before,nat64_engine) \
-	  --block-lef $(CHECK_SLICE_LEF) --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_engine/checks/hold_buffers.log
+	  --block-lef $(CHECK_SLICE_LEF) --limit $(HOLD_BUFFER_LIMIT) --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/hold_buffers.log
 
 # Cells that the ECO added and moved
 eco_limits := --added-limit $(ECO_ADDED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)
 
 eco-changes-nat64_slice:
 	$(PYTHON) checks/eco_changes.py --level nat64_slice --start $(nat64_slice_ECO_START_DEF) \
-	  --end $(nat64_slice_ECO_END_DEF) $(eco_limits) --report $(BUILD)/nat64_slice/checks/eco_changes.log
+	  --end $(nat64_slice_ECO_END_DEF) $(eco_limits) --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/eco_changes.log
 
 eco-changes-nat64_engine:
 	$(PYTHON) checks/eco_changes.py --level nat64_engine --start $(nat64_engine_ECO_START_DEF) \
 	  --end $(nat64_engine_ECO_END_DEF) --block-lef $(CHECK_SLICE_LEF) $(eco_limits) \
-	  --report $(BUILD)/nat64_engine/checks/eco_changes.log
+	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/eco_changes.log
 
 # Run each check on its bad input in tests/cases, where it must report a
 # miss (exit 1) rather than pass or fail to run (exit 2). The clock tree and
@@ -194,18 +204,18 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine
 	expect_failure scan-shift env CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level scan_case \
 	  --netlist $(check_cases)/scan_shift/stuck_enable.v --chains $(check_cases)/scan_shift/stuck_enable_chains.txt \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
-	  --output $(BUILD)/nat64_slice/checks/cases/scan_shift; \
+	  --output $(BUILD)/nat64_slice/$(CHECK_FOLDER)/cases/scan_shift; \
 	expect_failure reset-x env CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py \
 	  --design signoff/designs/nat64_engine.json --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) \
-	  --settings $(check_cases)/reset_x/short_reset.args --output $(BUILD)/nat64_engine/checks/cases/reset_x; \
+	  --settings $(check_cases)/reset_x/short_reset.args --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/reset_x; \
 	expect_failure clock-tree env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/clock_tree.py --level nat64_slice \
 	  --netlist $(nat64_slice_CHECK_NETLIST) --parasitics '$(nat64_slice_CHECK_SPEF)' \
 	  --mode func=constraints/nat64_slice.func.sdc --corners SS --clocks $(CHECK_CLOCKS) $(clock_tree_limits) \
-	  --extra-sdc $(check_cases)/clock_tree/slow_clock_entry.sdc --output $(BUILD)/nat64_slice/checks/cases/clock_tree; \
+	  --extra-sdc $(check_cases)/clock_tree/slow_clock_entry.sdc --output $(BUILD)/nat64_slice/$(CHECK_FOLDER)/cases/clock_tree; \
 	expect_failure flat-timing env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/flat_timing.py --level nat64_engine \
 	  --netlist $(nat64_engine_CHECK_NETLIST) --parasitics '$(nat64_engine_CHECK_SPEF)' $(check_slice_block) \
 	  --mode func=constraints/nat64_engine.func.sdc --corners FF --clocks $(CHECK_CLOCKS) \
-	  --extra-sdc $(check_cases)/flat_timing/large_uncertainty.sdc --output $(BUILD)/nat64_engine/checks/cases/flat_timing; \
+	  --extra-sdc $(check_cases)/flat_timing/large_uncertainty.sdc --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/flat_timing; \
 	expect_failure slvt-share $(PYTHON) checks/slvt_share.py --level case --def $(check_cases)/slvt_share/slvt_heavy.def \
 	  --limit $(SLVT_LIMIT); \
 	expect_failure utilization $(PYTHON) checks/utilization.py --level case \

@@ -65,22 +65,24 @@ $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),$(eval
 # fake memories have no layout and stay empty; the top takes the slice's own.
 kit_cell_lefs := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 kit_cell_layouts := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-nat64_slice_stream_lefs := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
-nat64_slice_stream_layouts :=
-nat64_engine_stream_lefs := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/nat64_slice/views/nat64_slice.lef
-nat64_engine_stream_layouts := $(BUILD)/nat64_slice/final/nat64_slice.gds
+nat64_slice_final_stream_lefs := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+nat64_slice_eco_stream_lefs := $(nat64_slice_final_stream_lefs)
+nat64_engine_final_stream_lefs := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/nat64_slice/views/nat64_slice.lef
+nat64_engine_final_stream_layouts := $(BUILD)/nat64_slice/final/nat64_slice.gds
+nat64_engine_eco_stream_lefs := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/nat64_slice/views_b0/nat64_slice.lef
+nat64_engine_eco_stream_layouts := $(BUILD)/nat64_slice/eco/nat64_slice.gds
 nat64_engine_stream_blocks := --blocks nat64_slice
 empty_layouts := fake.*
 
 define layout_stream
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/scripts/gds.py $$($(1)_stream_lefs) $$($(1)_stream_layouts)
-	@echo "layout: $(1) stream, log in $$(@D)/gds.log"
+$(BUILD)/$(1)/$(2)/$(1).gds: $(BUILD)/$(1)/$(2)/$(1).def flow/scripts/gds.py $$($(1)_$(2)_stream_lefs) $$($(1)_$(2)_stream_layouts)
+	@echo "layout: $(1) $(2) stream, log in $$(@D)/gds.log"
 	$(LAYOUT_PYTHON) flow/scripts/gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
-	  --lef $(kit_cell_lefs) $$($(1)_stream_lefs) --gds $(kit_cell_layouts) $$($(1)_stream_layouts) \
+	  --lef $(kit_cell_lefs) $$($(1)_$(2)_stream_lefs) --gds $(kit_cell_layouts) $$($(1)_$(2)_stream_layouts) \
 	  --allow-empty '$(empty_layouts)' $$($(1)_stream_blocks) --output $$@ > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
 	@tail -n 1 $$(@D)/gds.log
 endef
-$(foreach level,nat64_slice nat64_engine,$(eval $(call layout_stream,$(level))))
+$(foreach level,nat64_slice nat64_engine,$(foreach stage,final eco,$(eval $(call layout_stream,$(level),$(stage)))))
 
 # Write the slice's abstract and a timing view of each corner for the top,
 # one session a corner, from constraints without the driving cells
@@ -101,8 +103,66 @@ $(slice_views) &: $(BUILD)/nat64_slice/$(LAYOUT_VIEWS_FROM)/nat64_slice.odb $(sl
 	  grep -h "^views:" $(BUILD)/nat64_slice/views/views_$$corner.log; \
 	done
 
+# Revision B0: the hold and slew ECO of each level on its A0 final database.
+# It reads sign-off's extraction of that database, by corner, and the B0
+# constraints; the top reads the slice's B0 views.
+eco_scripts = $(tree_scripts) flow/scripts/eco.tcl $(wildcard flow/$(1)/eco.tcl)
+a0_parasitics = $(BUILD)/$(1)/a0_parasitics
+nat64_engine_eco_extra := $(BUILD)/nat64_slice/views_b0/nat64_slice.lef \
+  $(foreach view,slow typical fast,$(BUILD)/nat64_slice/views_b0/nat64_slice_$(view).lib)
+nat64_engine_eco_environment := LAYOUT_SLICE_VIEWS=$(BUILD)/nat64_slice/views_b0
+
+define layout_eco
+$(call a0_parasitics,$(1))/report.json: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $$($(1)_floorplan_extra)
+	@echo "layout: $(1) sign-off extraction of the A0 database"
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(call a0_parasitics,$(1)) -j $(LAYOUT_THREADS) > $(call a0_parasitics,$(1)).log 2>&1 \
+	  || { tail -n 20 $(call a0_parasitics,$(1)).log; exit 1; }
+	@test -f $$@ || { echo "layout: sign-off wrote no extraction of $(1)"; exit 1; }
+
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(call a0_parasitics,$(1))/report.json \
+  constraints/$(1).func.b0.sdc constraints/$(1).shift.b0.sdc $$(call eco_scripts,$(1)) $$($(1)_eco_extra)
+	@mkdir -p $$(@D)
+	@echo "layout: $(1) eco, log in $$(@D)/eco.log"
+	@start=$$$$(date +%s); \
+	LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_CONSTRAINTS=constraints/$(1).func.b0.sdc \
+	  LAYOUT_ECO_PARASITICS=$(call a0_parasitics,$(1))/parasitics $$($(1)_eco_environment) \
+	  $$(LAYOUT_RUN) flow/scripts/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -n 30 $$(@D)/eco.log; exit 1; }; \
+	echo "layout: $(1) eco took $$$$(( $$$$(date +%s) - start )) s"
+	@grep -h -E "^(eco|round|antenna|drc|wns|hold)" $$(@D)/eco.log || true
+
+$(BUILD)/$(1)/eco/$(1).def: $(BUILD)/$(1)/eco/$(1).odb
+	@test -f $$@ || { echo "layout: $$@ is missing"; exit 1; }
+endef
+$(foreach level,nat64_slice nat64_engine,$(eval $(call layout_eco,$(level))))
+
+# The slice's B0 views, written as the A0 ones, from the B0 constraints
+# without the driving cells. The abstract must equal the A0 one, since pins
+# and outline are frozen.
+slice_b0_views := $(BUILD)/nat64_slice/views_b0/nat64_slice.lef \
+  $(foreach view,slow typical fast,$(BUILD)/nat64_slice/views_b0/nat64_slice_$(view).lib)
+slice_b0_view_constraints := $(BUILD)/nat64_slice/views_b0/nat64_slice.views.sdc
+$(slice_b0_view_constraints): constraints/nat64_slice.func.sdc constraints/nat64_slice.func.b0.sdc
+	@mkdir -p $(@D)
+	{ grep -v '^set_driving_cell' constraints/nat64_slice.func.sdc; grep -v '^source' constraints/nat64_slice.func.b0.sdc; } > $@
+
+$(slice_b0_views) &: $(BUILD)/nat64_slice/eco/nat64_slice.odb $(slice_b0_view_constraints) $(BUILD)/nat64_slice/views/nat64_slice.lef \
+  $(layout_common) flow/scripts/block_views.tcl flow/nat64_slice/clock_tree.tcl
+	@mkdir -p $(BUILD)/nat64_slice/views_b0
+	@echo "layout: nat64_slice B0 views from eco"
+	for corner in SS TT FF; do \
+	  LAYOUT_LEVEL=nat64_slice LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_VIEWS_FROM=eco LAYOUT_VIEWS_STAGE=views_b0 \
+	    LAYOUT_CORNER=$$corner LAYOUT_CONSTRAINTS=$(slice_b0_view_constraints) \
+	    $(LAYOUT_RUN) flow/scripts/block_views.tcl > $(BUILD)/nat64_slice/views_b0/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/nat64_slice/views_b0/views_$$corner.log; exit 1; }; \
+	  grep -h "^views:" $(BUILD)/nat64_slice/views_b0/views_$$corner.log; \
+	done
+	cmp $(BUILD)/nat64_slice/views/nat64_slice.lef $(BUILD)/nat64_slice/views_b0/nat64_slice.lef \
+	  || { echo "layout: the slice's B0 abstract differs from the A0 one"; exit 1; }
+
+layout-b0: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/eco/$(level).def $(BUILD)/$(level)/eco/$(level).gds) $(slice_b0_views)
+
 # Stage targets by level, such as make layout-nat64_slice-place
-.PHONY: layout layout-estimate layout-images $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),layout-$(level)-$(stage)))
+.PHONY: layout layout-b0 layout-estimate layout-images $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),layout-$(level)-$(stage)))
 $(foreach level,nat64_slice nat64_engine,$(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(level)-$(stage): $(BUILD)/$(level)/$(stage)/$(level).def)))
 layout-estimate: layout-nat64_slice-groute layout-nat64_engine-groute
 layout: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds) $(slice_views)

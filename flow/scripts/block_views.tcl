@@ -1,6 +1,6 @@
 # Block views stage
 
-set stage views
+set stage [expr {[info exists ::env(LAYOUT_VIEWS_STAGE)] ? $::env(LAYOUT_VIEWS_STAGE) : "views"}]
 set previous_stage [expr {[info exists ::env(LAYOUT_VIEWS_FROM)] ? $::env(LAYOUT_VIEWS_FROM) : "final"}]
 set clock_tree_built [expr {$previous_stage ni {place groute}}]
 source flow/scripts/open.tcl
@@ -16,7 +16,7 @@ if {$corner eq "SS"} {
 # takes a session of its own, since a session with several gives every view
 # the slow corner's clock to output.
 read_constraints
-if {$previous_stage in {detail_route route_repair final}} {
+if {$previous_stage in {detail_route route_repair final eco}} {
   read_extracted_parasitics [file join $stage_folder ${level}_$corner_view.spef]
 } else {
   source flow/$level/clock_tree.tcl
