@@ -273,7 +273,7 @@ core cycles and prints its progress.
      - R1, S1, S3
 
 Every run ends by draining the engine and reading all ten counters, which
-must match the scoreboard's counts. The twelve runs take about 16 s
+must match the scoreboard's counts. The twelve runs take about 15 s
 together in Verilator.
 
 Figures
@@ -447,6 +447,20 @@ copies of the case files with one digit changed.
    * - One digit changed in each case file
      - any
      - case-file cross-check
+   * - Order record of one tag loaded in every cycle (scratch RTL), for
+       tags 0, 5, 20, 27, 33, 41, 46, 50, 55, 56 and 57
+     - pool
+     - ``a_flow_order``
+   * - Order hold comparing equal destinations in place of different ones
+       (scratch RTL)
+     - latency
+     - ``a_latency``
+   * - Bit 10 of ``TICK_PERIOD`` ignored by the tick compare (scratch RTL)
+     - aging
+     - ``NOW`` hold check at ``TICK_PERIOD`` 1,025
+   * - Run limit of the dispatch watch set to 10 (scratch copy)
+     - aging
+     - ``a_run_below_rule``
 
 Mutants
 -------
@@ -461,16 +475,30 @@ at once on a loaded machine. The command may number the mutants of a draw
 differently from one run to the next, so you should compare two draws by the
 change text in ``mutants/mutants.csv`` and never by the mutant's number.
 
-The draw itself moved once without any change to the RTL or the bench: at
-the current commit the command draws, in place of ``slice_update.sv:199``
-(``e_source_own`` inverted, caught), the control mutant ``order_hold.sv:51``
-(the clock gate of the order record of tag 41 always enabled), and the same
-draw came out in a clean checkout and in the working one. That mutant
-survives, because the runs hold tag 41 in flight only while dozens of beats
-wait at a stalled egress, and the inbound order test keeps its moving
-indices on low tags, with fewer than 25 beats in flight. The engine's
-control score is then 13 of 20, under its bar of 14. This is a listed miss of
-the bench (``signoff/pending``), and CI judges the slice's draw alone.
+The draw has moved between commits that changed neither the RTL nor the
+bench, and has held the order record gate of one tag (``order_hold.sv:51``)
+or one of the order hold's compares. The runs therefore test the inbound
+order for every tag that traffic can reach, and do not rely on the draw.
+
+* The pool run flushes the engine 66 times and each time fills the pool
+  from slices 1 to 3 until every one of them is refused, so that the only
+  free index waits in slice 0's port buffer and has never been bound since
+  the flush. With the egress held off, it sends 0 to 65 other beats (slow
+  path first, then pass operations of slices 1 to 3 and a few of slice 0),
+  then a first inbound packet (P1) of that index, which takes the slow path
+  with ``NO_MAPPING`` at the back of the slow-path FIFO, then a new flow of
+  slice 0 that binds the index, and then a second inbound packet (P2), which
+  goes to slice 0. P2 sits nearer the head of its queue than P1, so it
+  leaves first unless dispatch holds it. P1 takes every tag from 0 to 57.
+  The slices, the slow-path FIFO and the rebuild hold about 58 beats, so a
+  higher tag goes only to a beat that waits ahead of dispatch, and such a
+  P1 is dispatched only once the egress runs again.
+* The latency run sends six back-to-back replies to one bound index in
+  every slice, each within one cycle of a lone reply, so a hold between
+  packets of one index and one destination shows.
+* The aging run writes ``TICK_PERIOD`` values of 1,025, 0x10400 and
+  0x80000001, and ``NOW`` may advance at most once in the three units that
+  follow.
 
 .. list-table::
    :header-rows: 1
@@ -529,16 +557,21 @@ coincidence of table state and timing that the runs do not reach.
        register can hold a live value into the slice's reset.
    * - engine
      - ``dispatch.sv:183``, bit 0 of ``run_length`` stuck at 0
-     - The credit loop of a slice is 11 cycles at a ``TRACK_DEPTH`` of 10,
-       so no run sends more than 10 requests in a row to one slice (the
-       measured longest run in every test) and the idle-slot rule never acts.
+     - The idle-slot rule never acts, by the proof under Idle-slot rule
+       below.
    * - engine
      - ``tick_counter.sv:44``, bit 10 of ``units_done`` stuck at 0
-     - Needs a ``TICK_PERIOD`` above 1,024 and more than a million cycles.
+     - Shows only at a tick of a ``TICK_PERIOD`` above 1,024, which comes
+       1,049,600 cycles after the write. An idle engine simulates at about
+       27 us a core cycle, so that run alone takes about 28 s, which with
+       the other runs exceeds the 40 s that the runs may take together. The
+       aging run checks that ``NOW`` holds still at periods above 1,024.
    * - engine
      - ``order_hold.sv:68``, the index compare of tag 52 stuck at 1
-     - Only delays packets while 53 tags are in flight, which happens only
-       under egress backpressure, where the specification gives no bound.
+     - Holds every inbound packet with another destination while tag 52 is
+       in flight, which happens only with the egress held off and over 52
+       beats inside. The hold only delays packets, and the specification
+       gives no bound there.
    * - engine, slice
      - ``slice_table.sv:164`` (``older``, entries 0 and 9, and entries 8 and
        6) and ``slice_age_select.sv:19`` (commit pick, entries 3 and 1)
@@ -786,19 +819,73 @@ Not checked
   prints the count instead of failing. Such a failure counts while any
   insert that failed with ``POOL_EMPTY`` was still in flight when the packet
   arrived. Every other run checks them.
-* The idle-slot rule of dispatch. At a ``TRACK_DEPTH`` of 10 a slice's
-  credit loop is 11 cycles, so no slice receives more than 10 requests in a
-  row and the rule never acts (measured with all traffic on one slice:
-  904 beats per 1,000 cycles, runs of 10).
-* Holds of the inbound order hold that order does not need. They only delay
-  packets, and the only clause that bounds the delay is the throughput
-  clause, under which at most 15 beats are inside the engine, so a hold tied
-  to one of the higher tags never shows.
-* Tick periods above 1,024 units, which take more than a million cycles
-  before the unit count passes 1,023.
+* The idle-slot rule of dispatch, which never acts (see Idle-slot rule
+  below).
+* Holds of the inbound order hold that order does not need, where they
+  only delay packets under a stalled egress. Holds between packets of one
+  index and one destination are checked by the latency run.
+* The order hold for tags 58 to 63, which no run gives to a packet that
+  dispatch records before the egress runs again (see Mutants).
+* A tick at a ``TICK_PERIOD`` above 1,024, which comes more than a million
+  cycles after the write. The aging run checks only that ``NOW`` holds still
+  at such periods.
 * A random start state in Verilator, which starts the engine from its own
   initial values. The four-state simulator's random start (see tools/) and
   the sign-off command's gate-level runs cover it.
+
+Idle-slot rule
+--------------
+
+While a slice waits for a slot (``slot_want``), dispatch leaves it one idle
+cycle after 15 requests in a row. At a ``TRACK_DEPTH`` of 10 the rule never
+acts, and its survivor (``dispatch.sv:183``) stays, for this reason. A
+slice holds at most 10 credits, and a credit comes back no earlier than 11
+cycles after the request that took it: the request register, the slice's
+pin register, stages A to F, the response skid and the registered credit.
+Any 11 consecutive cycles therefore carry at most 10 requests to one slice,
+whatever the flushes, the back-pressure or the order in which credits
+return, so a run of requests never exceeds 10.
+
+``tb/nat64_dispatch_runs.sv`` asserts this in simulation
+(``a_run_below_rule``: no slice takes 15 requests in a row) and prints the
+longest run of each slice. It is bound into ``dispatch``, and the sign-off
+command does not let its bench reach inside the design, so it is not in the
+design's bench list. You add it to the Verilator command below, ahead of
+``tb/nat64_engine_tb.sv``. With it, all twelve runs pass, and the longest
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Longest run, slices 0 to 3
+   * - workload
+     - 7, 8, 6, 8
+   * - inbound_heavy
+     - 6, 6, 6, 6
+   * - translate
+     - 10, 10, 10, 10
+   * - latency
+     - 10, 10, 10, 10
+   * - pool
+     - 10, 6, 10, 6
+   * - aging
+     - 8, 10, 8, 10
+   * - enable
+     - 6, 6, 7, 6
+   * - reset_core
+     - 4, 5, 6, 5
+   * - reset_fabric
+     - 0, 10, 0, 0
+   * - reset_both
+     - 5, 6, 4, 6
+   * - mixed, seed 2
+     - 7, 6, 6, 8
+   * - churn
+     - 10, 10, 10, 10
+
+With its limit set to 10 in a scratch copy, the assertion fails in the aging
+run.
 
 Running
 -------

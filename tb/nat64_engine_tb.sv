@@ -1041,6 +1041,15 @@ module nat64_engine_tb;
     return text;
   endfunction
 
+  function automatic string int_list(int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, $sformatf(" %0d", values[i])};
+    end
+    return text;
+  endfunction
+
   // Measure the latency of one beat in an idle engine
   task automatic idle_latency(beat_t beat, output int latency);
     drain();
@@ -1107,6 +1116,28 @@ module nat64_engine_tb;
         drain();
         progress($sformatf("%0d new flows in slice %0d: latencies%s", burst_sizes[b], slice, latency_list()));
       end
+    end
+
+    // Back-to-back replies to one bound index in each slice
+    progress("back-to-back inbound packets of one index, latency bound");
+    for (int slice = 0; slice < 4; slice++) begin
+      index = -1;
+      foreach (flows[i]) begin
+        if (index < 0 && key_slice(flow_key(flows[i])) == slice && flow_index(flows[i]) >= 0) begin
+          flow = flows[i];
+          index = flow_index(flows[i]);
+        end
+      end
+      drain();
+      wait_core(60);
+      u_sb.latency_limit = latency_in + 1;
+      for (int i = 0; i < 6; i++) begin
+        send(inbound_beat(flow, index));
+      end
+      wait_core(10);
+      u_sb.latency_limit = 0;
+      drain();
+      progress($sformatf("6 replies to index %03h in slice %0d: latencies%s", index, slice, latency_list()));
     end
 
     // Inserts into one bucket word 1 to 4 cycles apart, then a fifth flow (R1, R6)
@@ -1348,6 +1379,145 @@ module nat64_engine_tb;
     progress($sformatf("%0d of %0d indices bound %s", u_sb.live_count(), size, when));
   endtask
 
+  // Fill the pool from slices 1 to 3 until each is refused, so that only slice 0's buffer holds free indices
+  task automatic fill_pool_around_slice0(int protocol);
+    flow_t flow;
+    for (int i = 0; i < 240; i++) begin
+      flow = make_flow(protocol, 1 + i % 3);
+      send(outbound_beat(flow));
+      if (u_source.queue.size() > 16) begin
+        wait_core(12);
+      end
+    end
+    drain();
+    for (int slice = 1; slice < 4; slice++) begin
+      exhaust_slice(slice, protocol, 8);
+    end
+  endtask
+
+  // Build one inbound order case with the egress held off
+  // After a flush every map entry is invalid, so the first packet (P1) of each
+  // free index takes the slow path with NO_MAPPING behind position other
+  // beats. New flows in slice 0 then bind those indices, and the second packet
+  // (P2) of each index goes to slice 0, ahead of P1 in the merge. P2 must wait
+  // at dispatch until P1 has left.
+  task automatic order_case(int position, int movers, ref int covered [$]);
+    flow_t flow;
+    flow_t reply;
+    flow_t pass_flow [4];
+    int free_index [$];
+    int slow_count;
+    int slice_count [4];
+    int slice;
+    longint p1_serial [$];
+    int p1_inside [$];
+    int moved;
+    int waited;
+    bit late;
+
+    // Flush, enable and fill the pool up to slice 0's buffer
+    disable_engine();
+    enable_engine();
+    fill_pool_around_slice0(6);
+    for (int index = 0; index < 256; index++) begin
+      if (!u_sb.index_bound(5 * 256 + index)) begin
+        free_index.push_back(5 * 256 + index);
+      end
+    end
+    if (free_index.size() == 0 || free_index.size() > 5) begin
+      report_error($sformatf("%0d indices free with slices 1 to 3 refused, expected 1 to 5 in slice 0's buffer",
+                             free_index.size()));
+      return;
+    end
+
+    // Bind the free indices beyond the movers from slice 0
+    if (free_index.size() > movers) begin
+      for (int i = movers; i < free_index.size(); i++) begin
+        flow = make_flow(6, 0);
+        flows.push_back(flow);
+        send(outbound_beat(flow));
+      end
+      drain();
+      free_index.delete();
+      for (int index = 0; index < 256; index++) begin
+        if (!u_sb.index_bound(5 * 256 + index)) begin
+          free_index.push_back(5 * 256 + index);
+        end
+      end
+    end
+
+    // Place the fillers: slow path first, then slices 1 to 3, then a little of slice 0
+    for (int k = 0; k < 4; k++) begin
+      pass_flow[k] = make_flow(6, k);
+      slice_count[k] = 0;
+    end
+    u_sink.set_mode(2);
+    slow_count = (position < 16 - free_index.size()) ? position : 16 - free_index.size();
+    for (int i = 0; i < slow_count; i++) begin
+      send(outbound_beat(make_flow(6), 8'd64, 16'h0000, 8'h04));
+    end
+    for (int i = slow_count; i < position; i++) begin
+      slice = 1 + (i - slow_count) % 3;
+      if (slice_count[1] + slice_count[2] + slice_count[3] >= 30 && slice_count[0] < 12 - 2 * free_index.size()) begin
+        slice = 0;
+      end
+      slice_count[slice]++;
+      send(outbound_beat(pass_flow[slice], 8'd1));
+    end
+
+    // Send P1 of each free index, then the new flows that take them, then P2
+    reply = make_flow(17);
+    foreach (free_index[i]) begin
+      p1_serial.push_back(u_sb.next_serial + longint'(u_source.pending()));
+      u_sb.inside_at_serial[p1_serial[i]] = -1;
+      send(inbound_beat(reply, free_index[i]));
+    end
+    foreach (free_index[i]) begin
+      flow = make_flow(17, 0);
+      flows.push_back(flow);
+      send(outbound_beat(flow));
+    end
+    late = slice_count[0] + free_index.size() > 10 || slice_count[1] > 10;
+    if (!late) begin
+      foreach (free_index[i]) begin
+        send(inbound_beat(reply, free_index[i]), (i == 0) ? 24 : 0);
+      end
+    end
+
+    // Open the egress only if P1 cannot get in
+    waited = 0;
+    while (u_sb.inside_at_serial[p1_serial[p1_serial.size() - 1]] < 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(120);
+    u_sink.set_mode(0);
+
+    // Send P2 once the new binding is in, where slice 0 or dispatch was full
+    if (late) begin
+      wait_core(40);
+      foreach (free_index[i]) begin
+        send(inbound_beat(reply, free_index[i]));
+      end
+    end
+    drain();
+
+    // Count the indices that moved from the slow path to slice 0
+    foreach (p1_serial[i]) begin
+      p1_inside.push_back(u_sb.inside_at_serial[p1_serial[i]]);
+    end
+    u_sb.inside_at_serial.delete();
+    moved = 0;
+    foreach (free_index[i]) begin
+      if (u_sb.index_bound(free_index[i]) && key_slice(u_sb.key_at(free_index[i])) == 0) begin
+        moved++;
+        covered.push_back(p1_inside[i]);
+      end
+    end
+    progress($sformatf("order case at position %0d: %0d of %0d indices moved, P1 taken with %s beats inside",
+                       position, moved, free_index.size(), int_list(p1_inside)));
+  endtask
+
   task automatic test_pool();
     flow_t flow;
     flow_t movers [$];
@@ -1357,6 +1527,8 @@ module nat64_engine_tb;
     longint mark;
     logic [31:0] status;
     int mover_index [$];
+    int covered [$];
+    int missed [$];
 
     configure_and_enable(16'h0020, 63, 4, 1);
     progress("one pool entry of 256 indices");
@@ -1486,6 +1658,26 @@ module nat64_engine_tb;
     if (moved == 0) begin
       report_error("no mover index was bound again in another slice, so the order of moving indices went unchecked");
     end
+
+    // Inbound order with P1 behind every number of beats from 0 to 63
+    progress("inbound order of indices that move, with 0 to 65 beats ahead of P1");
+    set_timeouts(63, 63);
+    for (int position = 0; position < 66; position++) begin
+      order_case(position, 1, covered);
+    end
+    for (int count = 0; count < 64; count++) begin
+      bit found;
+      found = 1'b0;
+      foreach (covered[i]) begin
+        if (covered[i] == count) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        missed.push_back(count);
+      end
+    end
+    progress($sformatf("moving indices whose P1 was taken behind every count of beats but%s", int_list(missed)));
   endtask
 
   // Rebuild a flow from its key, for replies
@@ -1554,6 +1746,7 @@ module nat64_engine_tb;
     int bucket;
     longint start;
     real figure;
+    logic [31:0] long_periods [3] = '{32'd1025, 32'h0001_0400, 32'h8000_0001};
 
     configure_and_enable(16'h0003, 63, 63, 1);
     u_sb.strict_aging = 1'b1;
@@ -1573,6 +1766,26 @@ module nat64_engine_tb;
     read_register(ADDRESS_TIMEOUT, value);
     check_tick_rate(3, 3);
     check_tick_rate(1, 4);
+
+    // Periods above 1,024 units hold NOW still for three units (one tick may end as the period changes)
+    foreach (long_periods[i]) begin
+      int now_first;
+      int now_second;
+      longint start_first;
+      longint finish_first;
+      longint start_second;
+      longint finish_second;
+      write_register(ADDRESS_TICK_PERIOD, long_periods[i]);
+      read_now(now_first, start_first, finish_first);
+      wait_core(3 * 1024);
+      read_now(now_second, start_second, finish_second);
+      if ((now_second - now_first + 128) % 128 > 1) begin
+        report_error($sformatf("NOW advanced %0d ticks in %0d cycles at TICK_PERIOD %08h",
+                               (now_second - now_first + 128) % 128, start_second - finish_first, long_periods[i]));
+      end
+      write_register(ADDRESS_TICK_PERIOD, 32'd1);
+    end
+    progress("NOW holds still at TICK_PERIOD 1,025 and above");
 
     // Aging in every lane of one age word in every slice: bindings keep their
     // port until they expire and leave within three ticks after

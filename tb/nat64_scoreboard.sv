@@ -83,6 +83,9 @@ module nat64_scoreboard
   packet_t inflight [int];
   bit inflight_serial [longint];
   longint next_serial = 0;
+
+  // Beats inside when a watched beat was taken
+  int inside_at_serial [longint];
   longint flush_serial = 0;
 
   // Order chains
@@ -504,6 +507,9 @@ module nat64_scoreboard
     packet.beat = beat;
     packet.serial = next_serial;
     next_serial++;
+    if (inside_at_serial.exists(packet.serial)) begin
+      inside_at_serial[packet.serial] = inflight.size();
+    end
     packet.cycle_in = cycle;
     packet.info = classify(beat, prefix, pool_address, pool_block, pool_enable);
     packet.disabled = !mode_enabled && !mode_ambiguous && !test_ambiguous;
