@@ -1,95 +1,372 @@
 Integration notes
 =================
 
-These notes are for you if you place ``nat64_engine`` on the gateway chip.
-The engine is delivered as a hard macro with its own GDS, LEF, Liberty views
-by corner, netlist, parasitics and constraints by mode, all built by
-``make views`` from the signed-off database of the revision you take (A0 or
-B0). What the engine does at its ports is in :doc:`interface`, and how it is
-built in :doc:`plan`.
+``nat64_engine`` is placed on the chip as one hard block. It contains its
+own logic and macros in a band at the west and four copies of the hardened
+slice ``nat64_slice`` in a 2 x 2 cluster at the east. Its behaviour at the
+ports is given in :doc:`interface`, and its structure in :doc:`plan`,
+:doc:`engine` and :doc:`slice`. These notes tell you how to place and
+connect it.
+
+Hand-off views
+--------------
+
+``make views`` gathers the views of both revisions under
+``build/handoff/<revision>/<level>/``, where the revision is ``a0`` or ``b0``
+and the level is ``nat64_engine`` or ``nat64_slice``. The A0 views come from
+each level's final routed database, and the B0 views from its ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.odb``, ``<level>.def``
+     - routed database and DEF
+   * - ``<level>.gds``
+     - layout with the standard cells and, at the top, the slices merged in
+       (the kit's memory macros have no layout and stay empty cells)
+   * - ``<level>.v``
+     - netlist
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics by corner, from the sign-off extraction
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints by mode (B0 adds ``.func.b0.sdc`` and ``.shift.b0.sdc``,
+       which read the A0 files)
+   * - ``nat64_slice.lef``, ``nat64_slice_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - the slice's abstract and its timing views by corner, in the slice's
+       folder only
+
+Note that the hand-off holds no LEF or Liberty view of ``nat64_engine``
+itself. You must derive the engine's abstract and timing model from its DEF,
+netlist and parasitics, or time the chip with the engine's netlist and the
+slice's views.
 
 Outline and pins
 ----------------
 
-The engine is a rectangle of 1.6:1, about 380 x 237 um; the exact figures of
-each revision are in its run records. Its pins lie on these edges:
+The outline is fixed by the slices, three 12 um channels and an aspect ratio
+of 1.6:1. It is frozen for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (width x height)
+     - Core (width x height)
+   * - ``nat64_engine``
+     - 392.688 x 245.430 um, 96,377 um2
+     - 392.688 x 244.890 um, 96,165 um2
+   * - ``nat64_slice``
+     - 143.586 x 110.430 um, 15,856 um2
+     - 143.586 x 109.890 um, 15,779 um2
+
+The engine has 1,175 signal pins and one supply pin for each net. Pins on
+the north and south edges are on M3 and M5, those on the west and east edges
+on M4 and M6. Positions below are measured along the edge from the die's
+south-west corner, in the routed A0 layout, and are the same in B0.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - south, west end
-     - ``in_tvalid``, ``in_tready``, ``in_tdata``, ``out_tvalid``,
-       ``out_tready``, ``out_tdata``, toward the parser and editor
+     - Ports
+     - Position (um)
+   * - south
+     - 1,028
+     - ``in_tdata[511:0]``, ``in_tvalid``, ``in_tready``,
+       ``out_tdata[511:0]``, ``out_tvalid``, ``out_tready``
+     - x 1.0 to 92.5
+   * - south
+     - 8
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - x 247.8 to 248.1
    * - west
-     - the AHB-Lite slave, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - northeast corner
-     - ``core_clk``, from the chip's clock spine
+     - 114
+     - 93 AHB-Lite pins (``ahb_*``), ``fabric_clk``, ``fabric_rst_n``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[23:16]``, ``scan_out[23:16]``
+     - y 189.9 to 242.5
+   * - west
+     - 8
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - y 2.0 to 18.8
+   * - north
+     - 8
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - x 94.5 to 94.8
+   * - north
+     - 8
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - x 249.0 to 249.3
+   * - east
+     - 1
+     - ``core_clk``
+     - y 239.484, on M4
+   * - top surface
+     - 2
+     - ``VDD``, ``VSS``
+     - M9 straps (see Supplies)
 
-Signals use M1 to M7 inside the engine. Keep chip-level routes over the
-engine on M8 and M9, which also carry its supply.
+The streams face the parser and the packet editor at the south-west. Each
+slice's chain ends stand on the edge nearest the slice's own scan pins.
+Signals inside the engine are routed on M1 to M7, and M8 and M9 carry the
+supply mesh.
 
-Clock
------
-
-Connect ``core_clk`` at the northeast corner to the spine tap that the
-neighbouring engines share. The engine's own trunk and trees take the clock
-to every register of the top and of the four slices with an insertion delay
-of at most 595 ps and a skew within 100 ps at SS, which matches the
-neighbouring engines. Balance the chip's tree to the pin; the Liberty views
-give the engine's own insertion at each corner. ``fabric_clk`` is
-asynchronous to ``core_clk`` and reaches only the AHB-Lite slave.
-
-Resets and modes
-----------------
-
-Both resets are synchronized inside the engine for assertion and release,
-so you can drive them from any clock or from a pin. Hold each for at least
-its minimum length (:doc:`interface`). In functional use tie ``scan_en``
-and ``test_mode`` low.
-
-Supply
+Clocks
 ------
 
-The engine's supply pins are straps on M9, and its M8 and M9 grid expects
-the chip's bumps on a 50 um pitch. Its static drop share is 2.0% at the top
-and 0.9% in each slice, 2.9% in all, against the chip's 3% budget at the
-bump. The power at TT with the sustained workload is in the run records
-(about 160 mW is planned).
+``core_clk`` enters at the north-east corner, at the east edge in the middle
+of the 12 um north channel. Connect it to the chip's clock spine there. Its
+trunk runs west along the north channel, down the vertical channel to the
+cross between the slices, and along the horizontal channel to the band, with
+its own buffers and double width and spacing on M6 and M7. The plan aims at
+450 ps of insertion delay and 60 ps of skew across the engine and its
+slices. The limits are 595 ps and 100 ps at SS. The measured insertion and
+skew are in the README. Balance the chip's tree to the pin with these
+figures.
 
-Timing at the boundary
-----------------------
+``fabric_clk`` enters on the west edge beside the AHB-Lite pins and reaches
+only the slave. It is asynchronous to ``core_clk``.
 
-The port budgets that the engine was closed to are the specification's:
+Supplies
+--------
+
+The engine's grid uses M1 and M2 rails and M5 straps, with an M8 and M9 mesh
+on top. M7 carries only vias from the mesh down to the slices' M6 supply
+pins. The supply pins are the M9 straps, which run north to south over the
+whole core height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pin layer
+     - Straps
+     - Width
+     - First strap (x)
+     - Pitch
+   * - ``VDD``
+     - M9
+     - 70, y 0.261 to 245.169 um
+     - 1.75 um
+     - 5.000 um
+     - 5.556 um
+   * - ``VSS``
+     - M9
+     - 70, y 0.261 to 245.169 um
+     - 1.75 um
+     - 7.778 um
+     - 5.556 um
+
+The M8 straps have the same width, pitch and offset and run east to west.
+The mesh expects the chip's bumps on a 50 um pitch for each net, with the
+``VDD`` bumps at (5 + 50 i, 5 + 50 j) um and the ``VSS`` bumps 25 um further
+in both directions, which gives 40 bumps of each net over the engine. Nine
+straps of a net to a bump pitch put every bump on a crossing of its own
+net's straps. A bump pad of about 16 um joins every crossing under it, so
+each such crossing is a feed point. ``signoff/nat64_engine.bumps.toml``
+lists them (322 for ``VDD`` and 360 for ``VSS``), as written by
+``flow/nat64_engine/grid.tcl``. If the chip feeds the engine anywhere else,
+its drop analysis no longer holds.
+
+The specification's 3% static drop at the bump is shared as 2.0% at the top
+and 0.9% in each slice, which at the TT supply of 0.7 V is 14 mV and
+6.3 mV.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the engine's registers. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+8 fF. The chip must meet the part of each cycle outside the engine.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the engine
-   * - ``in_tvalid``, ``in_tdata``, ``out_tready``
-     - 450 ps of the 1111 ps core period, arriving
-   * - ``out_tvalid``, ``out_tdata``, ``in_tready``
-     - 500 ps of the core period, required
+     - Clock
+     - Mode
+     - Outside the engine, max
+     - Min
+   * - ``in_tvalid``, ``in_tdata``, ``out_tready`` (inputs)
+     - ``core_clk``, 1111 ps
+     - func
+     - 450 ps
+     - 0 ps
+   * - ``out_tvalid``, ``out_tdata``, ``in_tready`` (outputs)
+     - ``core_clk``, 1111 ps
+     - func
+     - 500 ps
+     - 0 ps
    * - AHB-Lite inputs and outputs
-     - 1250 ps of the 2500 ps fabric period
-   * - every input, minimum
+     - ``fabric_clk``, 2500 ps
+     - func
+     - 1250 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out`` (23 on ``fabric_clk``, the rest on
+       ``core_clk``)
+     - as given
+     - func
+     - 100 ps, nominal
+     - 0 ps
+   * - every port
+     - both clocks, 10 ns
+     - shift
+     - 3000 ps
      - 0 ps
 
-Budgets count from the mean clock arrival at the engine's registers, and
-each port is modelled with a BUFx4 driver and an 8 fF load. Use the SDC of
-each mode (``constraints/nat64_engine.func.sdc`` and ``.shift.sdc``) for
-the chip's own timing of the boundary.
+Each ready takes the other direction's figure of its stream. The reset pins
+have no budget of their own in functional mode. Each is bounded to one core
+period up to its synchronizers' first stages, with no hold check. In the
+shift mode ``core_rst_n`` is timed on both clocks, because the test-mode
+bypass takes it to fabric flops as well.
 
-Scan
-----
+Resets
+------
 
-The engine has 24 scan chains, each of one clock domain and at most 1,500
-flops: chains 0 to 15 through the four slices, 16 to 22 through the top's
-core-clock flops and 23 through its fabric-clock flops. The scan flops have
-only an inverting output, so a chain inverts at every stage and a chain of
-odd length returns the shifted pattern inverted. Shift at up to 100 MHz with
-``scan_en`` and ``test_mode`` high. Clock gates open on ``scan_en``, and
-``test_mode`` bypasses the reset synchronizers.
+Both resets are active low and asynchronous at the pin. Each is synchronized
+by two stages of its own clock for assertion and release, and
+``core_rst_n`` also by two stages of ``fabric_clk``, so you can drive them
+from any clock and in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Synchronized on
+   * - ``core_rst_n``
+     - 12 ns
+     - ``core_clk`` (core logic), ``fabric_clk`` (the slave's view of the
+       core)
+   * - ``fabric_rst_n``
+     - 12 ns
+     - ``fabric_clk``
+
+``in_tready`` and ``out_tvalid`` are low while the synchronized core reset
+is asserted. The slices' reset pins are driven by one more register behind
+the core synchronizer, so no raw reset pin reaches a slice.
+
+Scan chains and test mode
+-------------------------
+
+Every chain holds the flops of one clock and at most 1,500 flops, and shifts
+at up to 100 MHz. The lengths below are those of the routed layout in
+``runs/own_checks_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Through
+     - Flops each
+   * - 0 to 15
+     - ``core_clk``
+     - ``u_slice<k>`` takes chains 4k to 4k+3
+     - 1,321 or 1,322
+   * - 16 to 22
+     - ``core_clk``
+     - the top's core-clock flops
+     - 1,491 or 1,492
+   * - 23
+     - ``fabric_clk``
+     - the top's fabric-clock flops
+     - 90
+
+For a scan test, hold ``scan_en`` and ``test_mode`` high while the chains
+shift. ``scan_en`` is also the test enable of every clock gate.
+``test_mode`` bypasses all three reset synchronizers, so the reset pins
+drive the resets directly. The scan flops have only an inverted output
+(``QN``), so each stage inverts the bit it passes on, and your patterns must
+allow for it. In functional use tie ``scan_en`` and ``test_mode`` low.
+
+A0 and B0
+---------
+
+B0 is an ECO on the routed A0 databases of both levels. It adds hold delay
+cells and resizes cells, and leaves the rest as it is, so you place and
+connect both revisions the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - RTL, netlist logic
+     - frozen at commit ``c643fed``
+     - same
+   * - Outline, pins and pin order, clock tree, macro and slice placement
+     - as above
+     - same
+   * - Hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - Data max transition
+     - 120 ps
+     - 90 ps
+   * - Setup uncertainty, clock max transition, derates
+     - 30 ps, 90 ps, 5% (10% on macros)
+     - same
+   * - Constraints
+     - ``constraints/<level>.<mode>.sdc``
+     - ``constraints/<level>.<mode>.b0.sdc``
+   * - Database
+     - ``build/<level>/final``
+     - ``build/<level>/eco``
+   * - Cells added, at most
+     - none
+     - 708 in a slice, 1,152 at the top (2%)
+   * - Cells moved, at most
+     - none
+     - 1,062 in a slice, 1,728 at the top (3%)
+
+Timed under the B0 constraints, the A0 layouts miss hold at FF on 5
+endpoints in the slice and 42 at the top, nearly all scan links
+(``runs/b0_measure_1``). The ECO is therefore expected to add a delay cell on
+each of those endpoints and resize a few cells, far inside the budget.
+
+Sign-off state, A0
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Sign-off configuration
+     - State
+   * - ``nat64_slice``
+     - A0
+     - ``signoff/nat64_slice.toml``
+     - see README
+   * - ``nat64_engine``
+     - A0
+     - ``signoff/nat64_engine.toml``
+     - see README
+
+Sign-off state, B0
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Sign-off configuration
+     - State
+   * - ``nat64_slice``
+     - B0
+     - ``signoff/nat64_slice_b0.toml``
+     - see README
+   * - ``nat64_engine``
+     - B0
+     - ``signoff/nat64_engine_b0.toml``
+     - see README
+
+The README gives the measured state of each revision with the commit it was
+measured at.
