@@ -518,3 +518,32 @@ its record.
      - both
      - every own check but the top's starting utilization and the ECO's
        changes, which cannot run before the ECO
+
+Studies and probes
+------------------
+
+These records decided a plan or measured a margin without a layout or
+sign-off verdict of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - What it measured
+   * - :doc:`top_utilization_1`
+     - nat64_engine
+     - starting utilization of five arrangements, four of them taken to
+       global route; best allowed and routable 23.4% with 9.72 um channels
+   * - :doc:`b0_measure_1`
+     - both
+     - the A0 layouts of ``bf97a82`` under the B0 constraints: hold misses
+       at FF only, 5 endpoints in the slice and 42 at the top, slew met
+   * - :doc:`slice_mutants_1`
+     - nat64_slice
+     - the slice's own bench: mutants of the default draw and of seeds 1
+       and 2, and its workload power against the engine's
+   * - :doc:`engine_mutants_1`
+     - nat64_engine
+     - the engine's new order, latency and tick tests: mutants of the
+       default draw and of seeds 1 and 2
