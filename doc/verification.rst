@@ -467,8 +467,8 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules of a level and 20
 more in its control logic, and runs the twelve runs of this testbench
-against each. The slice's draw mutates ``u_slice0`` inside the engine, so
-both levels are judged by the same runs. Every run is repeatable: its random
+against each. The slice has its own bench, the port testbench below, and
+its draw is judged by that bench's four runs. Every run is repeatable: its random
 numbers come from ``+seed`` (1 when the plusarg is absent), and two draws of
 the same files give every mutant the same verdict, also when two draws run
 at once on a loaded machine. The command may number the mutants of a draw
@@ -509,17 +509,14 @@ order for every tag that traffic can reach, and do not rely on the draw.
    * - ``nat64_engine``
      - 27 of 30 (90%, limit 85%)
      - 14 of 20 (70%, limit 70%)
-   * - ``nat64_slice``, the engine's runs alone
-     - 22 of 30 (73%, limit 85%)
-     - 15 of 20 (75%, limit 70%)
-   * - ``nat64_slice``, with its port testbench
-     - 29 of 30 (97%, limit 85%)
-     - 18 of 20 (90%, limit 70%)
+   * - ``nat64_slice``, its own port testbench
+     - 28 of 30 (93%, limit 85%)
+     - 14 of 20 (70%, limit 70%)
 
-The engine's runs alone miss the slice's limit for all modules. The slice's
-port testbench (below) catches most of the slice's survivors, but the
-sign-off command does not count an extra bench at a release. The survivors
-of the engine's runs below are known. Those marked as
+These are the default draws (``runs/engine_mutants_1``,
+``runs/slice_mutants_2``). Before the slice had a bench of its own, the
+engine's runs alone caught 22 of its 30 mutants, under its limit. The
+survivors of the engine's runs below are known. Those marked as
 equivalent cannot change anything at the engine's ports. The others need a
 coincidence of table state and timing that the runs do not reach.
 
@@ -621,7 +618,16 @@ up table states that are hard to reach through the engine:
   and a second insert copy their fields, with the index handed out or the
   pool found empty,
 * two inserts or commits nine table entries apart that wait for the same
-  pick, on every rotation of the table.
+  pick, on every rotation of the table,
+* bindings in all eight lanes of one age word, with the tick stepped one at a
+  time through their expiry (three rounds whose expiry ticks set every tick
+  bit, one of them across the wrap from 127 to 0), then inbound lookups by
+  their stale map entries, before and after new bindings take the same ways.
+
+In the expiry test of the directed run, a free fails when the tick is still
+before the binding's expiry tick, and a binding fails when it is still bound
+three ticks after it. The tick is stepped every 400 cycles, which leaves the
+scanner three passes over the 128 age words at each tick.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +649,7 @@ up table states that are hard to reach through the engine:
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The random numbers come
 from ``+seed`` (1 when absent), and the clock from ``+period_ns``. The four
-runs take about 2 s together in Verilator. You can run them, together with
+runs take about 2.5 s together in Verilator. You can run them, together with
 the white-box unit bench, by ``tb/unit/slice/run.sh``, and add ``+trace`` to
 print the port traffic.
 
@@ -694,7 +700,9 @@ request of its own the slice sees the other slices' requests with
 ``req_valid`` low. The bench drives them in the same mix. No binding
 expires in the run, because the timeouts stay at 63 ticks of 1,024 cycles.
 Each response must come within 6 cycles, every new binding must be
-committed exactly once, and no index may be freed or lost.
+committed exactly once, and no index may be freed or lost. Each of these
+checks has been seen to fail on a mutant of the slice
+(:doc:`../runs/slice_mutants_2`).
 
 Slice mutants
 ~~~~~~~~~~~~~
@@ -710,19 +718,22 @@ the port testbench as the slice's own bench, the draw counts at a release.
      - All modules
      - Control logic
    * - default
-     - 26 of 30 (87%, limit 85%)
+     - 28 of 30 (93%, limit 85%)
      - 14 of 20 (70%, limit 70%)
    * - ``--seed 1``
      - 25 of 30 (83%)
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
    * - ``--seed 2``
      - 25 of 30 (83%)
      - 16 of 20 (80%)
 
-The default draw passes with no mutant to spare in either group, and the
-draws of ``--seed 1`` and ``--seed 2``, which probe the margin, miss the bar
-for all modules by one mutant (:doc:`../runs/slice_mutants_1`). The default
-draw leaves these survivors.
+The default draw passes, with two mutants to spare over all modules and none
+in control logic. The draws of ``--seed 1`` and ``--seed 2``, which probe the
+margin, still miss the bar for all modules by one mutant, because their
+survivors over all modules lie in the forwarding of one other-fields word,
+the table's age order and the deferred stamp, not in the cases that the
+expiry test covers (:doc:`../runs/slice_mutants_2`). The default draw leaves
+these survivors.
 
 .. list-table::
    :header-rows: 1
@@ -740,14 +751,6 @@ draw leaves these survivors.
      - The write is staged twice. The second copy is harmful only if it is
        still staged when the entry has been reused by a new insert that has
        passed stage E, and the copy is then written with the same data.
-   * - ``regfile_1r1w_128x64.sv:13``, age write data bit 3 stuck at 0
-     - Makes a binding expire early when its expiry tick has bit 3 set. The
-       aging runs do not hold the earliest removal to the expiry tick.
-   * - ``slice_decide.sv:194``, ``field_valid[d_way]`` stuck at 1 in
-       ``inbound_hit``
-     - Lets an inbound lookup hit a way that was evicted but still holds the
-       index. No run sends an inbound lookup by a stale map entry to the way
-       that the index left.
    * - ``slice_decide.sv:257`` (youngest writer of a word), ``:236``
        (``pair_writers[12]``), ``slice_entry.sv:89`` (``leader_fail`` of
        entries 3 and 10) and ``slice_entry.sv:137`` (``follow_wait`` of

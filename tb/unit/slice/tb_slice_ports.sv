@@ -346,6 +346,18 @@ module tb_slice_ports;
     end
   end
 
+  // Expiry ticks that a test follows; a free before its tick fails
+  int expiry_tick[int];
+
+  always @(posedge clk) begin
+    if (rst_n && free_valid && expiry_tick.exists(int'(free_index))) begin
+      if (7'(now - 7'(expiry_tick[int'(free_index)])) >= 7'd64) begin
+        fail($sformatf("free of index %0d at tick %0d, before its expiry tick %0d", free_index, now, expiry_tick[int'(free_index)]));
+      end
+      expiry_tick.delete(int'(free_index));
+    end
+  end
+
   // Commits
   always @(posedge clk) begin
     if (rst_n && commit_valid && commit_ready) begin
@@ -710,6 +722,7 @@ module tb_slice_ports;
     index_owner.delete();
     committed_bucket.delete();
     committed_way.delete();
+    expiry_tick.delete();
     last_free.delete();
     last_pool_empty.delete();
     refill_pool(256, 0);
@@ -758,6 +771,7 @@ module tb_slice_ports;
       test_wait_evict();
       test_commit_pick();
       test_wait_far();
+      test_expiry_steps();
     end
     if (test_name == "all" || test_name == "random") begin
       test_random_ports();

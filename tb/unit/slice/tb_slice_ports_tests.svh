@@ -712,3 +712,110 @@
     probe_bindings();
     end_test("sustained workload");
   endtask
+
+  // Bindings in every lane of one age word, stepped through their expiry one
+  // tick at a time, then looked up inbound by their stale map entries
+  task automatic test_expiry_steps();
+    int starts[3] = '{0, 100, 120};
+    int tcp_ticks[3] = '{11, 20, 10};
+    int udp_ticks[3] = '{13, 17, 14};
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [1:0] protocol;
+    int unsigned id;
+    int unsigned ids[$];
+    int indices[$];
+    logic [BUCKET_BITS-1:0] buckets[$];
+    logic [1:0] ways[$];
+    logic [1:0] protocols[$];
+    int last;
+    start_test("expiry stepped one tick at a time");
+    for (int round = 0; round < 3; round++) begin
+      reset_slice();
+      allocator_on = 1'b1;
+      now = 7'(starts[round]);
+      tcp_timeout = 6'(tcp_ticks[round]);
+      udp_timeout = 6'(udp_ticks[round]);
+      idle(8);
+
+      // Bind four ways of an even and an odd bucket
+      bucket = {7'($urandom), 1'b0};
+      for (int b = 0; b < 2; b++) begin
+        for (int way = 0; way < 4; way++) begin
+          send(OP_OUTBOUND, key_in_bucket(bucket + 8'(b), (way % 2 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP), id);
+        end
+      end
+      drain();
+      if (index_owner.size() != 8) begin
+        fail($sformatf("round %0d: %0d bindings made, expected 8", round, index_owner.size()));
+      end
+
+      // Note each binding's place and expiry tick
+      indices.delete();
+      buckets.delete();
+      ways.delete();
+      protocols.delete();
+      foreach (index_owner[index]) begin
+        protocol = index_owner[index][1:0];
+        expiry_tick[index] = (starts[round] + ((protocol == PROTOCOL_TCP) ? tcp_ticks[round] : udp_ticks[round])) % 128;
+        indices.push_back(index);
+        buckets.push_back(committed_bucket[index]);
+        ways.push_back(committed_way[index]);
+        protocols.push_back(protocol);
+      end
+      probe_bindings();
+
+      // Step the tick to three past the last expiry
+      last = (tcp_ticks[round] > udp_ticks[round]) ? tcp_ticks[round] : udp_ticks[round];
+      $display("[%0d] round %0d: ticks %0d to %0d, expiry at %0d and %0d", cycle, round, starts[round], (starts[round] + last + 3) % 128, (starts[round] + tcp_ticks[round]) % 128, (starts[round] + udp_ticks[round]) % 128);
+      for (int step = 1; step <= last + 3; step++) begin
+        now = 7'(starts[round] + step);
+        idle(400);
+        foreach (expiry_tick[index]) begin
+          if (7'(now - 7'(expiry_tick[index])) >= 7'd3 && 7'(now - 7'(expiry_tick[index])) < 7'd64) begin
+            fail($sformatf("index %0d still bound at tick %0d, expiry tick %0d", index, now, expiry_tick[index]));
+            expiry_tick.delete(index);
+          end
+        end
+      end
+      drain();
+
+      // Look the removed bindings up by their stale map entries
+      ids.delete();
+      foreach (indices[i]) begin
+        send(OP_INBOUND, {144'b0, protocols[i]}, id, INDEX_BITS'(indices[i]), buckets[i], ways[i]);
+        ids.push_back(id);
+      end
+      drain();
+      foreach (ids[i]) begin
+        expect_result(ids[i], OUTCOME_NO_BINDING, SLICE_REASON_NO_MAPPING);
+      end
+
+      // Bind new flows in the same ways, then look the old indices up again
+      for (int b = 0; b < 2; b++) begin
+        for (int way = 0; way < 4; way++) begin
+          send(OP_OUTBOUND, key_in_bucket(bucket + 8'(b), (way % 2 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP), id);
+        end
+      end
+      drain();
+      ids.delete();
+      foreach (indices[i]) begin
+        protocol = protocols[i];
+        foreach (committed_way[index]) begin
+          if (index_owner.exists(index) && committed_bucket[index] == buckets[i] && committed_way[index] == ways[i]) begin
+            protocol = index_owner[index][1:0];
+          end
+        end
+        send(OP_INBOUND, {144'b0, protocol}, id, INDEX_BITS'(indices[i]), buckets[i], ways[i]);
+        ids.push_back(id);
+      end
+      drain();
+      foreach (ids[i]) begin
+        expect_result(ids[i], OUTCOME_NO_BINDING, SLICE_REASON_NO_MAPPING);
+      end
+      probe_bindings();
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    udp_timeout = 6'd63;
+    end_test("expiry stepped one tick at a time");
+  endtask
