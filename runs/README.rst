@@ -547,3 +547,7 @@ sign-off verdict of their own.
      - nat64_engine
      - the engine's new order, latency and tick tests: mutants of the
        default draw and of seeds 1 and 2
+   * - :doc:`slice_mutants_2`
+     - nat64_slice
+     - the slice's expiry and stale-index tests: mutants of the default
+       draw and of seeds 1 and 2
