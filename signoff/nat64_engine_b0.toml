@@ -28,7 +28,7 @@ sdc = ["constraints/nat64_engine.shift.b0.sdc"]
 # The ECO starts from the A0 routed database, and keeps everything but the
 # sizes and places of the cells that repair hold and slew
 [frozen]
-start = "build/nat64_engine/final/nat64_engine.odb"
+start = "build/nat64_engine/final/nat64_engine.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
 # The ECO's budget against the 57,601 cells placed in the A0 database (taps,

@@ -19,7 +19,7 @@ sdc = ["constraints/nat64_slice.shift.b0.sdc"]
 # The ECO starts from the A0 routed database, and keeps everything but the
 # sizes and places of the cells that repair hold and slew
 [frozen]
-start = "build/nat64_slice/final/nat64_slice.odb"
+start = "build/nat64_slice/final/nat64_slice.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
 # The ECO's budget against the 35,430 cells placed in the A0 database (taps,
