@@ -112,7 +112,7 @@ unit-four-state:
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix release-,$(SIGNOFF_CONFIGS)) \
-  own-checks-a0 own-checks-b0 own-check-cases
+  own-checks-a0 own-checks-b0 own-check-cases-a0
 
 signoff_inputs_nat64_slice := $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
 signoff_inputs_nat64_engine := signoff-nat64_slice $(slice_signoff_views) $(call final_def,nat64_engine) $(call final_gds,nat64_engine)
@@ -132,7 +132,10 @@ release-$(1): signoff-$(1)
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
-.PHONY: own-checks-a0 own-checks-b0
+.PHONY: own-checks-a0 own-checks-b0 own-check-cases-a0
+own-check-cases-a0: signoff-nat64_slice signoff-nat64_engine
+	$(MAKE) --no-print-directory own-check-cases REVISION=a0
+
 own-checks-a0: signoff-nat64_slice signoff-nat64_engine
 	$(MAKE) --no-print-directory own-checks REVISION=a0
 
