@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
 
-.PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state signoff model views clean ci \
+.PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state dispatch-runs signoff model views clean ci \
   early-nat64_slice early-nat64_engine ci-design placed-checks
 
 all: synth
@@ -100,6 +100,10 @@ bench:
 unit-tests:
 	tb/unit/rebuild/run.sh
 	tb/unit/registers/run.sh
+
+# The engine's twelve runs with the idle-slot run watch bound into dispatch
+dispatch-runs:
+	BUILD_DIR=$(abspath $(BUILD))/dispatch_runs THREADS=$(THREADS) tb/dispatch_runs.sh
 
 unit-four-state:
 	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' tb/unit/rebuild/run.sh --four-state

@@ -853,9 +853,9 @@ return, so a run of requests never exceeds 10.
 (``a_run_below_rule``: no slice takes 15 requests in a row) and prints the
 longest run of each slice. It is bound into ``dispatch``, and the sign-off
 command does not let its bench reach inside the design, so it is not in the
-design's bench list. You add it to the Verilator command below, ahead of
-``tb/nat64_engine_tb.sv``. With it, all twelve runs pass, and the longest
-runs are:
+design's bench list. ``make dispatch-runs`` builds the bench with it in
+Verilator and runs all twelve runs (``tb/dispatch_runs.sh``). All twelve
+pass, and the longest runs are:
 
 .. list-table::
    :header-rows: 1
@@ -863,9 +863,9 @@ runs are:
    * - Run
      - Longest run, slices 0 to 3
    * - workload
-     - 7, 8, 6, 8
+     - 7, 6, 6, 8
    * - inbound_heavy
-     - 6, 6, 6, 6
+     - 8, 6, 6, 5
    * - translate
      - 10, 10, 10, 10
    * - latency
@@ -875,15 +875,15 @@ runs are:
    * - aging
      - 8, 10, 8, 10
    * - enable
-     - 6, 6, 7, 6
+     - 7, 6, 7, 6
    * - reset_core
-     - 4, 5, 6, 5
+     - 6, 6, 7, 4
    * - reset_fabric
-     - 0, 10, 0, 0
+     - 0, 0, 0, 10
    * - reset_both
-     - 5, 6, 4, 6
+     - 5, 8, 7, 5
    * - mixed, seed 2
-     - 7, 6, 6, 8
+     - 5, 6, 6, 6
    * - churn
      - 10, 10, 10, 10
 
