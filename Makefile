@@ -136,6 +136,11 @@ release-$(1): signoff-$(1)
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
+# One top-level run at a time: with two or more beside the slice's runs, a
+# run of the top has been killed for want of memory on a 47 GB machine
+signoff-nat64_engine_b0: | release-nat64_engine
+release-nat64_engine: | signoff-nat64_slice_b0 release-nat64_slice
+
 .PHONY: own-checks-a0 own-checks-b0 own-check-cases-a0
 own-check-cases-a0: signoff-nat64_slice signoff-nat64_engine
 	$(MAKE) --no-print-directory own-check-cases REVISION=a0
