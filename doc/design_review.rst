@@ -50,7 +50,7 @@ First review
        15 requests in a row, only while that slice has an eviction or a
        bucket write waiting. Stamps hold the expiry tick, so only expired
        ways are nominated.
-     - Workload figure ``headers_per_kcycle``; ``+test=aging`` (sustained traffic to one slice with expiring flows)
+     - Workload figure ``headers_per_kcycle``; ``+test=aging`` (sustained traffic to one slice with expiring flows); the bound assertion ``a_run_below_rule`` (``tb/nat64_dispatch_runs.sv``), run by hand over the twelve runs, shows at most 10 requests in a row at ``TRACK_DEPTH`` 10, so the rule never acts (doc/verification.rst, runs/engine_mutants_1)
    * - R4
      - Credits that return when the top's FIFO entry leaves do not cover
        table entries still waiting for a write slot, and evict operations
@@ -130,15 +130,17 @@ First review
      - The A0 flow repairs hold at macro inputs and top-to-slice paths with
        5 ps beyond A0's uncertainty, and data slew to 90 ps. A0 is still
        signed off at its own figures.
-     - Repair margins of the layout flow (runs/slice_route_1), hold and slew of both levels at sign-off (runs/slice_signoff_3, runs/top_signoff_2); the B0 ECO record, not yet run
+     - Repair margins of the layout flow (runs/slice_route_1), hold and slew of both levels at sign-off (runs/slice_signoff_3, runs/top_signoff_2); the A0 layouts under B0 (runs/b0_measure_1: 5 and 42 misses, not 1,000); the B0 ECO (runs/slice_eco_1, runs/top_eco_1) and its sign-off (runs/release_1)
    * - R14
      - B0's figures, the 90 ps clock-net slew and the macro power for the
        drop analysis were locked nowhere.
      - medium
-     - Macro power is locked. B0 limits are locked before the ECO starts. A
-       project script reads the slew at every clock-tree pin at every corner
-       and mode and fails ``make signoff`` above 90 ps.
-     - ``checks/clock_tree.py`` on both final layouts (runs/own_checks_1), seen to fail on its bad input; the B0 configuration, not yet written
+     - Macro power is locked. The B0 hold uncertainty and data slew limit
+       stand in the B0 constraints, which both B0 sign-off configurations
+       read beside the same locked limits. A project script reads the slew
+       at every clock-tree pin at every corner and mode and fails ``make
+       signoff`` above 90 ps.
+     - ``checks/clock_tree.py`` on both final layouts of each revision (runs/own_checks_1, runs/release_1), seen to fail on its bad input; ``signoff/nat64_slice_b0.toml`` and ``signoff/nat64_engine_b0.toml``
    * - R15
      - The east slices' common clock ends at the cross, so their top-to-slice
        hold paths see about 25 ps of OCV, not 15.

@@ -442,11 +442,11 @@ that synthesis leaves to layout are not counted.
      - 19,185
      - 7,653
 
-The whole top comes to 30,175 cells, against the specification's ceiling of
-32,000, when synthesis reads the slice's slow view. A build from an empty
-folder synthesizes the top before the slice's views exist and gives 30,482
-cells (runs/top_signoff_2), which the signed-off layout is built from. Of these the header rebuild takes 7,298 (1,536 flops), the register
-map 3,019 (1,151 flops), the register crossing 408 and the tick counter 265.
+The whole top comes to 30,597 cells, against the specification's ceiling of
+32,000. Synthesis reads the routed slice's slow view, which make builds
+first, so every build of a commit gives this netlist (``runs/release_1``).
+Of these the header rebuild takes 7,542 (1,536 flops), the register
+map 3,034 (1,151 flops), the register crossing 411 and the tick counter 265.
 The response skids are smaller than their two entries suggest, because their
 head multiplexers are counted in the rebuild, into whose grant multiplexer
 synthesis folds them.

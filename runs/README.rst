@@ -456,6 +456,42 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 8,036.2
+   * - :doc:`release_1`
+     - nat64_slice
+     - final, sign-off timing (setup +20.7)
+     - 0.0
+     - 0.0
+     - 2.9
+     - 0
+     - 0
+     - 4,894.5
+   * - :doc:`release_1`
+     - nat64_slice
+     - B0 ECO, sign-off timing with B0 constraints (setup +20.5)
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0
+     - 0
+     - 4,895.5
+   * - :doc:`release_1`
+     - nat64_engine
+     - final, sign-off timing (setup +75.3)
+     - 0.0
+     - 0.0
+     - 8.3
+     - 0
+     - 0
+     - 8,204.7
+   * - :doc:`release_1`
+     - nat64_engine
+     - B0 ECO, no change, B0 constraints (setup +75.4)
+     - 0.0
+     - 0.0
+     - 3.3
+     - 0
+     - 0
+     - 8,204.7
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -518,6 +554,16 @@ its record.
      - both
      - every own check but the top's starting utilization and the ECO's
        changes, which cannot run before the ECO
+   * - :doc:`release_1`
+     - nat64_slice, A0 and B0
+     - PASS, also with ``--release``
+   * - :doc:`release_1`
+     - nat64_engine, A0
+     - every check passed, recorded run without the decks and a whole
+       ``--release`` run; own flat timing FAIL (-24.0 ps)
+   * - :doc:`release_1`
+     - nat64_engine, B0
+     - FAIL on frozen and goals (unchanged database), then listed
 
 Studies and probes
 ------------------
@@ -543,6 +589,10 @@ sign-off verdict of their own.
      - nat64_slice
      - the slice's own bench: mutants of the default draw and of seeds 1
        and 2, and its workload power against the engine's
+   * - :doc:`slice_eco_1`, :doc:`top_eco_1`
+     - both
+     - the first ECO rounds: slice 17 added, 11 resized, 0 moved, hold at
+       FF from -2.1 to +0.2 ps; top no change needed
    * - :doc:`engine_mutants_1`
      - nat64_engine
      - the engine's new order, latency and tick tests: mutants of the
