@@ -156,16 +156,23 @@ copy::
 
 The slice's own sign-off times the same path at +60.5 ps, and the flat run
 of the earlier top netlist (``runs/own_checks_1``) at +56.7 ps, with its data
-arriving 82 ps sooner. The slice's layout is the same in both, so the change
-comes from the top's side of the flat session; the cause has not been found.
-The miss is listed in ``signoff/pending``.
+arriving 82 ps sooner. The slice's layout is the same in both. A session of
+the flat script on the slice alone, with the same netlist, parasitics and
+corner, gives +56.7 ps for this path. Set side by side, the clock paths
+agree inside the slice, and so do the cells outside ``u_table``, but each of
+the eight ``u_table`` gates on the path is 5 to 18 ps slower in the flat
+session at the same load and a similar input slew (``u_table._04244_``:
+74.5 ps flat, 57.9 ps alone; ``u_table._04273_``: 67.0 and 48.9 ps). The
+cause of that difference has not been found. The miss is listed in
+``signoff/pending``.
 
 What follows
 ------------
 
-The top's flat setup miss is the next work: the clock arrival at the slices'
-clock pins and the flat session's reading of the slice's parasitics
-(warnings STA-3280 on summed entries) are the first places to look. The
+The top's flat setup miss is the next work: the flat session's reading of
+the slice's parasitics under each instance (it warns of summed entries,
+STA-3280) is the first place to look, since only the gates of one module
+slow down. The
 top's B0 sign-off rests on a check that cannot judge an unchanged
 database. The slice's B0 hold margin is 0.2 ps at sign-off, against 1.9 ps
 in the ECO's own extraction.
