@@ -559,8 +559,8 @@ its record.
      - PASS, also with ``--release``
    * - :doc:`release_1`
      - nat64_engine, A0
-     - every check passed, recorded run without the decks and a whole
-       ``--release`` run; own flat timing FAIL (-24.0 ps)
+     - PASS with ``--release`` (the recorded run left out the decks); own
+       flat timing FAIL (-24.0 ps)
    * - :doc:`release_1`
      - nat64_engine, B0
      - FAIL on frozen and goals (unchanged database), then listed

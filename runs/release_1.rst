@@ -48,7 +48,7 @@ Verdicts
      - SIGNOFF PARTIAL, 26 passed, drc and lvs not run
    * - ``nat64_engine``
      - ``--release``
-     - see below
+     - SIGNOFF PASS, 29 passed (drc 2,420 s, mutants 2,523 s)
    * - ``nat64_engine_b0``
      - recorded
      - SIGNOFF FAIL on frozen and goals, 27 passed
