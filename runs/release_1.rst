@@ -155,24 +155,32 @@ copy::
    data arrival 1578.7, required 1554.7, slack -24.0 (VIOLATED)
 
 The slice's own sign-off times the same path at +60.5 ps, and the flat run
-of the earlier top netlist (``runs/own_checks_1``) at +56.7 ps, with its data
-arriving 82 ps sooner. The slice's layout is the same in both. A session of
+of the earlier top netlist (``runs/own_checks_1``) at +56.7 ps. A session of
 the flat script on the slice alone, with the same netlist, parasitics and
-corner, gives +56.7 ps for this path. Set side by side, the clock paths
-agree inside the slice, and so do the cells outside ``u_table``, but each of
-the eight ``u_table`` gates on the path is 5 to 18 ps slower in the flat
-session at the same load and a similar input slew (``u_table._04244_``:
-74.5 ps flat, 57.9 ps alone; ``u_table._04273_``: 67.0 and 48.9 ps). The
-cause of that difference has not been found. The miss is listed in
-``signoff/pending``.
+corner, also gives +56.7 ps. Set side by side, the clock paths agree, and so
+do the cells outside ``u_table``, but each of the eight ``u_table`` gates on
+the path is 5 to 18 ps slower in the flat session (``u_table._04244_``:
+74.5 ps flat, 57.9 ps alone). Their delay calculation is the same in both
+sessions except for one added line in the flat one::
+
+   Inputs that switch together: delay 15.766, slew 1.781
+
+The timer that the flat check runs in (the placer and router's, see
+``tools/``) times inputs of a gate that carry one signal as switching
+together, by default, where the sign-off command's timer and the slice's
+own session time them one by one. In the flat design these gates see one
+signal on two inputs that are separate ports when the slice stands alone,
+so the miss comes from that model and this top netlist. It is listed in
+``signoff/pending``. Whether the miss is kept as a real pessimism and
+repaired, or the flat check is set to the sign-off timer's model with a
+written reason, has not been decided.
 
 What follows
 ------------
 
-The top's flat setup miss is the next work: the flat session's reading of
-the slice's parasitics under each instance (it warns of summed entries,
-STA-3280) is the first place to look, since only the gates of one module
-slow down. The
+The top's flat setup miss is the next work: find which slice pins the top
+drives from one signal, and either give them drivers of their own or time
+the flat check as the sign-off command does, with the reason written. The
 top's B0 sign-off rests on a check that cannot judge an unchanged
 database. The slice's B0 hold margin is 0.2 ps at sign-off, against 1.9 ps
 in the ECO's own extraction.
