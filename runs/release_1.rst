@@ -161,9 +161,8 @@ corner, also gives +56.7 ps. Set side by side, the clock paths agree, and so
 do the cells outside ``u_table``, but each of the eight ``u_table`` gates on
 the path is 5 to 18 ps slower in the flat session (``u_table._04244_``:
 74.5 ps flat, 57.9 ps alone). Their delay calculation is the same in both
-sessions except for one added line in the flat one::
-
-   Inputs that switch together: delay 15.766, slew 1.781
+sessions but for an added delay of 16 to 21 ps in the flat one, for
+inputs that switch together (the timer's message is in ``tools/README.rst``).
 
 The timer that the flat check runs in (the placer and router's, see
 ``tools/``) times inputs of a gate that carry one signal as switching
