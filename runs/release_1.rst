@@ -53,8 +53,12 @@ Verdicts
      - recorded
      - SIGNOFF FAIL on frozen and goals, 27 passed
    * - ``nat64_engine_b0``
+     - rerun with the pending rows below
+     - SIGNOFF OPEN on frozen and goals, 28 passed, drc and lvs among them
+   * - ``nat64_engine_b0``
      - ``--release``
-     - not run, since make skips it behind the failed run
+     - not run, since make skips it behind the failed run, and an open item
+       fails a release
 
 The top's B0 run failed two checks, and both follow from an ECO that
 changed nothing. The top met the B0 figures without a change (hold +3.3 ps
