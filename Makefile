@@ -204,8 +204,8 @@ ci: ci-design place equivalence early placed-checks check-floorplan
 .PHONY: ci-design-nat64_slice ci-design-nat64_engine
 ci-design: ci-design-nat64_slice ci-design-nat64_engine
 
-ci-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/$*/signoff/ci -j $(THREADS)
+ci-design-nat64_slice ci-design-nat64_engine:
+	$(SIGNOFF) run signoff/$(@:ci-design-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/$(@:ci-design-%=%)/signoff/ci -j $(THREADS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff
