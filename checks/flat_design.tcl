@@ -2,6 +2,14 @@
 
 source checks/corner_libraries.tcl
 
+# Read the timer's own settings from the hooks, which must exist when named
+if {[info exists ::env(CHECK_HOOKS)] && $::env(CHECK_HOOKS) ne ""} {
+  if {![file exists $::env(CHECK_HOOKS)]} {
+    error "missing hooks $::env(CHECK_HOOKS)"
+  }
+  source $::env(CHECK_HOOKS)
+}
+
 # Link the level with its hardened blocks as netlists, blocks first
 set check_level $::env(CHECK_LEVEL)
 foreach netlist $::env(CHECK_NETLISTS) {
@@ -42,6 +50,11 @@ foreach {instance parasitics} $::env(CHECK_BLOCK_PARASITICS) {
     error "missing parasitics $parasitics"
   }
   read_spef -path $instance $parasitics
+}
+
+# Set the timer's input model to the sign-off timer's
+if {[info commands check_timer_model] ne ""} {
+  check_timer_model
 }
 
 # Tell whether a driver reaches its net from a tie cell through repeaters
