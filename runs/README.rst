@@ -601,3 +601,11 @@ sign-off verdict of their own.
      - nat64_slice
      - the slice's expiry and stale-index tests: mutants of the default
        draw and of seeds 1 and 2
+   * - :doc:`flat_timing_1`
+     - nat64_engine
+     - the flat check's setup miss traced to the timer's joint-input model;
+       with the sign-off timer's model the path reads +60.0 ps
+   * - :doc:`eco_2`
+     - both
+     - the ECO with a 5 ps hold margin: slice 42 added, 22 resized, 0
+       moved, hold at FF +1.9 ps; top 5 added, 1 resized, 0 moved, +5.7 ps

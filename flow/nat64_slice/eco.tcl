@@ -1,8 +1,9 @@
 # Slice ECO settings
 
-# Mend hold to 3 ps past the constraints, since sign-off extracts again,
-# and keep 10 ps of setup where a change slows a path
-set eco_hold_margin 3.0
+# Mend hold to 5 ps past the constraints, since sign-off extracts again
+# (the slice read 1.7 ps less there than on the ECO's own extraction at
+# 3 ps), and keep 10 ps of setup where a change slows a path
+set eco_hold_margin 5.0
 set eco_setup_margin 10.0
 set eco_rounds 3
 
