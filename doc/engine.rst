@@ -387,8 +387,9 @@ low, and the flow stitches the top's flops into them after placement.
 Size and timing
 ---------------
 
-The figures below come from a synthesis of the whole top at the slow corner
-with the slices as black boxes, 1111 ps on the core clock and 30 ps of
+The figures below come from the synthesis of the whole top in the release
+build (``runs/release_1``), at the slow corner with the slices as black
+boxes timed by their routed slow view, 1111 ps on the core clock and 30 ps of
 uncertainty, at ``TRACK_DEPTH`` 10. They rest on the register files' and
 RAM's typical-only timing views, so the timing figures are estimates. Buffers
 that synthesis leaves to layout are not counted.
@@ -403,43 +404,43 @@ that synthesis leaves to layout are not counted.
      - 2,144
      - 857
    * - response skid buffers (four)
-     - 1,422
+     - 1,420
      - 1,360
    * - dispatch queue
      - 1,277
      - 790
    * - sideband FIFOs (four)
-     - 1,858
+     - 1,859
      - 1,500
    * - slow-path FIFO
-     - 808
+     - 809
      - 704
    * - order records
-     - 1,352
+     - 1,328
      - 1,024
    * - dispatch decision, credits and request bus
-     - 2,404
+     - 2,605
      - 204
    * - classify, key, slice hash and pool match
-     - 2,061
+     - 2,040
      - 407
    * - port allocator
-     - 2,314
+     - 2,365
      - 317
    * - reverse map and commit queue
-     - 1,073
+     - 1,062
      - 385
    * - tag allocator
-     - 616
+     - 595
      - 80
    * - header park, engine control, resets and merge
-     - 185
+     - 181
      - 19
    * - top level (mostly port buffers)
-     - 1,671
+     - 1,660
      - 6
    * - total of these units
-     - 19,185
+     - 19,345
      - 7,653
 
 The whole top comes to 30,597 cells, against the specification's ceiling of
@@ -451,13 +452,12 @@ The response skids are smaller than their two entries suggest, because their
 head multiplexers are counted in the rebuild, into whose grant multiplexer
 synthesis folds them.
 
-Every path meets the clock by the estimate of the layout, with 1 ps to spare.
-Synthesis spends slack on area, so the tightest paths are the register map's
-counter increments, which it builds as carry chains, then the merge's grant
-into the rebuild's stage 1 (5 ps) and the dispatch queue's read pointer
-through the order-record compare to the sideband FIFO counts (7 ps).
-``out_tready`` reaches only the egress head's clock gate, with 526 ps to
-spare. The largest select net of any skid or FIFO drives 34 head bits.
+Every path meets the clock by the estimate of the layout, with 9 ps to spare.
+Synthesis spends slack on area, so the tightest paths are the tick
+counter's compare of ``units_done`` with the period (9 ps), which it builds
+as a chain of OR-AND gates, and the register map's counter increments
+(19 ps), which it builds as carry chains. ``out_tready`` reaches only
+the egress head's clock gate. The largest select net of any skid or FIFO drives 34 head bits.
 
 Unit tests
 ----------
