@@ -118,6 +118,14 @@ SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix release-,$(SIGNOFF_CONFIGS)) \
   own-checks-a0 own-checks-b0 own-check-cases-a0
 
+# The top's first run leaves out the mutants and the decks, which take most
+# of an hour there and which its release run gives in full
+top_first_checks := lock design bench coverage gatesim size equiv rtl structure crossings frozen placement macros grid \
+  routing antenna power ir corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels goals faults record
+comma := ,
+signoff_first_nat64_engine := --only $(subst $() ,$(comma),$(strip $(top_first_checks)))
+signoff_first_nat64_engine_b0 := $(signoff_first_nat64_engine)
+
 signoff_inputs_nat64_slice := $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
 signoff_inputs_nat64_engine := signoff-nat64_slice $(slice_signoff_views) $(call final_def,nat64_engine) $(call final_gds,nat64_engine)
 signoff_inputs_nat64_slice_b0 := $(BUILD)/nat64_slice/eco/nat64_slice.def $(BUILD)/nat64_slice/eco/nat64_slice.gds
@@ -127,7 +135,7 @@ signoff_inputs_nat64_engine_b0 := signoff-nat64_slice_b0 $(slice_b0_views) $(BUI
 define signoff_config
 .PHONY: signoff-$(1) release-$(1)
 signoff-$(1): $$(signoff_inputs_$(1))
-	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(THREADS) > $(BUILD)/signoff-$(1).log 2>&1; status=$$$$?; \
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) $$(signoff_first_$(1)) -j $(THREADS) > $(BUILD)/signoff-$(1).log 2>&1; status=$$$$?; \
 	  tail -n 3 $(BUILD)/signoff-$(1).log; exit $$$$status
 
 release-$(1): signoff-$(1)
