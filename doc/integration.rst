@@ -327,8 +327,10 @@ connect both revisions the same way.
 
 Timed under the B0 constraints, the A0 layouts miss hold at FF on 5
 endpoints in the slice and 42 at the top, nearly all scan links
-(``runs/b0_measure_1``). The ECO is therefore expected to add a delay cell on
-each of those endpoints and resize a few cells, far inside the budget.
+(``runs/b0_measure_1``). The ECO mends every hold endpoint to 5 ps past the
+B0 constraints where a fill gap lies within 10 um or a Vt swap reaches
+that. It adds 42 delay cells and resizes 22 cells in the slice, and adds 5
+and resizes one at the top, and moves no cell (``runs/eco_2``).
 
 Sign-off state, A0
 ------------------
