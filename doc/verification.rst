@@ -228,7 +228,9 @@ core cycles and prints its progress.
        scans; hits just before expiry that keep their port; hits racing the
        eviction of an expired binding; evictions and inserts in shared
        bucket words of one slice with a burst of 32 inserts; sustained
-       traffic to one slice with flows that expire.
+       traffic to one slice with flows that expire; with one pool entry
+       enabled, an index freed from the allocator's cached word bound again
+       by the sixth new flow of slice 1.
      - R1, R3, R4, R17, R18, S2, S3
    * - ``+test=enable``
      - Register reset values, writes and read-back, read-only fields,
@@ -237,7 +239,10 @@ core cycles and prints its progress.
        running, disable, reprogram and enable in mid-traffic, and a disable
        and enable during a drain with the pool used up and beats offered
        throughout, after which no beat may leave with ``DISABLED``, since
-       ``in_tready`` stays low from the disable until the engine runs.
+       ``in_tready`` stays low from the disable until the engine runs; a
+       disable in a stream of new flows whose commits queue up, after which a
+       burst of 64 hits to each slice must leave within 90 cycles at a
+       ``TRACK_DEPTH`` of 10 (86 with every credit home, 94 with one lost).
      - R7
    * - ``+test=reset_core``
      - Core reset alone in mid-traffic at random times within the cycle,
@@ -273,7 +278,7 @@ core cycles and prints its progress.
      - R1, S1, S3
 
 Every run ends by draining the engine and reading all ten counters, which
-must match the scoreboard's counts. The twelve runs take about 15 s
+must match the scoreboard's counts. The twelve runs take about 21 s
 together in Verilator.
 
 Figures
@@ -461,6 +466,13 @@ copies of the case files with one digit changed.
    * - Run limit of the dispatch watch set to 10 (scratch copy)
      - aging
      - ``a_run_below_rule``
+   * - A free of the cached word written to the bitmap instead (mutant
+       ``port_allocator.sv:111``)
+     - aging
+     - hand-out check of the freed index
+   * - One or two credits of slice 1 or 3 lost at each flush (scratch RTL)
+     - enable
+     - burst time check
 
 Mutants
 -------
@@ -509,14 +521,24 @@ order for every tag that traffic can reach, and do not rely on the draw.
    * - ``nat64_engine``
      - 27 of 30 (90%, limit 85%)
      - 14 of 20 (70%, limit 70%)
+   * - ``nat64_engine``, ``--seed 1``
+     - 28 of 30 (93%)
+     - 14 of 20 (70%)
+   * - ``nat64_engine``, ``--seed 2``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
    * - ``nat64_slice``, its own port testbench
      - 28 of 30 (93%, limit 85%)
      - 14 of 20 (70%, limit 70%)
 
-These are the default draws (``runs/engine_mutants_1``,
-``runs/slice_mutants_2``). Before the slice had a bench of its own, the
-engine's runs alone caught 22 of its 30 mutants, under its limit. The
-survivors of the engine's runs below are known. Those marked as
+The rows without a seed are the default draws
+(``runs/engine_mutants_2``, ``runs/slice_mutants_2``). The engine's draws of
+``--seed 1`` and ``--seed 2`` probe its margin and reach its limits, with no
+control mutant to spare in the default draw and in ``--seed 1``. Their
+other survivors are slice lines, listed in ``runs/engine_mutants_2``. Before
+the slice had a bench of its own, the engine's runs alone caught 22 of its
+30 mutants, under its limit. The survivors of the engine's runs below are
+known. Those marked as
 equivalent cannot change anything at the engine's ports. The others need a
 coincidence of table state and timing that the runs do not reach.
 
@@ -556,6 +578,25 @@ coincidence of table state and timing that the runs do not reach.
      - ``dispatch.sv:183``, bit 0 of ``run_length`` stuck at 0
      - The idle-slot rule never acts, by the proof under Idle-slot rule
        below.
+   * - engine
+     - ``engine_control.sv:63``, ``credits_home`` stuck at 1 in ``drained``
+       (``--seed 1``)
+     - Lets a drain end while a slice entry still waits to retire, and the
+       flush then clears the entry and its credit. No run reaches that
+       state. A scratch copy that reported every drain cycle with the other
+       terms met and a credit out reported none in the enable run, nor in
+       six trial streams that sent hits of every slice or of one behind a
+       backlog of commits just before the disable.
+   * - engine
+     - ``tag_allocator.sv:57``, bit 6 of ``engaged - 1`` stuck at 0
+       (``--seed 1``)
+     - Equivalent. The count is at most 64 and is decremented only from 1
+       or more, so the difference never has bit 6 set.
+   * - engine
+     - ``register_access.sv:175``, ``answer_error`` stuck at 1 in
+       ``answer_okay`` (``--seed 2``)
+     - An OKAY answer ends one fabric cycle later, from the idle state,
+       which the specification allows.
    * - engine
      - ``tick_counter.sv:44``, bit 10 of ``units_done`` stuck at 0
      - Shows only at a tick of a ``TICK_PERIOD`` above 1,024, which comes
@@ -829,6 +870,9 @@ Not checked
   index and one destination are checked by the latency run.
 * The order hold for tags 58 to 63, which no run gives to a packet that
   dispatch records before the egress runs again (see Mutants).
+* A drain that ends while a slice entry still waits to retire, which no run
+  reaches (see Mutants). The enable run's burst check would show the
+  credits that the flush then clears.
 * A tick at a ``TICK_PERIOD`` above 1,024, which comes more than a million
   cycles after the write. The aging run checks only that ``NOW`` holds still
   at such periods.
@@ -875,7 +919,7 @@ pass, and the longest runs are:
    * - aging
      - 8, 10, 8, 10
    * - enable
-     - 7, 6, 7, 6
+     - 10, 10, 10, 10
    * - reset_core
      - 6, 6, 7, 4
    * - reset_fabric

@@ -609,3 +609,7 @@ sign-off verdict of their own.
      - both
      - the ECO with a 5 ps hold margin: slice 42 added, 22 resized, 0
        moved, hold at FF +1.9 ps; top 5 added, 1 resized, 0 moved, +5.7 ps
+   * - :doc:`engine_mutants_2`
+     - nat64_engine
+     - the engine's freed-index and credit tests: mutants of the default
+       draw and of seeds 1 and 2, coverage and the idle-slot watch

@@ -1729,6 +1729,8 @@ module nat64_engine_tb;
                        start_second - start_first));
   endtask
 
+  localparam int PORT_BUFFER_DEPTH = 5;
+
   task automatic test_aging();
     logic [31:0] value;
     flow_t flow;
@@ -1990,6 +1992,34 @@ module nat64_engine_tb;
       end
     end
     drain();
+
+    // Free an index of the cached word and bind it again
+    // The allocator sets such a free in its cached word and hands out the
+    // lowest bit there, so the sixth new flow of slice 1 must take it.
+    progress("an index freed in the cached word is handed out next");
+    disable_engine();
+    set_standard_pools(16'h0020);
+    write_register(ADDRESS_TICK_PERIOD, 32'd1);
+    set_timeouts(63, 1);
+    enable_engine();
+    flows.delete();
+    short_flow = make_flow(17, 0);
+    send(outbound_beat(short_flow));
+    drain();
+    first_index = flow_index(short_flow);
+    wait_core(5 * 1024 + 300);
+    set_timeouts(63, 63);
+    inserts.delete();
+    for (int i = 0; i < PORT_BUFFER_DEPTH + 1; i++) begin
+      inserts.push_back(make_flow(17, 1));
+      send(outbound_beat(inserts[i]));
+      drain();
+    end
+    index = flow_index(inserts[PORT_BUFFER_DEPTH]);
+    if (index != first_index) begin
+      report_error($sformatf("new flow %0d of slice 1 after the free of index %0d bound index %0d", PORT_BUFFER_DEPTH + 1,
+                             first_index, index));
+    end
   endtask
 
   // Sustained traffic to slice 3, new UDP flows that expire after one tick
@@ -2124,6 +2154,10 @@ module nat64_engine_tb;
 
   // ------------------------------------------------------------------
   // Enable, disable, flush and registers
+
+  // Slice burst size, and the cycles from a request to its credit's return
+  localparam int BURST_HITS = 64;
+  localparam int CREDIT_ROUND_TRIP = 11;
 
   task automatic test_enable();
     logic [31:0] value;
@@ -2304,6 +2338,60 @@ module nat64_engine_tb;
       exhaust_slice(slice, 6, 4);
     end
     check_pool_full(256, "after the quick disable and enable");
+
+    // Disable while new bindings still wait for their commits
+    progress("disable while slice entries wait for their commits");
+    disable_engine();
+    for (int e = 0; e < 16; e++) begin
+      set_pool(e, 32'hCB00_7100 + 32'(e + 1), 8'(8'h80 + e), 1'b1);
+    end
+    enable_engine();
+    flows.delete();
+    fork
+      run_mix(400, 100, 0);
+      begin
+        wait_core(300);
+        disable_engine();
+      end
+    join
+    drain();
+    enable_engine();
+    check_slice_bursts("after a disable behind waiting commits");
+  endtask
+
+  // Send a burst of hits to each slice and time it
+  // The bound lets the burst run at TRACK_DEPTH requests a credit round trip
+  // plus the latency of its last hit and 3 cycles, so a slice that works
+  // with one credit fewer misses it.
+  task automatic check_slice_bursts(string when);
+    flow_t burst_flows [$];
+    longint start;
+    longint took;
+    int limit;
+    limit = (BURST_HITS * CREDIT_ROUND_TRIP + TRACK_DEPTH - 1) / TRACK_DEPTH;
+    if (limit < BURST_HITS) begin
+      limit = BURST_HITS;
+    end
+    limit += 19;
+    for (int slice = 0; slice < 4; slice++) begin
+      burst_flows.delete();
+      for (int i = 0; i < 4; i++) begin
+        burst_flows.push_back(make_flow(17, slice));
+        send(outbound_beat(burst_flows[i]), 4);
+      end
+      drain();
+      start = core_cycle;
+      for (int i = 0; i < BURST_HITS; i++) begin
+        send(outbound_beat(burst_flows[i % 4]));
+      end
+      drain();
+      took = core_cycle - start - 8;
+      progress($sformatf("%0d hits to slice %0d took %0d cycles, bound %0d", BURST_HITS, slice, took, limit));
+      if (took > limit) begin
+        report_error($sformatf("%0d hits to slice %0d took %0d cycles %s, over %0d", BURST_HITS, slice, took, when,
+                               limit));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
