@@ -663,7 +663,33 @@ up table states that are hard to reach through the engine:
 * bindings in all eight lanes of one age word, with the tick stepped one at a
   time through their expiry (three rounds whose expiry ticks set every tick
   bit, one of them across the wrap from 127 to 0), then inbound lookups by
-  their stale map entries, before and after new bindings take the same ways.
+  their stale map entries, before and after new bindings take the same ways,
+* two or three packets of one new flow back to back or one cycle apart,
+  while the first takes an index at once, waits and takes one, or waits and
+  finds the pool empty,
+* inserts of one bucket with 0 to 2 pass ops between them, each insert
+  alone or behind a hit of the other way of its word,
+* two evictions of one word with two inserts right behind them, so that
+  three writers of the word are in the table at once, for both words,
+* two inserts that wait for indices in different buckets, with a third
+  insert taking its neighbour fields from the younger one,
+* commits held back while every credit is in use,
+* the eviction behind a waiting insert, placed nine entries later in the
+  ring, and the copying insert at stage E in each cycle around the hand-out.
+
+Except for the test of two evictions of one word, each of these runs once
+for every entry of the table at which its first request can land. The copy
+race runs only with the index handed out. With the pool found empty in the
+cycle in which the copying insert reaches stage E, or in the next one, that
+insert never gets its response, so those two cases stay out of the bench
+until the slice is fixed (:doc:`../runs/slice_mutants_3`).
+
+The bench checks each commit as it is taken. A second commit of an index
+fails, and so does a binding that is looked up before it was ever
+committed. Each of the new flow's later packets must hit with the first
+packet's index, or end with ``POOL_EMPTY`` when the first one did, and the
+flow must be committed once. While commits are held back, no credit may
+return, because an entry retires only after its commit is taken.
 
 In the expiry test of the directed run, a free fails when the tick is still
 before the binding's expiry tick, and a binding fails when it is still bound
@@ -686,11 +712,19 @@ scanner three passes over the 128 age words at each tick.
    * - random
      - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 6,000 random steps of lookups, inbound lookups and pass ops, with aging,
-       and back-pressure on responses and commits
+       and back-pressure on responses and commits, then 6,000 steps on the
+       two buckets of one age word (below)
+
+The last phase of the random runs keeps 12 flows on the two buckets that
+share one age word. The tick moves every 12 steps with timeouts of one and
+two ticks, the pool starts with six indices, and the allocator hands out one
+index every seven cycles at most. Inserts then wait for indices or find the
+pool empty while evictions, hits and other inserts of the same words follow
+close behind.
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The random numbers come
 from ``+seed`` (1 when absent), and the clock from ``+period_ns``. The four
-runs take about 2.5 s together in Verilator. You can run them, together with
+runs take about 3 s together in Verilator. You can run them, together with
 the white-box unit bench, by ``tb/unit/slice/run.sh``, and add ``+trace`` to
 print the port traffic.
 
@@ -759,22 +793,19 @@ the port testbench as the slice's own bench, the draw counts at a release.
      - All modules
      - Control logic
    * - default
-     - 28 of 30 (93%, limit 85%)
-     - 14 of 20 (70%, limit 70%)
+     - 29 of 30 (97%, limit 85%)
+     - 17 of 20 (85%, limit 70%)
    * - ``--seed 1``
-     - 25 of 30 (83%)
-     - 17 of 20 (85%)
+     - 28 of 30 (93%)
+     - 19 of 20 (95%)
    * - ``--seed 2``
-     - 25 of 30 (83%)
-     - 16 of 20 (80%)
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
 
-The default draw passes, with two mutants to spare over all modules and none
-in control logic. The draws of ``--seed 1`` and ``--seed 2``, which probe the
-margin, still miss the bar for all modules by one mutant, because their
-survivors over all modules lie in the forwarding of one other-fields word,
-the table's age order and the deferred stamp, not in the cases that the
-expiry test covers (:doc:`../runs/slice_mutants_2`). The default draw leaves
-these survivors.
+The default draw passes with three mutants to spare over all modules and
+three in control logic, and the probe draws of ``--seed 1`` and ``--seed 2``
+pass too (:doc:`../runs/slice_mutants_3`). The default draw leaves these
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -792,12 +823,11 @@ these survivors.
      - The write is staged twice. The second copy is harmful only if it is
        still staged when the entry has been reused by a new insert that has
        passed stage E, and the copy is then written with the same data.
-   * - ``slice_decide.sv:257`` (youngest writer of a word), ``:236``
-       (``pair_writers[12]``), ``slice_entry.sv:89`` (``leader_fail`` of
-       entries 3 and 10) and ``slice_entry.sv:137`` (``follow_wait`` of
-       entry 7)
-     - Each needs two writes of one other-fields word, or a follower and a
-       failing leader, at one exact pair of table entries.
+   * - ``slice_entry.sv:137``, ``follow_wait`` of entry 7 set at every update
+     - The stale bit acts only when the leader's entry is taken again by an
+       insert that waits for an index while entry 7 still waits for its
+       response. The credits allow that only with an eviction among the
+       entries in between.
 
 Slice power
 ~~~~~~~~~~~

@@ -613,3 +613,7 @@ sign-off verdict of their own.
      - nat64_engine
      - the engine's freed-index and credit tests: mutants of the default
        draw and of seeds 1 and 2, coverage and the idle-slot watch
+   * - :doc:`slice_mutants_3`
+     - nat64_slice
+     - the slice's follower, word-writer and held-commit tests: mutants of
+       the default draw and of seeds 1 and 2, all three over the bars

@@ -114,6 +114,7 @@ module tb_slice_ports;
   int          response_mode = 0;
   int          free_ack_delay = 2;
   bit          hold_free_ack = 1'b0;
+  int          port_gap = 0;
 
   // Top-side model state
   int          credits = TRACK_DEPTH;
@@ -242,10 +243,11 @@ module tb_slice_ports;
     end
   end
 
-  // Port allocator with five indices outstanding at most
+  // Port allocator with five indices outstanding at most, one every
+  // port_gap cycles when that is set
   always @(negedge clk) begin
     port_valid <= 1'b0;
-    if (rst_n && allocator_on && !busy && outstanding < BUFFER_DEPTH && pool.size() > 0) begin
+    if (rst_n && allocator_on && !busy && outstanding < BUFFER_DEPTH && pool.size() > 0 && (port_gap == 0 || cycle % port_gap == 0)) begin
       port_valid <= 1'b1;
       port_index <= pool[0];
     end
@@ -358,10 +360,13 @@ module tb_slice_ports;
     end
   end
 
-  // Commits
+  // Commits, one for each binding
   always @(posedge clk) begin
     if (rst_n && commit_valid && commit_ready) begin
       commits_seen++;
+      if (committed_bucket.exists(int'(commit_index))) begin
+        fail($sformatf("second commit of index %0d", commit_index));
+      end
       committed_bucket[int'(commit_index)] = commit_bucket;
       committed_way[int'(commit_index)] = commit_way;
     end
@@ -772,6 +777,11 @@ module tb_slice_ports;
       test_commit_pick();
       test_wait_far();
       test_expiry_steps();
+      test_follow();
+      test_word_gaps();
+      test_word_evictions();
+      test_neighbor_wait();
+      test_commit_hold();
     end
     if (test_name == "all" || test_name == "random") begin
       test_random_ports();

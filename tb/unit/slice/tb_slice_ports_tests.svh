@@ -315,7 +315,11 @@
     start_test("eviction and insert copying a waiting insert");
     for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
       for (int resolve = 0; resolve < 2; resolve++) begin
-        for (int variant = 0; variant < 2; variant++) begin
+        for (int run = 0; run < ((resolve == 0) ? 8 : 3); run++) begin
+          // Runs 3 to 7 repeat variant 1 with the index handed out 0 to 4
+          // cycles after the second insert, as that insert copies its fields
+          int variant;
+          variant = (run < 3) ? run : 1;
           allocator_on = 1'b0;
           reset_slice();
           now = 7'd0;
@@ -345,18 +349,33 @@
           // Insert into the freed way, then let the second eviction in
           send(OP_OUTBOUND, waiting_key, waiting);
           idle(8);
+
+          // Variant 2 fills the table behind the waiting insert, so the
+          // eviction takes the entry just before it in the ring
+          if (variant == 2) begin
+            for (int i = 0; i < TRACK_DEPTH - 1; i++) begin
+              send(OP_PASS, '0, id);
+            end
+            idle(4);
+          end
           hold_free_ack = 1'b0;
           if (variant == 0) begin
             wait_slot_want();
           end else begin
             wait_frees(frees_before + 2);
           end
-          send(OP_OUTBOUND, copying_key, copying);
-          idle(6);
+          if (variant < 2) begin
+            send(OP_OUTBOUND, copying_key, copying);
+          end
+          idle((run < 3) ? 6 : run - 3);
           if (resolve == 0) begin
             allocator_on = 1'b1;
           end else begin
             pool.delete();
+          end
+          if (variant == 2) begin
+            idle(10);
+            send(OP_OUTBOUND, copying_key, copying);
           end
           drain();
           if (frees_seen != frees_before + 2) begin
@@ -496,22 +515,25 @@
   endtask
 
   // Random traffic with aging and back-pressure, checked at the ports
-  task automatic run_traffic(input int count, input bit aging, input int bucket_count);
+  task automatic run_traffic(input int count, input bit aging, input int bucket_count, input int key_count = 48, input int tick_every = 40);
     logic [KEY_BITS-1:0] keys[48];
     logic [BUCKET_BITS-1:0] base;
     int unsigned id;
     int choice;
     base = BUCKET_BITS'($urandom);
+    if (key_count < 48) begin
+      base[0] = 1'b0;
+    end
     for (int i = 0; i < 48; i++) begin
       keys[i] = key_in_bucket(base + BUCKET_BITS'(i % bucket_count), (i % 3 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP);
     end
     for (int n = 0; n < count; n++) begin
-      if (aging && n % 40 == 0) begin
+      if (aging && n % tick_every == 0) begin
         now = now + 7'd1;
       end
       choice = $urandom % 100;
       if (choice < 60) begin
-        send(OP_OUTBOUND, keys[$urandom % 48], id);
+        send(OP_OUTBOUND, keys[$urandom % key_count], id);
       end else if (choice < 80) begin
         int picks[$];
         foreach (committed_bucket[index]) begin
@@ -555,6 +577,17 @@
     tcp_timeout = 6'd1;
     udp_timeout = 6'd2;
     run_traffic(4000, 1'b1, 4);
+
+    // Churn the two buckets of one age word with few flows, a slow
+    // allocator and a small pool, so inserts wait for indices or fail while
+    // evictions and hits of the same words run close behind them
+    now = now + 7'd4;
+    idle(2000);
+    drain();
+    port_gap = 7;
+    refill_pool(6, 3072);
+    run_traffic(6000, 1'b1, 2, 12, 12);
+    port_gap = 0;
     response_mode = 0;
     commit_mode = 0;
     tcp_timeout = 6'd63;
@@ -818,4 +851,259 @@
     tcp_timeout = 6'd63;
     udp_timeout = 6'd63;
     end_test("expiry stepped one tick at a time");
+  endtask
+
+  // Later packets of a new flow follow its first, which takes an index at
+  // once, waits and takes one, or waits and finds the pool empty
+  task automatic test_follow();
+    int unsigned ids[3];
+    int unsigned id;
+    logic [KEY_BITS-1:0] key;
+    int count;
+    int commits_before;
+    start_test("packets of a new flow behind its first");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      for (int resolve = 0; resolve < 3; resolve++) begin
+        for (int pattern = 0; pattern < 3; pattern++) begin
+          allocator_on = 1'b0;
+          reset_slice();
+
+          // Keep index 0 out, so a follower that answers too early shows
+          refill_pool(256, 512 + 16 * offset);
+          allocator_on = resolve == 0;
+          idle(8);
+          rotate(offset);
+          key = random_key((pattern == 1) ? PROTOCOL_UDP : PROTOCOL_TCP);
+          count = (pattern == 2) ? 3 : 2;
+          commits_before = commits_seen;
+          send(OP_OUTBOUND, key, ids[0]);
+          if (pattern == 1) begin
+            send(OP_PASS, '0, id);
+          end
+          for (int i = 1; i < count; i++) begin
+            send(OP_OUTBOUND, key, ids[i]);
+          end
+
+          // Give the first its index, or empty the pool
+          idle(6);
+          if (resolve == 1) begin
+            allocator_on = 1'b1;
+          end
+          if (resolve == 2) begin
+            pool.delete();
+          end
+          drain();
+          if (commits_seen - commits_before != int'(resolve < 2)) begin
+            fail($sformatf("offset %0d: %0d commits for %0d bindings", offset, commits_seen - commits_before, int'(resolve < 2)));
+          end
+          if (resolve < 2) begin
+            expect_result(ids[0], OUTCOME_NEW);
+            for (int i = 1; i < count; i++) begin
+              expect_result(ids[i], OUTCOME_HIT);
+            end
+          end else begin
+            for (int i = 0; i < count; i++) begin
+              expect_result(ids[i], OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+            end
+            refill_pool(256, 1024);
+            allocator_on = 1'b1;
+            idle(10);
+          end
+
+          // The flow has one binding now
+          send(OP_OUTBOUND, key, id);
+          drain();
+          expect_result(id, (resolve < 2) ? OUTCOME_HIT : OUTCOME_NEW);
+          check_accounting();
+          probe_bindings();
+        end
+      end
+    end
+    end_test("packets of a new flow behind its first");
+  endtask
+
+  // Inserts and hits of one bucket a few cycles apart, so each insert finds
+  // the older writer of its other-fields word in the table
+  task automatic test_word_gaps();
+    int unsigned id;
+    int unsigned ids[$];
+    logic [KEY_BITS-1:0] keys[4];
+    logic [BUCKET_BITS-1:0] bucket;
+    start_test("inserts and hits of one word with gaps");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          allocator_on = 1'b1;
+          reset_slice();
+          rotate(offset);
+          bucket = BUCKET_BITS'($urandom);
+          for (int way = 0; way < 4; way++) begin
+            keys[way] = key_in_bucket(bucket, (way % 2 == 0) ? PROTOCOL_TCP : PROTOCOL_UDP);
+          end
+
+          // Bind the first way ahead when each insert follows a hit
+          if (pattern == 1) begin
+            send(OP_OUTBOUND, keys[0], id);
+            drain();
+          end
+          ids.delete();
+          for (int way = pattern; way < 4; way++) begin
+            if (pattern == 1) begin
+              send(OP_OUTBOUND, keys[way - 1], id);
+              for (int i = 0; i < gap; i++) begin
+                send(OP_PASS, '0, id);
+              end
+            end
+            send(OP_OUTBOUND, keys[way], id);
+            ids.push_back(id);
+            for (int i = 0; i < gap; i++) begin
+              send(OP_PASS, '0, id);
+            end
+          end
+          drain();
+          foreach (ids[i]) begin
+            expect_result(ids[i], OUTCOME_NEW);
+          end
+          fill_bucket(bucket);
+          probe_bindings();
+        end
+      end
+    end
+    end_test("inserts and hits of one word with gaps");
+  endtask
+
+  // Two evictions of one word, then inserts into both freed ways right
+  // behind them, so three writers of the word meet in the table
+  task automatic test_word_evictions();
+    int unsigned id;
+    int unsigned ids[2];
+    logic [KEY_BITS-1:0] keys[4];
+    logic [KEY_BITS-1:0] fresh[2];
+    logic [BUCKET_BITS-1:0] bucket;
+    int frees_before;
+    start_test("evictions and inserts of one word");
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          allocator_on = 1'b1;
+          reset_slice();
+          now = 7'd0;
+          tcp_timeout = 6'd1;
+          udp_timeout = 6'd63;
+          idle(8);
+
+          // Bind four ways, the two of one word with the short timeout
+          bucket = BUCKET_BITS'($urandom);
+          for (int way = 0; way < 4; way++) begin
+            keys[way] = key_in_bucket(bucket, (way / 2 == pair) ? PROTOCOL_TCP : PROTOCOL_UDP);
+            send(OP_OUTBOUND, keys[way], id);
+          end
+          fresh[0] = key_in_bucket(bucket, PROTOCOL_UDP);
+          fresh[1] = key_in_bucket(bucket, PROTOCOL_UDP);
+          drain();
+
+          // Age the word out, and hold the second eviction back by the free credit
+          frees_before = frees_seen;
+          hold_free_ack = 1'b1;
+          now = 7'd2;
+          wait_frees(frees_before + 1);
+          idle(6);
+          hold_free_ack = 1'b0;
+          wait_slot_want();
+
+          // Let the second eviction in, then insert right behind it
+          idle(1 + lead);
+          send(OP_OUTBOUND, fresh[0], ids[0]);
+          for (int i = 0; i < gap; i++) begin
+            send(OP_PASS, '0, id);
+          end
+          send(OP_OUTBOUND, fresh[1], ids[1]);
+          drain();
+          for (int i = 0; i < 2; i++) begin
+            if (results[ids[i]].outcome != OUTCOME_NEW && !(results[ids[i]].outcome == OUTCOME_NO_BINDING && results[ids[i]].reason == SLICE_REASON_BUCKET_FULL)) begin
+              fail($sformatf("pair %0d lead %0d gap %0d: insert %0d got outcome %0d", pair, lead, gap, i, results[ids[i]].outcome));
+            end
+          end
+          fill_bucket(bucket);
+          probe_bindings();
+        end
+      end
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("evictions and inserts of one word");
+  endtask
+
+  // Commits held back: an entry keeps its credit until its commit is taken,
+  // and every binding is committed once
+  task automatic test_commit_hold();
+    int unsigned id;
+    start_test("commits held back");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      allocator_on = 1'b1;
+      reset_slice();
+      rotate(offset);
+      commit_mode = 1;
+      for (int i = 0; i < TRACK_DEPTH; i++) begin
+        send(OP_OUTBOUND, random_key(PROTOCOL_TCP), id);
+      end
+      idle(40);
+      if (credits != 0) begin
+        fail($sformatf("%0d credits back while every commit is held", credits));
+      end
+      commit_mode = 2;
+      for (int i = 0; i < TRACK_DEPTH; i++) begin
+        send(OP_OUTBOUND, random_key(PROTOCOL_UDP), id);
+      end
+      commit_mode = 0;
+      drain();
+      probe_bindings();
+    end
+    end_test("commits held back");
+  endtask
+
+  // Two inserts wait for indices in different buckets while a third insert
+  // takes its neighbor from the younger, which must not take the older's index
+  task automatic test_neighbor_wait();
+    int unsigned ids[3];
+    logic [KEY_BITS-1:0] keys[3];
+    logic [BUCKET_BITS-1:0] bucket;
+    start_test("neighbor fields waiting behind another bucket");
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      for (int resolve = 0; resolve < 2; resolve++) begin
+        allocator_on = 1'b0;
+        reset_slice();
+        refill_pool(256, 768);
+        rotate(offset);
+        bucket = BUCKET_BITS'($urandom);
+        keys[0] = key_in_bucket(bucket + 8'd1, PROTOCOL_TCP);
+        keys[1] = key_in_bucket(bucket, PROTOCOL_TCP);
+        keys[2] = key_in_bucket(bucket, PROTOCOL_UDP);
+        for (int i = 0; i < 3; i++) begin
+          send(OP_OUTBOUND, keys[i], ids[i]);
+        end
+        idle(6);
+        if (resolve == 0) begin
+          allocator_on = 1'b1;
+        end else begin
+          pool.delete();
+        end
+        drain();
+        for (int i = 0; i < 3; i++) begin
+          if (resolve == 0) begin
+            expect_result(ids[i], OUTCOME_NEW);
+          end else begin
+            expect_result(ids[i], OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+          end
+        end
+        if (resolve == 1) begin
+          refill_pool(256, 1024);
+          allocator_on = 1'b1;
+          idle(10);
+        end
+        fill_bucket(bucket);
+        probe_bindings();
+      end
+    end
+    end_test("neighbor fields waiting behind another bucket");
   endtask
