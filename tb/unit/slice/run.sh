@@ -33,7 +33,9 @@ build tb_slice_ports ports.f
 # Run the white-box bench, then the port bench's runs
 echo "running the slice unit bench"
 "$out/tb_slice/tb_slice" "$@"
-for plusargs in "+test=workload" "+test=directed" "+test=random +seed=1" "+test=random +seed=2"; do
+# Take other port bench runs from PORT_RUNS, one run a line
+runs=${PORT_RUNS:-$'+test=workload\n+test=directed\n+test=random +seed=1\n+test=random +seed=2'}
+while IFS= read -r plusargs; do
   log="$out/tb_slice_ports.$(echo "$plusargs" | tr -d '+' | tr ' =' ',_').log"
   echo "running the slice port bench with $plusargs"
   # shellcheck disable=SC2086
@@ -43,4 +45,4 @@ for plusargs in "+test=workload" "+test=directed" "+test=random +seed=1" "+test=
     echo "slice port bench failed with $plusargs, see $log"
     exit 1
   }
-done
+done <<< "$runs"

@@ -115,6 +115,7 @@ module tb_slice_ports;
   int          free_ack_delay = 2;
   bit          hold_free_ack = 1'b0;
   int          port_gap = 0;
+  bit          other_slices = 1'b0;
 
   // Top-side model state
   int          credits = TRACK_DEPTH;
@@ -266,6 +267,23 @@ module tb_slice_ports;
 
   always @(negedge clk) begin
     pool_empty <= pool.size() == 0;
+  end
+
+  // Let the other slices take a free index two cycles after it came back,
+  // while this slice gets none
+  int elsewhere_age = 0;
+
+  always @(posedge clk) begin
+    if (other_slices && !allocator_on && pool.size() > 0) begin
+      if (elsewhere_age == 2) begin
+        void'(pool.pop_front());
+        elsewhere_age <= 0;
+      end else begin
+        elsewhere_age <= elsewhere_age + 1;
+      end
+    end else begin
+      elsewhere_age <= 0;
+    end
   end
 
   // Follow the buffer, and return dropped indices to the pool as the bitmap sweep would
@@ -543,6 +561,10 @@ module tb_slice_ports;
     end
     if (guard >= 5000) begin
       fail("the slice did not drain");
+      // Name a model that keeps free indices back with the pool not empty
+      if (!allocator_on && !pool_empty && pool.size() > 0 && outstanding < BUFFER_DEPTH) begin
+        fail($sformatf("the allocator model holds %0d free indices with pool_empty low and hands none out", pool.size()));
+      end
     end
     idle(2);
   endtask
@@ -788,6 +810,9 @@ module tb_slice_ports;
     end
     if (test_name == "workload") begin
       test_workload();
+    end
+    if (test_name == "copy_race_empty") begin
+      test_copy_race_empty();
     end
     drain();
     $display("checked %0d responses, %0d new bindings, %0d commits, %0d frees, longest latency %0d", checks, new_seen, commits_seen, frees_seen, max_latency);

@@ -302,8 +302,17 @@
   endtask
 
   // An insert waits for its index while an eviction and a second insert of the
-  // same word copy its fields
-  task automatic test_wait_evict();
+  // same word copy its fields. The race resolves in one of four ways:
+  // 0 the index is handed out, 1 the pool is found empty and the freed index
+  // returns to it, 2 the pool is found empty and stays so while the other
+  // slices take the freed index, 3 as 1 with the allocator handing the
+  // returned index out 8 cycles later, as the engine's allocator does.
+  localparam int RESOLVE_HANDED = 0;
+  localparam int RESOLVE_RETURNED = 1;
+  localparam int RESOLVE_ELSEWHERE = 2;
+  localparam int RESOLVE_LATE = 3;
+
+  task automatic copy_race(input int offset, input int resolve, input int run);
     int unsigned id;
     int unsigned waiting;
     int unsigned copying;
@@ -312,95 +321,147 @@
     logic [KEY_BITS-1:0] copying_key;
     logic [BUCKET_BITS-1:0] bucket;
     int frees_before;
+    int variant;
+    int returned;
+
+    // Runs 3 to 7 repeat variant 1 with the race resolved 0 to 4 cycles
+    // after the second insert, as that insert copies its fields
+    variant = (run < 3) ? run : 1;
+    allocator_on = 1'b0;
+    reset_slice();
+    now = 7'd0;
+    tcp_timeout = 6'd1;
+    bucket = BUCKET_BITS'($urandom);
+    keys[0] = key_in_bucket(bucket, PROTOCOL_TCP);
+    keys[1] = key_in_bucket(bucket, PROTOCOL_TCP);
+    waiting_key = key_in_bucket(bucket, PROTOCOL_TCP);
+    copying_key = key_in_bucket(bucket, PROTOCOL_TCP);
+
+    // Bind two ways with the last two indices of the pool
+    refill_pool(2, 16);
+    allocator_on = 1'b1;
+    rotate(offset);
+    send(OP_OUTBOUND, keys[0], id);
+    send(OP_OUTBOUND, keys[1], id);
+    drain();
+    allocator_on = 1'b0;
+    refill_pool(256, 512);
+
+    // Age both out, and hold the second eviction back by the free credit
+    frees_before = frees_seen;
+    hold_free_ack = 1'b1;
+    now = 7'd2;
+    wait_frees(frees_before + 1);
+
+    // Insert into the freed way, then let the second eviction in
+    send(OP_OUTBOUND, waiting_key, waiting);
+    idle(8);
+
+    // Variant 2 fills the table behind the waiting insert, so the
+    // eviction takes the entry just before it in the ring
+    if (variant == 2) begin
+      for (int i = 0; i < TRACK_DEPTH - 1; i++) begin
+        send(OP_PASS, '0, id);
+      end
+      idle(4);
+    end
+    hold_free_ack = 1'b0;
+    if (variant == 0) begin
+      wait_slot_want();
+    end else begin
+      wait_frees(frees_before + 2);
+    end
+    if (variant < 2) begin
+      send(OP_OUTBOUND, copying_key, copying);
+    end
+    idle((run < 3) ? 6 : run - 3);
+    if (resolve == RESOLVE_HANDED) begin
+      allocator_on = 1'b1;
+    end else begin
+      pool.delete();
+      other_slices = resolve == RESOLVE_ELSEWHERE;
+    end
+    if (variant == 2) begin
+      idle(10);
+      send(OP_OUTBOUND, copying_key, copying);
+    end
+
+    // Hand out what came back to the pool
+    returned = 0;
+    if (resolve == RESOLVE_LATE) begin
+      idle(8);
+      returned = pool.size();
+      allocator_on = 1'b1;
+    end
+    drain();
+    other_slices = 1'b0;
+    if (frees_seen != frees_before + 2) begin
+      fail($sformatf("offset %0d: %0d frees, expected 2", offset, frees_seen - frees_before));
+    end
+    if (resolve >= RESOLVE_ELSEWHERE && results.exists(waiting) && results.exists(copying)) begin
+      $display("[%0d] waiting insert outcome %0d, copying insert outcome %0d, %0d indices returned", cycle, results[waiting].outcome, results[copying].outcome, returned);
+    end
+    if (resolve == RESOLVE_HANDED) begin
+      expect_result(waiting, OUTCOME_NEW);
+      expect_result(copying, OUTCOME_NEW);
+    end else if (resolve == RESOLVE_LATE && returned > 0) begin
+      expect_result(waiting, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+      if (results.exists(copying) && results[copying].outcome != OUTCOME_NEW) begin
+        expect_result(copying, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+      end
+    end else begin
+      expect_result(waiting, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+      expect_result(copying, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
+    end
+    if (resolve != RESOLVE_HANDED) begin
+      refill_pool(256, 1024);
+      allocator_on = 1'b1;
+      idle(10);
+    end
+    send(OP_OUTBOUND, waiting_key, id);
+    drain();
+    fill_bucket(bucket);
+    probe_bindings();
+  endtask
+
+  task automatic test_wait_evict();
     start_test("eviction and insert copying a waiting insert");
     for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
-      for (int resolve = 0; resolve < 2; resolve++) begin
-        for (int run = 0; run < ((resolve == 0) ? 8 : 3); run++) begin
-          // Runs 3 to 7 repeat variant 1 with the index handed out 0 to 4
-          // cycles after the second insert, as that insert copies its fields
-          int variant;
-          variant = (run < 3) ? run : 1;
-          allocator_on = 1'b0;
-          reset_slice();
-          now = 7'd0;
-          tcp_timeout = 6'd1;
-          bucket = BUCKET_BITS'($urandom);
-          keys[0] = key_in_bucket(bucket, PROTOCOL_TCP);
-          keys[1] = key_in_bucket(bucket, PROTOCOL_TCP);
-          waiting_key = key_in_bucket(bucket, PROTOCOL_TCP);
-          copying_key = key_in_bucket(bucket, PROTOCOL_TCP);
-
-          // Bind two ways with the last two indices of the pool
-          refill_pool(2, 16);
-          allocator_on = 1'b1;
-          rotate(offset);
-          send(OP_OUTBOUND, keys[0], id);
-          send(OP_OUTBOUND, keys[1], id);
-          drain();
-          allocator_on = 1'b0;
-          refill_pool(256, 512);
-
-          // Age both out, and hold the second eviction back by the free credit
-          frees_before = frees_seen;
-          hold_free_ack = 1'b1;
-          now = 7'd2;
-          wait_frees(frees_before + 1);
-
-          // Insert into the freed way, then let the second eviction in
-          send(OP_OUTBOUND, waiting_key, waiting);
-          idle(8);
-
-          // Variant 2 fills the table behind the waiting insert, so the
-          // eviction takes the entry just before it in the ring
-          if (variant == 2) begin
-            for (int i = 0; i < TRACK_DEPTH - 1; i++) begin
-              send(OP_PASS, '0, id);
-            end
-            idle(4);
-          end
-          hold_free_ack = 1'b0;
-          if (variant == 0) begin
-            wait_slot_want();
-          end else begin
-            wait_frees(frees_before + 2);
-          end
-          if (variant < 2) begin
-            send(OP_OUTBOUND, copying_key, copying);
-          end
-          idle((run < 3) ? 6 : run - 3);
-          if (resolve == 0) begin
-            allocator_on = 1'b1;
-          end else begin
-            pool.delete();
-          end
-          if (variant == 2) begin
-            idle(10);
-            send(OP_OUTBOUND, copying_key, copying);
-          end
-          drain();
-          if (frees_seen != frees_before + 2) begin
-            fail($sformatf("offset %0d: %0d frees, expected 2", offset, frees_seen - frees_before));
-          end
-          if (resolve == 0) begin
-            expect_result(waiting, OUTCOME_NEW);
-            expect_result(copying, OUTCOME_NEW);
-          end else begin
-            expect_result(waiting, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
-            expect_result(copying, OUTCOME_NO_BINDING, SLICE_REASON_POOL_EMPTY);
-            refill_pool(256, 1024);
-            allocator_on = 1'b1;
-            idle(10);
-          end
-          send(OP_OUTBOUND, waiting_key, id);
-          drain();
-          fill_bucket(bucket);
-          probe_bindings();
+      for (int resolve = RESOLVE_HANDED; resolve <= RESOLVE_RETURNED; resolve++) begin
+        for (int run = 0; run < ((resolve == RESOLVE_HANDED) ? 8 : 3); run++) begin
+          copy_race(offset, resolve, run);
         end
       end
     end
     now = 7'd0;
     tcp_timeout = 6'd63;
     end_test("eviction and insert copying a waiting insert");
+  endtask
+
+  // The copy race with the pool found empty at every cycle around the
+  // copying insert's stage E. The freed index either goes to the other
+  // slices, so the pool stays empty, or returns and is handed out later.
+  // +copy_race_withhold instead keeps the returned index in the pool with
+  // the allocator stopped, which no allocator does, and is expected to fail.
+  task automatic test_copy_race_empty();
+    int resolves[$];
+    start_test("copy race with the pool found empty");
+    if ($test$plusargs("copy_race_withhold")) begin
+      resolves = '{RESOLVE_RETURNED};
+    end else begin
+      resolves = '{RESOLVE_ELSEWHERE, RESOLVE_LATE};
+    end
+    for (int offset = 0; offset <= TRACK_DEPTH; offset++) begin
+      foreach (resolves[i]) begin
+        for (int run = 0; run < 8; run++) begin
+          $display("[%0d] offset %0d resolve %0d run %0d", cycle, offset, resolves[i], run);
+          copy_race(offset, resolves[i], run);
+        end
+      end
+    end
+    now = 7'd0;
+    tcp_timeout = 6'd63;
+    end_test("copy race with the pool found empty");
   endtask
 
   // Two inserts nine entries apart wait for an index, with an eviction
