@@ -293,7 +293,10 @@ register file returns an unknown value for that bit.
 
 ``pool_empty`` is asserted once the summary and the cache are empty, no spare
 word is held or being loaded, and two cycles have passed since the last
-hand-out. It goes to every slice and to ``STATUS.pool_empty``.
+hand-out. It is also asserted while the engine is not running, because the
+allocator then hands out nothing, and an insert that waited for an index in a
+drain would hold the drain forever (``runs/drain_hang_1``). It goes to every
+slice and to ``STATUS.pool_empty``.
 
 Enabling the engine sweeps the bitmap in 64 cycles: each word is written all
 ones if its pool entry (``word[5:2]``) is enabled, else all zeros, with the

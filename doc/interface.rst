@@ -284,8 +284,9 @@ several reasons hold, the lowest code is given.
    * - 14
      - ``POOL_EMPTY``
      - Outbound miss, the slice's port buffer is empty, and the bitmap holds
-       no free index. Indices that wait in the other slices' port buffers
-       (at most 15) are not counted.
+       no free index, or the engine drains after a disable and hands out no
+       index. Indices that wait in the other slices' port buffers (at most
+       15) are not counted.
      - no binding
    * - 15
      - ``NO_MAPPING``
@@ -805,7 +806,9 @@ register.
        allocator hands out at most 5 indices that have not been taken.
    * - ``pool_empty``
      - in
-     - No free index is left in the bitmap or on its way.
+     - No free index is left in the bitmap or on its way, or the allocator
+       hands out no index (the engine is not running). While it is low, the
+       allocator hands a free index to a slice whose buffer has room.
    * - ``commit_valid``, ``commit_ready``
      - out, in
      - A new binding for the reverse map, held until taken.

@@ -242,7 +242,12 @@ core cycles and prints its progress.
        ``in_tready`` stays low from the disable until the engine runs; a
        disable in a stream of new flows whose commits queue up, after which a
        burst of 64 hits to each slice must leave within 90 cycles at a
-       ``TRACK_DEPTH`` of 10 (86 with every credit home, 94 with one lost).
+       ``TRACK_DEPTH`` of 10 (86 with every credit home, 94 with one lost);
+       20 disables with one pool entry used up, timeouts of one tick at a
+       ``TICK_PERIOD`` of 1 and new flows offered throughout, written from
+       40 cycles before to 397 cycles after the tick at which the bindings
+       expire (found by ``NOW`` reads), each of which must reach
+       ``STATUS.flushed`` within 1,015 cycles.
      - R7
    * - ``+test=reset_core``
      - Core reset alone in mid-traffic at random times within the cycle,

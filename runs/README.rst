@@ -613,6 +613,10 @@ sign-off verdict of their own.
      - nat64_engine
      - the engine's freed-index and credit tests: mutants of the default
        draw and of seeds 1 and 2, coverage and the idle-slot watch
+   * - :doc:`drain_hang_1`
+     - both
+     - a drain after a disable held forever by an insert that waits for an
+       index; the allocator now reports the pool empty outside RUN
    * - :doc:`slice_mutants_3`
      - nat64_slice
      - the slice's follower, word-writer and held-commit tests: mutants of

@@ -2357,6 +2357,136 @@ module nat64_engine_tb;
     drain();
     enable_engine();
     check_slice_bursts("after a disable behind waiting commits");
+
+    // Disable among aging evictions
+    check_drain_sweep();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Disable among aging evictions, with the pool used up
+
+  // The sweep steps the disable across the tick edge at which the pool's
+  // bindings expire, while new flows wait for their indices. Every drain must
+  // end within DRAIN_LIMIT cycles of the CTRL write's response. At most 64
+  // beats are inside (one a tag), and each may wait behind all the others in
+  // one slice at the slice's 7-cycle request latency (448 cycles). The flush
+  // takes about 270 cycles and is allowed twice that, and the STATUS read
+  // that sees it crosses to the core clock and back (12 fabric cycles, 27
+  // core cycles).
+  localparam int TICK_CYCLES = 1024;
+  localparam int DRAIN_LIMIT = 64 * 7 + 2 * 270 + 27;
+  localparam int SWEEP_ATTEMPTS = 20;
+  localparam int SWEEP_FIRST = -40;
+  localparam int SWEEP_STEP = 23;
+  localparam int SWEEP_POOL_ENTRY = 6;
+
+  // Find a tick edge from NOW reads, as a core cycle
+  // The edge lies between the start of the last read of the old tick and the
+  // end of the first read of the new one, so the middle is within about one
+  // read of it.
+  task automatic find_tick_edge(output longint tick_edge);
+    logic [31:0] first;
+    logic [31:0] value;
+    longint old_start;
+    longint start;
+    old_start = core_cycle;
+    read_register(ADDRESS_NOW, first);
+    forever begin
+      start = core_cycle;
+      read_register(ADDRESS_NOW, value);
+      if (value[6:0] != first[6:0]) begin
+        break;
+      end
+      old_start = start;
+    end
+    tick_edge = (old_start + core_cycle) / 2;
+  endtask
+
+  // Run one attempt: fill the pool after a tick edge, keep new flows coming,
+  // and write the disable offset cycles after the next edge, when the first
+  // bindings expire
+  task automatic drain_attempt(int attempt, int offset, longint tick_edge, output bit hung);
+    longint fill_edge;
+    longint disable_at;
+    longint start;
+    logic [31:0] status;
+    int response;
+    bit feeding;
+    hung = 1'b0;
+    enable_engine();
+    flows.delete();
+
+    // Wait for the next tick edge
+    fill_edge = tick_edge + ((core_cycle - tick_edge) / TICK_CYCLES + 1) * TICK_CYCLES;
+    while (core_cycle < fill_edge + 8) begin
+      @(posedge core_clk);
+    end
+    disable_at = fill_edge + TICK_CYCLES + offset;
+
+    // Offer new flows until the disable is written
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        @(posedge core_clk);
+        while (u_source.queue.size() < 3) begin
+          send(mix_beat(100, 0));
+        end
+      end
+      begin
+        while (core_cycle < disable_at) begin
+          @(posedge core_clk);
+        end
+        write_register(ADDRESS_CTRL, 32'h0);
+        feeding = 1'b0;
+      end
+    join
+
+    // Wait for the flush with the bound
+    start = core_cycle;
+    forever begin
+      u_ahb.read(ADDRESS_STATUS, status, response);
+      if (response == 0 && status[0] === 1'b1) begin
+        break;
+      end
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        report_error($sformatf("drain hang: attempt %0d, disable written %0d cycles after the tick at which the pool's bindings expire, STATUS %08h (not flushed) %0d cycles after the write, bound %0d, in_tready %b, %0d taken beats inside",
+                               attempt, offset, status, core_cycle - start, DRAIN_LIMIT, in_tready,
+                               u_sb.inflight_count()));
+        hung = 1'b1;
+        return;
+      end
+    end
+    progress($sformatf("drain attempt %0d, disable at offset %0d, flushed %0d cycles after the write", attempt, offset,
+                       core_cycle - start));
+    drain();
+  endtask
+
+  task automatic check_drain_sweep();
+    longint tick_edge;
+    int attempts;
+    int first_offset;
+    bit hung;
+    if (!$value$plusargs("drain_attempts=%d", attempts)) begin
+      attempts = SWEEP_ATTEMPTS;
+    end
+    if (!$value$plusargs("drain_first=%d", first_offset)) begin
+      first_offset = SWEEP_FIRST;
+    end
+    progress("disable among aging evictions with the pool used up");
+    disable_engine();
+    for (int e = 0; e < 16; e++) begin
+      set_pool(e, 32'hCB00_7100 + 32'(e + 1), 8'(8'h80 + e), e == SWEEP_POOL_ENTRY);
+    end
+    set_timeouts(1, 1);
+    write_register(ADDRESS_TICK_PERIOD, 32'h1);
+    find_tick_edge(tick_edge);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      drain_attempt(attempt, first_offset + attempt * SWEEP_STEP, tick_edge, hung);
+      if (hung) begin
+        finish_run();
+      end
+    end
+    progress($sformatf("%0d drains ended within %0d cycles", attempts, DRAIN_LIMIT));
   endtask
 
   // Send a burst of hits to each slice and time it

@@ -325,12 +325,14 @@ module port_allocator
   end
 
   // Report the pool empty once the last hand-out has reached its slice
+  // Report it empty while hand-outs are stopped as well, so that an insert
+  // in a drain ends instead of waiting for an index that never comes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_empty <= 1'b1;
       ports_home <= 1'b1;
     end else begin
-      pool_empty <= summary == 64'd0 & ~spare_valid & cache_empty & ~handout & ~|handout_recent;
+      pool_empty <= (~allocate_enable | (summary == 64'd0 & ~spare_valid & cache_empty)) & ~handout & ~|handout_recent;
       ports_home <= outstanding == '0;
     end
   end
