@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="the database's DEF after hold repair")
     parser.add_argument("--before", help="DEF before hold repair; new buffers are then counted, whatever their names")
-    parser.add_argument("--pattern", default=r"^hold\d+$", help="instance names that the hold repair gives")
+    parser.add_argument("--pattern", default=r"^(eco_)?hold\d+$", help="instance names that the hold repair and the ECO give")
     parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block inside the level")
     parser.add_argument("--limit", type=float, required=True, help="largest share of the cell area in percent")
     parser.add_argument("--report", help="copy of the output")
