@@ -564,6 +564,10 @@ its record.
    * - :doc:`release_1`
      - nat64_engine, B0
      - FAIL on frozen and goals (unchanged database), then listed
+   * - :doc:`release_2`
+     - both levels, A0 and B0
+     - PASS on all four with ``--release``, own checks but the top's
+       utilization; RTL before the drain fix
 
 Studies and probes
 ------------------
