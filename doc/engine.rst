@@ -391,7 +391,7 @@ Size and timing
 ---------------
 
 The figures below come from the synthesis of the whole top in the release
-build (``runs/release_1``), at the slow corner with the slices as black
+build (``runs/release_3``), at the slow corner with the slices as black
 boxes timed by their routed slow view, 1111 ps on the core clock and 30 ps of
 uncertainty, at ``TRACK_DEPTH`` 10. They rest on the register files' and
 RAM's typical-only timing views, so the timing figures are estimates. Buffers
@@ -410,57 +410,57 @@ that synthesis leaves to layout are not counted.
      - 1,420
      - 1,360
    * - dispatch queue
-     - 1,277
+     - 1,276
      - 790
    * - sideband FIFOs (four)
-     - 1,859
+     - 1,846
      - 1,500
    * - slow-path FIFO
-     - 809
+     - 813
      - 704
    * - order records
-     - 1,328
+     - 1,278
      - 1,024
    * - dispatch decision, credits and request bus
-     - 2,605
+     - 2,466
      - 204
    * - classify, key, slice hash and pool match
-     - 2,040
+     - 2,077
      - 407
    * - port allocator
-     - 2,365
+     - 2,345
      - 317
    * - reverse map and commit queue
      - 1,062
      - 385
    * - tag allocator
-     - 595
+     - 594
      - 80
    * - header park, engine control, resets and merge
-     - 181
+     - 219
      - 19
    * - top level (mostly port buffers)
-     - 1,660
+     - 1,602
      - 6
    * - total of these units
-     - 19,345
+     - 19,142
      - 7,653
 
-The whole top comes to 30,597 cells, against the specification's ceiling of
+The whole top comes to 30,357 cells, against the specification's ceiling of
 32,000. Synthesis reads the routed slice's slow view, which make builds
-first, so every build of a commit gives this netlist (``runs/release_1``).
-Of these the header rebuild takes 7,542 (1,536 flops), the register
-map 3,034 (1,151 flops), the register crossing 411 and the tick counter 265.
-The response skids are smaller than their two entries suggest, because their
+first, so every build of a commit gives this netlist. Of these the header
+rebuild takes 7,513 (1,536 flops), the register map 3,027 (1,151 flops), the
+register crossing 411 and the tick counter 264. The response skids are smaller than their two entries suggest, because their
 head multiplexers are counted in the rebuild, into whose grant multiplexer
 synthesis folds them.
 
-Every path meets the clock by the estimate of the layout, with 9 ps to spare.
-Synthesis spends slack on area, so the tightest paths are the tick
-counter's compare of ``units_done`` with the period (9 ps), which it builds
-as a chain of OR-AND gates, and the register map's counter increments
-(19 ps), which it builds as carry chains. ``out_tready`` reaches only
-the egress head's clock gate. The largest select net of any skid or FIFO drives 34 head bits.
+Every path meets the clock by the estimate of the layout, with 18 ps to
+spare. Synthesis spends slack on area, so the tightest paths are the ingress
+head's classification into the slice choice (18 ps), the dispatch queue's
+read pointer through the order-record compare to the sideband FIFO counts
+(19 ps) and the register map's counter increments (20 ps), which it builds
+as carry chains. ``out_tready`` reaches only the egress head's clock gate.
+The largest select net of any skid or FIFO drives 34 head bits.
 
 Unit tests
 ----------

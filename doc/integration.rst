@@ -298,7 +298,7 @@ connect both revisions the same way.
      - A0
      - B0
    * - RTL, netlist logic
-     - frozen at commit ``c643fed``
+     - frozen at commit ``c643fed``, with the allocator's drain fix of ``782e6e6``
      - same
    * - Outline, pins and pin order, clock tree, macro and slice placement
      - as above
