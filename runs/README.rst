@@ -492,6 +492,60 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 8,204.7
+   * - :doc:`release_2`
+     - nat64_slice
+     - B0 ECO at a 5 ps margin, B0 constraints (setup +20.6)
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0
+     - 0
+     - 4,896.9
+   * - :doc:`release_2`
+     - nat64_engine
+     - B0 ECO at a 5 ps margin, B0 constraints (setup +75.3)
+     - 0.0
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 8,205.0
+   * - :doc:`release_3`
+     - nat64_slice
+     - final, sign-off timing (setup +20.7)
+     - 0.0
+     - 0.0
+     - 2.9
+     - 0
+     - 0
+     - 4,894.5
+   * - :doc:`release_3`
+     - nat64_slice
+     - B0 ECO, sign-off timing with B0 constraints (setup +20.6)
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0
+     - 0
+     - 4,896.9
+   * - :doc:`release_3`
+     - nat64_engine
+     - final with the drain fix, sign-off timing (setup +34.5)
+     - 0.0
+     - 0.0
+     - 3.6
+     - 0
+     - 0
+     - 8,004.0
+   * - :doc:`release_3`
+     - nat64_engine
+     - B0 ECO, B0 constraints (setup +34.5)
+     - 0.0
+     - 0.0
+     - 4.9
+     - 0
+     - 0
+     - 8,026.7
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -568,6 +622,11 @@ its record.
      - both levels, A0 and B0
      - PASS on all four with ``--release``, own checks but the top's
        utilization; RTL before the drain fix
+   * - :doc:`release_3`
+     - both levels, A0 and B0
+     - PASS on the slice in both revisions and on the top in A0 with
+       ``--release``; top B0 first run with no failure; own checks but the
+       top's utilization
 
 Studies and probes
 ------------------
