@@ -130,7 +130,7 @@ First review
      - The A0 flow repairs hold at macro inputs and top-to-slice paths with
        5 ps beyond A0's uncertainty, and data slew to 90 ps. A0 is still
        signed off at its own figures.
-     - Repair margins of the layout flow (runs/slice_route_1), hold and slew of both levels at sign-off (runs/slice_signoff_3, runs/top_signoff_2); the A0 layouts under B0 (runs/b0_measure_1: 5 and 42 misses, not 1,000); the B0 ECO (runs/slice_eco_1, runs/top_eco_1) and its sign-off (runs/release_1)
+     - Repair margins of the layout flow (runs/slice_route_1), hold and slew of both levels at sign-off (runs/slice_signoff_3, runs/top_signoff_2); the A0 layouts under B0 (runs/b0_measure_1: 5 and 42 misses, not 1,000); the B0 ECO (runs/slice_eco_1, runs/top_eco_1, runs/eco_2) and its sign-off (runs/release_1, runs/release_2, runs/release_3)
    * - R14
      - B0's figures, the 90 ps clock-net slew and the macro power for the
        drop analysis were locked nowhere.
@@ -140,14 +140,14 @@ First review
        read beside the same locked limits. A project script reads the slew
        at every clock-tree pin at every corner and mode and fails ``make
        signoff`` above 90 ps.
-     - ``checks/clock_tree.py`` on both final layouts of each revision (runs/own_checks_1, runs/release_1), seen to fail on its bad input; ``signoff/nat64_slice_b0.toml`` and ``signoff/nat64_engine_b0.toml``
+     - ``checks/clock_tree.py`` on both final layouts of each revision (runs/own_checks_1, runs/release_1, runs/release_3), seen to fail on its bad input; ``signoff/nat64_slice_b0.toml`` and ``signoff/nat64_engine_b0.toml``
    * - R15
      - The east slices' common clock ends at the cross, so their top-to-slice
        hold paths see about 25 ps of OCV, not 15.
      - medium
      - East-slice interface paths get a 25 ps hold allowance in the slice's
        port budgets.
-     - ``checks/flat_timing.py`` at FF (runs/own_checks_1)
+     - ``checks/flat_timing.py`` at FF (runs/own_checks_1, runs/release_3: +2.9 ps in A0, +0.3 ps in B0)
    * - R16
      - A burst of expiries sends four frees a cycle to one bitmap write
        port. A free with no room is lost and its port leaks.
