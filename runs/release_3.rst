@@ -147,3 +147,6 @@ The slice's runs and the top's release run gave these figures, and CI on
 The engine's power on its workload is 221.0 mW at TT and the slice's
 39.1 mW. The top's IR drop is 1.47% on VDD and 1.56% on VSS, the slice's
 0.36%.
+
+``make views`` on the same build then wrote the hand-off views of both
+revisions, 48 files under ``build/handoff``.
