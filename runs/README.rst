@@ -624,9 +624,8 @@ its record.
        utilization; RTL before the drain fix
    * - :doc:`release_3`
      - both levels, A0 and B0
-     - PASS on the slice in both revisions and on the top in A0 with
-       ``--release``; top B0 first run with no failure; own checks but the
-       top's utilization
+     - PASS on all four with ``--release``, own checks but the top's
+       utilization; the release
 
 Studies and probes
 ------------------

@@ -3,7 +3,8 @@ Release 1.0, third clean run: the drain fix
 
 Commit ``782e6e6`` was cloned into a new folder with an empty build folder
 and built by ``make -k -j 4 signoff SIGNOFF_RECORD=--record``, from 21:12 on
-the machine's clock. During the slice's layout the clone was moved on to
+the machine's clock to 23:37. ``make`` ended with exit 2 on the listed
+utilization miss alone. During the slice's layout the clone was moved on to
 ``77a0796``, which changes only ``checks/hold_buffers.py`` (it counts the
 ECO's delay cells), before any check ran, so every result below is of
 ``77a0796``. Against ``runs/release_2`` the run carries the port allocator's
@@ -36,7 +37,7 @@ Verdicts
      - SIGNOFF PASS, 29 passed (drc 2,535 s, mutants 2,639 s)
    * - ``nat64_engine_b0``
      - SIGNOFF PARTIAL, 26 passed, frozen and goals among them
-     - not ended at this commit
+     - SIGNOFF PASS, 30 passed (drc 2,317 s, mutants 2,409 s)
 
 Worst paths
 -----------
