@@ -42,3 +42,10 @@ proc layout_routed_repair {rules_file hold_margin route_options} {
 proc layout_route_finish {} {
   return [finish_route]
 }
+
+# Time the inputs of a gate one by one, as the sign-off timer does, where a
+# stage asks for its model: the engine's timing views, which the chip reads
+# with such a timer
+proc layout_signoff_timer {} {
+  set_joint_inputs 0
+}
