@@ -116,7 +116,7 @@ unit-four-state:
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix release-,$(SIGNOFF_CONFIGS)) \
-  own-checks-a0 own-checks-b0 own-check-cases-a0
+  own-checks-a0 own-checks-b0 own-check-cases-a0 handoff-views
 
 # The top's first run leaves out the mutants and the decks, which take most
 # of an hour there and which its release run gives in full
@@ -149,15 +149,28 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 signoff-nat64_engine_b0: | release-nat64_engine
 release-nat64_engine: | signoff-nat64_slice_b0 release-nat64_slice
 
+# The engine's views of each revision follow its first sign-off run, whose
+# extraction they read
+.PHONY: engine-views-a0 engine-views-b0 handoff-views
+engine-views-a0: signoff-nat64_engine
+	$(MAKE) --no-print-directory $(engine_views_a0)
+
+engine-views-b0: signoff-nat64_engine_b0 engine-views-a0
+	$(MAKE) --no-print-directory $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same
+
 .PHONY: own-checks-a0 own-checks-b0 own-check-cases-a0
-own-check-cases-a0: signoff-nat64_slice signoff-nat64_engine
+own-check-cases-a0: signoff-nat64_slice signoff-nat64_engine engine-views-a0 signoff-nat64_engine_b0
 	$(MAKE) --no-print-directory own-check-cases REVISION=a0
 
-own-checks-a0: signoff-nat64_slice signoff-nat64_engine
+own-checks-a0: signoff-nat64_slice signoff-nat64_engine engine-views-a0
 	$(MAKE) --no-print-directory own-checks REVISION=a0
 
-own-checks-b0: signoff-nat64_slice_b0 signoff-nat64_engine_b0
+own-checks-b0: signoff-nat64_slice_b0 signoff-nat64_engine_b0 engine-views-b0
 	$(MAKE) --no-print-directory own-checks REVISION=b0
+
+# The hand-off views, once both revisions' views are written
+handoff-views: engine-views-a0 engine-views-b0 signoff-nat64_slice_b0
+	$(MAKE) --no-print-directory views
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/protocol/model.mk),)
@@ -168,8 +181,9 @@ model:
 endif
 
 # Hand-off views of each revision: each level's database, DEF, GDS and
-# netlist, sign-off's parasitics by corner, the constraints by mode, and the
-# slice's abstract and timing views by corner
+# netlist, sign-off's parasitics by corner, the constraints by mode, each
+# level's abstract, the slice's timing views by corner, and the engine's by
+# corner and mode
 HANDOFF := $(BUILD)/handoff
 handoff_stage = $(if $(filter b0,$(1)),eco,final)
 handoff_suffix = $(if $(filter b0,$(1)),_b0)
@@ -177,7 +191,9 @@ handoff_level = $(foreach suffix,odb def gds v,$(HANDOFF)/$(1)/$(2)/$(2).$(suffi
   $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef) \
   $(foreach mode,func shift,$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc $(if $(filter b0,$(1)),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).b0.sdc))
 handoff_slice_views = $(foreach view,nat64_slice.lef nat64_slice_slow.lib nat64_slice_typical.lib nat64_slice_fast.lib,$(HANDOFF)/$(1)/nat64_slice/$(view))
-VIEW_FILES ?= $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(call handoff_level,$(revision),$(level))) $(call handoff_slice_views,$(revision)))
+handoff_engine_views = $(foreach view,$(engine_view_names),$(HANDOFF)/$(1)/nat64_engine/$(view))
+VIEW_FILES ?= $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(call handoff_level,$(revision),$(level))) \
+  $(call handoff_slice_views,$(revision)) $(call handoff_engine_views,$(revision)))
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files under $(HANDOFF)"
 
@@ -201,6 +217,14 @@ $(call handoff_slice_views,a0): $(HANDOFF)/a0/nat64_slice/%: $(BUILD)/nat64_slic
 	cp $< $@
 
 $(call handoff_slice_views,b0): $(HANDOFF)/b0/nat64_slice/%: $(BUILD)/nat64_slice/views_b0/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(call handoff_engine_views,a0): $(HANDOFF)/a0/nat64_engine/%: $(BUILD)/nat64_engine/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(call handoff_engine_views,b0): $(HANDOFF)/b0/nat64_engine/%: $(BUILD)/nat64_engine/views_b0/%
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -159,6 +159,54 @@ $(slice_b0_views) &: $(BUILD)/nat64_slice/eco/nat64_slice.odb $(slice_b0_view_co
 	cmp $(BUILD)/nat64_slice/views/nat64_slice.lef $(BUILD)/nat64_slice/views_b0/nat64_slice.lef \
 	  || { echo "layout: the slice's B0 abstract differs from the A0 one"; exit 1; }
 
+# The engine's abstract and timing views for the chip, of each revision:
+# from the final database (A0) or the ECO database (B0), with sign-off's
+# extraction of each corner. Each corner and mode takes a session of its own,
+# from the constraints without the driving cells, with their case analysis
+# and with the sign-off timer's input model. The B0 abstract must equal the
+# A0 one, since pins and outline are frozen.
+engine_view_names := nat64_engine.lef $(foreach view,slow typical fast,nat64_engine_$(view).lib nat64_engine_$(view)_shift.lib)
+engine_views_a0 := $(addprefix $(BUILD)/nat64_engine/views/,$(engine_view_names))
+engine_views_b0 := $(addprefix $(BUILD)/nat64_engine/views_b0/,$(engine_view_names))
+
+$(BUILD)/nat64_engine/views/nat64_engine.%.views.sdc: constraints/nat64_engine.%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/nat64_engine/views_b0/nat64_engine.%.views.sdc: constraints/nat64_engine.%.sdc constraints/nat64_engine.%.b0.sdc
+	@mkdir -p $(@D)
+	{ grep -v '^set_driving_cell' $<; grep -v '^source' $(word 2,$^); } > $@
+
+# $(call engine_views_rule,REVISION,STAGE,SIGN-OFF SUFFIX,FOLDER,SLICE VIEWS)
+define engine_views_rule
+$$(engine_views_$(1)) &: $(BUILD)/nat64_engine/$(2)/nat64_engine.odb \
+  $(foreach corner,SS TT FF,$(BUILD)/signoff/nat64_engine$(3)/parasitics/$(corner).spef) \
+  $(foreach mode,func shift,$(BUILD)/nat64_engine/$(4)/nat64_engine.$(mode).views.sdc) \
+  $(BUILD)/nat64_slice/$(5)/nat64_slice.lef $(foreach view,slow typical fast,$(BUILD)/nat64_slice/$(5)/nat64_slice_$(view).lib) \
+  $(layout_common) flow/scripts/block_views.tcl flow/nat64_engine/views.tcl
+	@mkdir -p $(BUILD)/nat64_engine/$(4)
+	@echo "layout: nat64_engine $(1) views from $(2)"
+	for mode in func shift; do for corner in SS TT FF; do \
+	  LAYOUT_LEVEL=nat64_engine LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_VIEWS_FROM=$(2) LAYOUT_VIEWS_STAGE=$(4) \
+	    LAYOUT_CORNER=$$$$corner LAYOUT_VIEWS_MODE=$$$$mode LAYOUT_VIEWS_ABSTRACT=$$$$([ $$$$mode$$$$corner = funcSS ] && echo 1 || echo 0) \
+	    LAYOUT_VIEWS_CASE=1 LAYOUT_VIEWS_TIMER=signoff LAYOUT_SLICE_VIEWS=$(BUILD)/nat64_slice/$(5) \
+	    LAYOUT_VIEWS_PARASITICS=$(BUILD)/signoff/nat64_engine$(3)/parasitics/$$$$corner.spef \
+	    LAYOUT_CONSTRAINTS=$(BUILD)/nat64_engine/$(4)/nat64_engine.$$$$mode.views.sdc \
+	    $$(LAYOUT_RUN) flow/scripts/block_views.tcl > $(BUILD)/nat64_engine/$(4)/views_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/nat64_engine/$(4)/views_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep -h "^views: nat64_engine" $(BUILD)/nat64_engine/$(4)/views_$$$${mode}_$$$$corner.log; \
+	done; done
+endef
+$(eval $(call engine_views_rule,a0,final,,views,views))
+$(eval $(call engine_views_rule,b0,eco,_b0,views_b0,views_b0))
+
+$(BUILD)/nat64_engine/views_b0/abstract.same: $(BUILD)/nat64_engine/views/nat64_engine.lef $(BUILD)/nat64_engine/views_b0/nat64_engine.lef
+	cmp $^ || { echo "layout: the engine's B0 abstract differs from the A0 one"; exit 1; }
+	touch $@
+
+.PHONY: engine-views
+engine-views: $(engine_views_a0) $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same
+
 layout-b0: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/eco/$(level).def $(BUILD)/$(level)/eco/$(level).gds) $(slice_b0_views)
 
 # Stage targets by level, such as make layout-nat64_slice-place
