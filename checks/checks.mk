@@ -90,8 +90,11 @@ OWN_CHECK_TARGETS := scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
   clock-tree-nat64_slice clock-tree-nat64_engine flat-timing \
   slvt-share-nat64_slice slvt-share-nat64_engine \
   hold-buffers-nat64_slice hold-buffers-nat64_engine \
+  abstract-nat64_slice abstract-nat64_engine timing-views-nat64_engine \
   $(if $(filter b0,$(REVISION)),eco-changes-nat64_slice eco-changes-nat64_engine,utilization-nat64_slice utilization-nat64_engine)
 OWN_CHECKS := own-checks
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+check_cases := tests/cases
 
 .PHONY: own-checks own-check-cases $(OWN_CHECK_TARGETS)
 
@@ -191,11 +194,54 @@ eco-changes-nat64_engine:
 	  --end $(nat64_engine_ECO_END_DEF) --block-lef $(CHECK_SLICE_LEF) $(eco_limits) \
 	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/eco_changes.log
 
+# Each level's abstract against its routed layout: outline, pins and
+# obstructions, read back with the kit's technology into an empty database
+CHECK_ENGINE_VIEWS := $(BUILD)/nat64_engine/views$(revision_suffix)
+
+abstract-nat64_slice: $(CHECK_SLICE_LEF)
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/abstract_pins.py --level nat64_slice --abstract $(CHECK_SLICE_LEF) \
+	  --def $(nat64_slice_CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --output $(BUILD)/nat64_slice/$(CHECK_FOLDER)/abstract \
+	  --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/abstract.log
+
+abstract-nat64_engine: $(CHECK_ENGINE_VIEWS)/nat64_engine.lef
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/abstract_pins.py --level nat64_engine --abstract $< \
+	  --def $(nat64_engine_CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/abstract \
+	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/abstract.log
+
+# The engine's timing views by corner and mode against static timing of its
+# routed netlist with sign-off's extraction, port group by port group
+check_engine_timing = --level nat64_engine --netlist $(BUILD)/signoff/nat64_engine$(revision_suffix)/layout/final.v \
+  --parasitics '$(BUILD)/signoff/nat64_engine$(revision_suffix)/parasitics/{corner}.spef' \
+  --block-views '$(BUILD)/nat64_slice/views$(revision_suffix)/nat64_slice_{view}.lib'
+
+timing-views-nat64_engine: $(engine_views_$(REVISION))
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py $(check_engine_timing) --views $(CHECK_ENGINE_VIEWS) \
+	  $(call check_modes,nat64_engine) --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/timing_views \
+	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/timing_views.log
+
+# Inputs of the view checks' cases: a fast functional view written from the
+# constraints with their driving cells, and a copy of the abstract with one
+# pin moved. The timing check's bad input is the A0 view set against the B0
+# database, which the ECO changed at the ports.
+check_case_views := $(BUILD)/nat64_engine/views_case
+$(check_case_views)/nat64_engine_fast.lib: $(BUILD)/nat64_engine/final/nat64_engine.odb constraints/nat64_engine.func.sdc \
+  $(BUILD)/nat64_slice/views/nat64_slice_fast.lib $(BUILD)/signoff/nat64_engine/parasitics/FF.spef flow/scripts/block_views.tcl
+	@mkdir -p $(@D)
+	LAYOUT_LEVEL=nat64_engine LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(CHECK_THREADS) LAYOUT_VIEWS_FROM=final \
+	  LAYOUT_VIEWS_STAGE=views_case LAYOUT_CORNER=FF LAYOUT_VIEWS_MODE=func LAYOUT_VIEWS_ABSTRACT=0 LAYOUT_VIEWS_CASE=1 \
+	  LAYOUT_VIEWS_TIMER=signoff LAYOUT_VIEWS_PARASITICS=$(BUILD)/signoff/nat64_engine/parasitics/FF.spef \
+	  LAYOUT_CONSTRAINTS=constraints/nat64_engine.func.sdc $(CHECK_LAYOUT_RUN) flow/scripts/block_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -n 20 $(@D)/views.log; exit 1; }
+
+$(check_case_views)/nat64_engine.lef: $(BUILD)/nat64_engine/views/nat64_engine.lef $(check_cases)/abstract_pins/move_pin.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(check_cases)/abstract_pins/move_pin.py --pin 'in_tdata[0]' --dx 0.144 < $< > $@
+
 # Run each check on its bad input in tests/cases, where it must report a
 # miss (exit 1) rather than pass or fail to run (exit 2). The clock tree and
 # flat timing cases need a stage with a clock tree.
-check_cases := tests/cases
-own-check-cases: check-views-nat64_slice check-views-nat64_engine
+own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_views)/nat64_engine_fast.lib \
+  $(check_case_views)/nat64_engine.lef $(engine_views_a0)
 	@missed=""; \
 	expect_failure() { label=$$1; shift; echo "==== $$label"; "$$@"; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "case $$label: failed as it must"; \
@@ -224,5 +270,25 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine
 	  --def $(check_cases)/hold_buffers/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); \
 	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
 	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \
+	expect_failure timing-views env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py --level nat64_engine \
+	  --netlist $(BUILD)/signoff/nat64_engine_b0/layout/final.v --parasitics '$(BUILD)/signoff/nat64_engine_b0/parasitics/{corner}.spef' \
+	  --block-views '$(BUILD)/nat64_slice/views_b0/nat64_slice_{view}.lib' --views $(BUILD)/nat64_engine/views \
+	  --mode func=constraints/nat64_engine.func.b0.sdc --corners FF --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_stale; \
+	echo "==== timing-views-driving-cells"; \
+	if cmp -s $(check_case_views)/nat64_engine_fast.lib $(BUILD)/nat64_engine/views/nat64_engine_fast.lib; then \
+	  echo "the view written with the driving cells equals the one without, byte for byte: the writer leaves them out"; \
+	  CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py $(check_engine_timing) --views $(check_case_views) \
+	    --view-file $(check_case_views)/nat64_engine_fast.lib --mode func=constraints/nat64_engine.func.sdc --corners FF \
+	    --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_driving_cells; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "case timing-views-driving-cells: the same view, and the check passed it as it must"; \
+	  else echo "case timing-views-driving-cells: the check failed a view equal to the signed-off one"; missed="$$missed timing-views-driving-cells"; fi; \
+	else \
+	  expect_failure timing-views-driving-cells env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py \
+	    $(check_engine_timing) --views $(check_case_views) --view-file $(check_case_views)/nat64_engine_fast.lib \
+	    --mode func=constraints/nat64_engine.func.sdc --corners FF --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_driving_cells; \
+	fi; \
+	expect_failure abstract env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/abstract_pins.py --level nat64_engine \
+	  --abstract $(check_case_views)/nat64_engine.lef --def $(BUILD)/nat64_engine/final/nat64_engine.def \
+	  --tech-lef $(CHECK_TECH_LEF) --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/abstract; \
 	if [ -n "$$missed" ]; then echo "own check cases: FAIL,$$missed"; exit 1; fi; \
 	echo "own check cases: PASS, every check failed on its bad input"
