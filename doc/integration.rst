@@ -15,6 +15,7 @@ Hand-off views
 ``build/handoff/<revision>/<level>/``, where the revision is ``a0`` or ``b0``
 and the level is ``nat64_engine`` or ``nat64_slice``. The A0 views come from
 each level's final routed database, and the B0 views from its ECO database.
+``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +34,101 @@ each level's final routed database, and the B0 views from its ECO database.
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - constraints by mode (B0 adds ``.func.b0.sdc`` and ``.shift.b0.sdc``,
        which read the A0 files)
-   * - ``nat64_slice.lef``, ``nat64_slice_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-     - the slice's abstract and its timing views by corner, in the slice's
-       folder only
+   * - ``<level>.lef``
+     - the level's abstract
+   * - ``nat64_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``, and
+       ``nat64_engine_slow_shift.lib``, ``_typical_shift.lib``,
+       ``_fast_shift.lib``
+     - the engine's timing views by corner, functional and scan shift
+   * - ``nat64_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the slice's timing views by corner, for the engine's own timing
 
-Note that the hand-off holds no LEF or Liberty view of ``nat64_engine``
-itself. You must derive the engine's abstract and timing model from its DEF,
-netlist and parasitics, or time the chip with the engine's netlist and the
-slice's views.
+To floorplan, route and time the chip around the engine, read the kit's
+technology LEF and ``nat64_engine.lef``, and for each corner the kit's
+libraries with ``nat64_engine_<corner>.lib`` in functional mode or
+``nat64_engine_<corner>_shift.lib`` in scan shift, one corner a timing
+session or ``read_liberty -corner`` for each. Take the views of the
+revision that you build: they differ in the cells that the ECO added.
+
+The abstract
+~~~~~~~~~~~~
+
+``nat64_engine.lef`` is written from the routed database (A0) or the ECO
+database (B0); both revisions give the same file. It holds:
+
+- the outline: ``SIZE 392.688 BY 245.43``, the die, with the origin at its
+  south-west corner (``CLASS BLOCK``);
+- every signal pin on its layer and at its place in the routed DEF (the
+  pins by edge under *Outline and pins*), ``core_clk`` and ``fabric_clk``
+  included;
+- ``VDD`` and ``VSS`` as power and ground pins on their 70 M9 straps each
+  (*Supplies*), where the chip's grid and bumps join them;
+- obstructions over the whole die on M1 to M9 and on the threshold-voltage
+  implant layers, so that the chip routes nothing through the engine and
+  places nothing over it. The writer draws them 0.001 um past the outline
+  on the west and east edges, which a neighbour placed flush against the
+  engine meets.
+
+The own check ``abstract-nat64_engine`` reads each revision's abstract back
+into an empty database with the kit's technology LEF, places one copy and
+compares the outline, every pin shape and the obstructions with the routed
+DEF; ``abstract-nat64_slice`` does the same for the slice
+(``runs/views_1``).
+
+The timing views
+~~~~~~~~~~~~~~~~
+
+Each view is written from the routed database with the sign-off extraction
+of its corner, in a timing session of that corner and mode alone, from the
+mode's constraints without their driving cells and with their case analysis
+(``scan_en`` and ``test_mode`` low in functional mode, high in scan shift).
+The ports are measured from the clock's edge at the clock pin, so:
+
+- an input's setup and hold constraints and an output's clock-to-output
+  delays include the engine's clock tree, from ``core_clk`` or
+  ``fabric_clk`` to its registers and into the slices;
+- the setup and hold constraints hold the on-chip variation derate of the
+  constraints (5% on cells, 10% on the memory macros), and the
+  clock-to-output delays do not: your timing applies its own derate to
+  them, as to any cell;
+- no arc holds clock uncertainty or the port budgets of *Port budgets*:
+  your constraints give them.
+
+Each view also gives the input pins' capacitance, the output pins' drive
+(transition tables and a limit of 92.16 fF, 368.64 fF on
+``ahb_hreadyout``), each clock's minimum period and pulse width from the
+paths inside the engine, the clock-tree path from each clock pin to the
+registers (below), and as area the cells' area, 66,062 um2 in A0 and
+66,095 um2 in B0, where the abstract gives the die. Some pins have no arc:
+the 99 inputs that the logic does not read, which have no load either
+(``in_tdata[511:421]``, ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``), the 90 outputs that it drives with a constant
+(``out_tdata[511:428]`` and ``out_tdata[423:418]``), and ``scan_en`` and
+``test_mode``, which each mode holds.
+
+What the views leave out:
+
+- the paths inside the engine, register to register, which its own sign-off
+  judges; they show only as each clock's minimum period (``core_clk``
+  1076.4 ps at SS, against the 1111 ps clock);
+- the modes other than these two, such as scan capture;
+- in functional mode, the reset pins' bound: the constraints bound
+  ``core_rst_n`` and ``fabric_rst_n`` to one core period from the clock's
+  edge without clock latency and drop their hold check, which a setup arc
+  can't express. The views give them ordinary setup arcs against each clock
+  instead. Time the resets on the chip as *Resets* says;
+- the engine's exceptions between the two clocks, which lie inside it
+  (the writer drops exceptions with ``-to``).
+
+In scan shift, where ``test_mode`` bypasses the reset synchronizers, the
+views give ``core_rst_n`` to ``in_tready`` and ``out_tvalid`` and
+``fabric_rst_n`` to ``ahb_hreadyout`` as combinational arcs.
+
+The own check ``timing-views-nat64_engine`` compares every view, by corner
+and mode, with static timing of the routed netlist and the same extraction:
+for each port group of *Port budgets*, the worst setup and hold constraints
+and the latest and earliest clock-to-output. Every figure of both
+revisions agrees within 0.9 ps (``runs/views_1``).
 
 Outline and pins
 ----------------
@@ -124,9 +211,42 @@ trunk runs west along the north channel, down the vertical channel to the
 cross between the slices, and along the horizontal channel to the band, with
 its own buffers and double width and spacing on M6 and M7. The plan aims at
 450 ps of insertion delay and 60 ps of skew across the engine and its
-slices. The limits are 595 ps and 100 ps at SS. The measured insertion and
-skew are in the README. Balance the chip's tree to the pin with these
-figures.
+slices. The limits are 595 ps and 100 ps at SS.
+
+The chip's spine must balance to the insertion delay below: the rising
+edge's arrival at the engine's registers, the slices' included, from the
+``core_clk`` pin, on the routed layout with the sign-off extraction
+(``runs/release_4``, A0; B0 differs by 0.1 ps at most). The clock tree check gives the
+registers' earliest and latest arrival; the timing views give the same tree
+as their clock-tree path arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising), and every arc of a view counts from the
+pin, so the views include this delay and your timing must not add it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, earliest to latest (clock tree check)
+     - Skew
+     - View's clock-tree path, min and max
+   * - SS
+     - 447.2 to 499.5 ps
+     - 51.5 ps
+     - 425.9 and 499.4 ps
+   * - TT
+     - 339.4 to 387.9 ps
+     - 48.5 ps
+     - 325.1 and 388.5 ps
+   * - FF
+     - 277.4 to 328.6 ps
+     - 51.1 ps
+     - 267.4 and 329.7 ps
+
+The two measures agree at the latest register. At the early end the views'
+minimum path lies 21 ps (SS) below the check's earliest register; the views
+do not say which clock pin gives it. ``fabric_clk``
+reaches the slave's registers in 50.5 to 55.7 ps at SS, 39.3 to 43.7 ps at TT
+and 33.1 to 36.8 ps at FF (the views' clock-tree paths).
 
 ``fabric_clk`` enters on the west edge beside the AHB-Lite pins and reaches
 only the slave. It is asynchronous to ``core_clk``.
