@@ -546,6 +546,43 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 8,026.7
+   * - :doc:`release_4`
+     - nat64_slice
+     - final, sign-off timing (setup +20.7), as release 3
+     - 0.0
+     - 0.0
+     - 2.9
+     - 0
+     - 0
+     - 4,894.5
+   * - :doc:`release_4`
+     - nat64_slice
+     - B0 ECO, sign-off timing with B0 constraints (setup +20.6), as
+       release 3
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0
+     - 0
+     - 4,896.9
+   * - :doc:`release_4`
+     - nat64_engine
+     - final, sign-off timing (setup +34.5), as release 3
+     - 0.0
+     - 0.0
+     - 3.6
+     - 0
+     - 0
+     - 8,004.0
+   * - :doc:`release_4`
+     - nat64_engine
+     - B0 ECO, B0 constraints (setup +34.5), as release 3
+     - 0.0
+     - 0.0
+     - 4.9
+     - 0
+     - 0
+     - 8,026.7
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -625,7 +662,11 @@ its record.
    * - :doc:`release_3`
      - both levels, A0 and B0
      - PASS on all four with ``--release``, own checks but the top's
-       utilization; the release
+       utilization; release 1.0
+   * - :doc:`release_4`
+     - both levels, A0 and B0
+     - PASS on all four with ``--release``, own checks but the top's
+       utilization, the engine's views and their checks; release 1.1
 
 Studies and probes
 ------------------
@@ -683,3 +724,8 @@ sign-off verdict of their own.
      - nat64_slice
      - the slice's follower, word-writer and held-commit tests: mutants of
        the default draw and of seeds 1 and 2, all three over the bars
+   * - :doc:`views_1`
+     - nat64_engine
+     - the engine's abstract and timing views of both revisions against
+       the routed layouts: every pin shape as routed, every view within
+       0.84 ps of static timing; the views' delays come without derate
