@@ -20,6 +20,14 @@ proc layout_tree_leaves {instances} {
 set layout_route_setup_options {-few_cells}
 set layout_route_hold_options {-hold_missed_only}
 
+# Mend setup behind the tree by sizing alone, then a few cells at a time
+set layout_tree_setup_passes {{-sequence {size swap vt_swap}} {-few_cells}}
+
+# Give the slack beyond the target back for area and power in later repairs
+proc layout_spend_slack {} {
+  set_opt_config -spend_slack 1
+}
+
 # Count the router's markers on a routed design without routing
 proc layout_route_check {marker_file} {
   detailed_route -check_only -output_drc $marker_file -verbose 1
