@@ -16,13 +16,14 @@ layout_common := flow/scripts/open.tcl flow/scripts/liberty.tcl flow/scripts/sav
 floorplan_scripts = $(layout_common) flow/scripts/views.tcl flow/scripts/floorplan.tcl flow/scripts/scan_cells.tcl \
   flow/scripts/scan_swap.tcl flow/$(1)/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl
 grid_scripts = $(layout_common) flow/scripts/grid.tcl flow/$(1)/views.tcl flow/$(1)/grid.tcl
-place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl \
+place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/unbuffer.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl $(wildcard flow/$(1)/repeaters.tcl)
 groute_scripts = $(layout_common) flow/scripts/groute.tcl flow/scripts/channels.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/groute.tcl
 tree_scripts = $(layout_common) flow/scripts/margins.tcl flow/scripts/clock_report.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/clock_tree.tcl
-clock_tree_scripts = $(tree_scripts) flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl flow/$(1)/tree.tcl
+clock_tree_scripts = $(tree_scripts) flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_order.tcl \
+  flow/$(1)/scan.tcl flow/$(1)/tree.tcl
 global_route_scripts = $(tree_scripts) flow/scripts/global_route.tcl flow/scripts/channels.tcl \
   flow/$(1)/groute.tcl flow/$(1)/route.tcl
 detail_route_scripts = $(tree_scripts) flow/scripts/detail_route.tcl flow/$(1)/route.tcl

@@ -5,3 +5,7 @@ set placement_density uniform
 
 # Bound what placement and repair may add to the starting utilization
 set utilization_ceiling 0.70
+
+# Keep the placement's repeaters only on paths within 100 ps of failing,
+# about 9% of the core clock's period
+set repeater_slack 100

@@ -18,6 +18,11 @@ puts "macro clocks: [llength $macro_clock_buffers] buffers"
 detailed_placement
 source flow/$level/tree.tcl
 detailed_placement
+
+# Stitch the chains again by clock leaf
+source flow/scripts/scan_order.tcl
+
+# Report the tree
 report_cts -out_file [file join $stage_folder cts.txt]
 
 # Time the built tree. The port budgets follow the tree through the mean
@@ -27,9 +32,15 @@ estimate_parasitics -placement
 read_constraints
 source flow/scripts/margins.tcl
 
-# Repair slew and load, then setup, then hold at both corners
+# Repair slew and load, then setup, then hold at both corners. Setup is
+# mended by sizing every cell first and then a few cells at a time, since
+# buffering all paths at once put in thousands of buffers that sizing alone
+# had made needless.
 repair_design
-repair_timing -setup
+layout_spend_slack
+foreach setup_options $layout_tree_setup_passes {
+  repair_timing -setup {*}$setup_options
+}
 repair_timing -hold
 detailed_placement
 check_placement -verbose

@@ -9,8 +9,8 @@ file mkdir $stage_folder
 
 # Read the router's own commands and options from the hooks, or fall back
 # on plain ones: a walk of the timing graph, a tree without bounds or
-# leaves, full repairs at global route, estimates from the layer values, and
-# no repair, mending or check of a routed design
+# leaves, full repairs at global route and behind the tree, estimates from
+# the layer values, and no repair, mending or check of a routed design
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -32,6 +32,14 @@ if {[info commands layout_tree_leaves] eq ""} {
 if {![info exists layout_route_setup_options]} {
   set layout_route_setup_options {}
   set layout_route_hold_options {}
+}
+if {![info exists layout_tree_setup_passes]} {
+  set layout_tree_setup_passes {{}}
+}
+if {[info commands layout_spend_slack] eq ""} {
+  proc layout_spend_slack {} {
+    puts "repair: slack beyond the target is kept"
+  }
 }
 if {[info commands layout_route_check] eq ""} {
   proc layout_route_check {marker_file} {

@@ -40,6 +40,9 @@ global_placement -timing_driven -density $placement_density
 source flow/scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $placement_density
 
+# Take out the placement's own repeaters where slack is ample
+source flow/scripts/unbuffer.tcl
+
 # Put a buffer at every port, so that no port meets logic directly, and
 # mend slew, load and fanout
 buffer_ports
