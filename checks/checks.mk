@@ -15,7 +15,7 @@ CHECK_FOLDER := checks$(revision_suffix)
 # Database under judgement, and the stage whose stitch report lists the chains.
 # The checks read what the layout has built and never build it themselves.
 CHECK_STAGE ?= $(if $(filter b0,$(REVISION)),eco,final)
-SCAN_CHAIN_STAGE ?= place
+SCAN_CHAIN_STAGE ?= clock_tree
 
 # ECO databases, and the stage before hold repair where one is kept
 ECO_FROM_STAGE ?= final
@@ -33,6 +33,9 @@ ECO_ADDED_LIMIT := 2
 ECO_MOVED_LIMIT := 3
 nat64_slice_UTILIZATION := 53
 nat64_engine_UTILIZATION := 52
+PLACED_CELL_RATIO := 1.4
+nat64_slice_PLACED_CELLS := 29400
+nat64_engine_PLACED_CELLS := 42500
 
 # Clocks are ideal before the tree is built. Wires are estimated before
 # routing and read from sign-off's extraction after it.
@@ -84,19 +87,20 @@ check_slice_block = --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETL
 CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views$(revision_suffix)/nat64_slice.lef
 
 # Both revisions take the scan, clock, timing, SLVT and hold buffer checks.
-# The starting utilization belongs to the A0 floorplan, and the cells that
-# the ECO added and moved to B0.
+# The starting utilization and the placed cell count belong to A0, and the
+# cells that the ECO added and moved to B0.
 OWN_CHECK_TARGETS := scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
   clock-tree-nat64_slice clock-tree-nat64_engine flat-timing \
   slvt-share-nat64_slice slvt-share-nat64_engine \
   hold-buffers-nat64_slice hold-buffers-nat64_engine \
   abstract-nat64_slice abstract-nat64_engine timing-views-nat64_engine \
-  $(if $(filter b0,$(REVISION)),eco-changes-nat64_slice eco-changes-nat64_engine,utilization-nat64_slice utilization-nat64_engine)
+  $(if $(filter b0,$(REVISION)),eco-changes-nat64_slice eco-changes-nat64_engine,utilization-nat64_slice utilization-nat64_engine \
+    placed-cells-nat64_slice placed-cells-nat64_engine)
 OWN_CHECKS := own-checks
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 check_cases := tests/cases
 
-.PHONY: own-checks own-check-cases $(OWN_CHECK_TARGETS)
+.PHONY: own-checks own-check-cases placed-cells-report $(OWN_CHECK_TARGETS)
 
 # Run every check, each to its end, and list the misses
 own-checks:
@@ -171,6 +175,39 @@ utilization-nat64_engine:
 	  --stage $(CHECK_STAGE)=$(nat64_engine_CHECK_DEF) --target $(nat64_engine_UTILIZATION) --block-lef $(CHECK_SLICE_LEF) \
 	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/utilization.log
 
+# Placed cells without taps and fill against the synthesized cells and the
+# goal, 1.4 times the release 1.1 synthesized count
+placed-cells-nat64_slice:
+	$(PYTHON) checks/placed_cells.py --level nat64_slice --synth $(BUILD)/nat64_slice/synth/nat64_slice.v \
+	  --def $(nat64_slice_CHECK_DEF) --max-ratio $(PLACED_CELL_RATIO) --limit $(nat64_slice_PLACED_CELLS) --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/placed_cells.log
+
+placed-cells-nat64_engine:
+	$(PYTHON) checks/placed_cells.py --level nat64_engine --synth $(BUILD)/nat64_engine/synth/nat64_engine.v \
+	  --def $(nat64_engine_CHECK_DEF) --block-lef $(CHECK_SLICE_LEF) --max-ratio $(PLACED_CELL_RATIO) --limit $(nat64_engine_PLACED_CELLS) \
+	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/placed_cells.log
+
+# Cells and area of both levels by stage and cause, over the A0 stages and
+# the ECO where there is one, as tables and CSV
+PLACED_CELLS_FOLDER ?= $(BUILD)/placed_cells
+
+placed-cells-report:
+	$(PYTHON) checks/placed_cells.py --level nat64_slice --build $(BUILD) \
+	  --csv $(PLACED_CELLS_FOLDER)/nat64_slice.csv --report $(PLACED_CELLS_FOLDER)/nat64_slice.log
+	$(PYTHON) checks/placed_cells.py --level nat64_engine --build $(BUILD) --block-lef $(BUILD)/nat64_slice/views/nat64_slice.lef \
+	  --csv $(PLACED_CELLS_FOLDER)/nat64_engine.csv --report $(PLACED_CELLS_FOLDER)/nat64_engine.log
+
+# The placement's repeater trees of each level, timed with and without them
+# at placement and at the final stage
+REPEATER_SAMPLE_FOLDER ?= $(BUILD)/repeater_sample
+DATA_SLEW_LIMIT_PS := 120
+
+.PHONY: repeater-sample
+repeater-sample:
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/repeater_sample.py --level nat64_slice --build $(BUILD) \
+	  --slew-limit $(DATA_SLEW_LIMIT_PS) --output $(REPEATER_SAMPLE_FOLDER)
+	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/repeater_sample.py --level nat64_engine --build $(BUILD) \
+	  --slew-limit $(DATA_SLEW_LIMIT_PS) --output $(REPEATER_SAMPLE_FOLDER)
+
 # Hold buffers against the cell area
 hold_before = $(if $(HOLD_BEFORE_STAGE),--before $(BUILD)/$(1)/$(HOLD_BEFORE_STAGE)/$(1).def)
 
@@ -237,9 +274,13 @@ $(check_case_views)/nat64_engine.lef: $(BUILD)/nat64_engine/views/nat64_engine.l
 	@mkdir -p $(@D)
 	$(PYTHON) $(check_cases)/abstract_pins/move_pin.py --pin 'in_tdata[0]' --dx 0.144 < $< > $@
 
+# The slice's DEF under judgement, cut short within its components
+placed_cells_cut := $(BUILD)/nat64_slice/$(CHECK_FOLDER)/cases/placed_cells/cut_short.def
+
 # Run each check on its bad input in tests/cases, where it must report a
 # miss (exit 1) rather than pass or fail to run (exit 2). The clock tree and
-# flat timing cases need a stage with a clock tree.
+# flat timing cases need a stage with a clock tree. A DEF cut short must stop
+# the placed cell check as unreadable (exit 2).
 own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_views)/nat64_engine_fast.lib \
   $(check_case_views)/nat64_engine.lef $(engine_views_a0)
 	@missed=""; \
@@ -247,6 +288,10 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_v
 	  if [ $$status -eq 1 ]; then echo "case $$label: failed as it must"; \
 	  elif [ $$status -eq 0 ]; then echo "case $$label: the check passed a bad input"; missed="$$missed $$label"; \
 	  else echo "case $$label: the check could not run"; missed="$$missed $$label"; fi; }; \
+	expect_unreadable() { label=$$1; shift; echo "==== $$label"; "$$@"; status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "case $$label: could not read its input, as it must"; \
+	  elif [ $$status -eq 0 ]; then echo "case $$label: the check passed an unreadable input"; missed="$$missed $$label"; \
+	  else echo "case $$label: the check judged an unreadable input"; missed="$$missed $$label"; fi; }; \
 	expect_failure scan-shift env CHECK_SIMULATE='$(CHECK_NETLIST_SIMULATE)' $(PYTHON) checks/scan_shift.py --level scan_case \
 	  --netlist $(check_cases)/scan_shift/stuck_enable.v --chains $(check_cases)/scan_shift/stuck_enable_chains.txt \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) --length-limit $(CHAIN_LIMIT) \
@@ -268,6 +313,14 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_v
 	  --start $(check_cases)/utilization/sparse_floorplan.def --target $(nat64_slice_UTILIZATION); \
 	expect_failure hold-buffers $(PYTHON) checks/hold_buffers.py --level case \
 	  --def $(check_cases)/hold_buffers/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); \
+	expect_failure placed-cells $(PYTHON) checks/placed_cells.py --level case --synth $(check_cases)/placed_cells/grown.v \
+	  --def $(check_cases)/placed_cells/grown.def --max-ratio $(PLACED_CELL_RATIO); \
+	mkdir -p $(dir $(placed_cells_cut)); \
+	if awk '{ print } /^COMPONENTS/ { inside = 1 } inside && ++count > 100 { exit }' $(nat64_slice_CHECK_DEF) > $(placed_cells_cut) \
+	  && grep -q '^COMPONENTS' $(placed_cells_cut); then \
+	  expect_unreadable placed-cells-cut-short $(PYTHON) checks/placed_cells.py --level nat64_slice \
+	    --synth $(BUILD)/nat64_slice/synth/nat64_slice.v --def $(placed_cells_cut) --max-ratio $(PLACED_CELL_RATIO); \
+	else echo "case placed-cells-cut-short: no components to cut in $(nat64_slice_CHECK_DEF)"; missed="$$missed placed-cells-cut-short"; fi; \
 	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
 	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \
 	expect_failure timing-views env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py --level nat64_engine \
