@@ -21,6 +21,13 @@ set trunk_step 60.0
 set band_inset 3.0
 set insertion_target 450.0
 set tap_tolerance 10.0
+
+# Repair hold at the registers behind the inputs to 30 ps of uncertainty.
+# The flat timing of both levels times the inputs against the mean arrival
+# of all registers, the slices' among them, which fell 17 ps at FF ahead of
+# the top's own mean, and B0 asks 10 ps.
+set input_hold_uncertainty 30
+
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # Repair the reset pins' hold as the shift mode times them. In test mode the

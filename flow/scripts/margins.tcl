@@ -45,6 +45,17 @@ set_clock_uncertainty -hold $interface_hold_uncertainty [concat $macro_clock_pin
 puts [format "repair margins: data slew %d ps, hold uncertainty %d ps at %d macro clock pins, %d registers and %d outputs" \
   $data_slew_limit $interface_hold_uncertainty [llength $macro_clock_pins] [llength $register_clock_pins] [llength $data_outputs]]
 
+# Raise it further at the registers behind the inputs, scan inputs too,
+# where the level asks for it
+if {[info exists input_hold_uncertainty]} {
+  set input_ports [concat $data_inputs [get_ports -quiet scan_in*]]
+  set input_cells [layout_fanout $input_ports -endpoints_only -only_cells]
+  set input_clock_pins [get_pins -quiet -of_objects $input_cells -filter "is_register_clock == 1"]
+  set_clock_uncertainty -hold $input_hold_uncertainty $input_clock_pins
+  puts [format "repair margins: hold uncertainty %d ps at %d registers behind the inputs" \
+    $input_hold_uncertainty [llength $input_clock_pins]]
+}
+
 # Add the hold checks of the level's other modes
 if {[info commands add_shift_hold_checks] ne ""} {
   add_shift_hold_checks
