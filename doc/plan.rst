@@ -419,6 +419,99 @@ A slice with a bucket write or an eviction waiting gets one idle cycle after
 at most 15 requests in a row, which costs nothing with uniform flows because
 every slice is idle three cycles in four.
 
+Placed size
+-----------
+
+Layout adds cells to each netlist: port buffers, the clock tree, repeaters
+for slew and load, delay cells for hold, and tie cells. The table gives the
+final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
+``checks/placed_cells.py`` without taps and fill, beside release 1.1
+(``runs/placed_size_1``).
+
+.. list-table:: Final A0 cells by cause
+   :header-rows: 1
+
+   * - Cause
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - synthesized cells
+     - 20,395
+     - 20,299
+     - 30,256
+     - 31,166
+   * - slew, load and length repair
+     - 1,997
+     - 6,358
+     - 5,389
+     - 12,802
+   * - placement repeaters
+     - 10,414
+     - 1,539
+     - 11,268
+     - 395
+   * - hold cells
+     - 1,684
+     - 840
+     - 3,632
+     - 4,343
+   * - clock tree and trunk
+     - 405
+     - 403
+     - 1,063
+     - 1,047
+   * - port buffers and interface repeaters
+     - 403
+     - 427
+     - 1,987
+     - 2,034
+   * - tie cells and rebuilt logic
+     - 132
+     - 132
+     - 515
+     - 385
+   * - placed cells
+     - 35,430
+     - 29,998
+     - 54,110
+     - 52,172
+   * - standard-cell area (um2)
+     - 4,894.5
+     - 4,624.1
+     - 8,004.0
+     - 7,940.7
+
+The synthesized cells keep their count but take more area once placed: the
+scan swap replaces every flop with its scan twin (385 um2 in a slice,
+767 um2 at the top), and repair sizes some cells up. The top's netlist has
+811 more cells in 1.2, since synthesis reads the slice's new timing views.
+
+Each remaining cause is needed:
+
+- Slew and load repair holds every data net to the 90 ps limit of B0, so
+  that the B0 ECO has no slew to mend. In the slice these buffers drive the
+  response selects, the scan enable tree and the nets to the macros and
+  ports; at the top most of them repeat nets of one to eight sinks across
+  the die, between the slices, the ports and the top's units.
+- The placement repeaters that stay are those on paths within 100 ps of
+  failing when placement ends; the others are taken out, and repair on the
+  legal placement rebuilds what slew needs (``runs/recovery_1``).
+- Hold cells stand mostly on input paths. The slice's inputs may change
+  25 ps before the mean clock arrival. The top repairs the registers behind
+  its inputs to 30 ps of hold uncertainty, since flat timing across both
+  levels times them from a mean arrival 17 ps earlier at FF than the top's
+  own, and B0 adds 10 ps. The chains are stitched again by clock leaf
+  behind the tree, so that scan links seldom need one.
+- The port buffers keep every port off logic, so that a port's load and
+  drive are the same in every run, and the interface repeaters carry the
+  top's buses along their channels.
+
+Neither level meets the release 1.2 goals of 1.4 times its synthesized
+cells (slice 29,373, top 42,500) or a standard-cell area 10% below
+release 1.1 (slice 4,405 um2, top 7,204 um2). Both stand in
+``signoff/pending`` with their figures and limits.
+
 Verification
 ------------
 

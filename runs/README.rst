@@ -583,6 +583,25 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 8,026.7
+   * - :doc:`recovery_1`
+     - nat64_slice
+     - route repair, placement repeaters over 100 ps of slack removed,
+       setup sized first, scan order by clock leaf
+     - 0.0
+     - 0.0
+     - 7.3
+     - 0
+     - 0
+     - 4,624.1
+   * - :doc:`recovery_1`
+     - nat64_engine
+     - route repair, the same, inputs repaired to 30 ps of hold uncertainty
+     - 0.0
+     - 0.0
+     - 3.5
+     - 0
+     - 0
+     - 7,940.7
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -680,6 +699,10 @@ sign-off verdict of their own.
    * - Record
      - Level
      - What it measured
+   * - :doc:`placed_size_1`
+     - both
+     - release 1.1's growth from netlist to placed cells by stage and
+       cause, and which placement repeaters the paths needed
    * - :doc:`top_utilization_1`
      - nat64_engine
      - starting utilization of five arrangements, four of them taken to
