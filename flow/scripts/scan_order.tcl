@@ -150,7 +150,9 @@ set links 0
 set crossings 0
 dict for {clock chains} $scan_domains {
   foreach index $chains {
-    set chain [leaf_order [chain_flops $index]]
+    set flops [chain_flops $index]
+    set out_load [lindex [scan_loads [[[lindex $flops end] findITerm QN] getNet]] 0 0]
+    set chain [leaf_order $flops]
 
     # Keep a synchronizer's first stage off the end of the chain
     for {set position [expr {[llength $chain] - 1}]} {$position > 0} {incr position -1} {
@@ -161,8 +163,6 @@ dict for {clock chains} $scan_domains {
     set chain [concat [lreplace $chain $position $position] [list [lindex $chain $position]]]
 
     # Join each flop to the output of the one before it
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set out_load [lindex [scan_loads [[[lindex [chain_flops $index] end] findITerm QN] getNet]] 0 0]
     set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set previous_leaf ""
     foreach inst $chain {
