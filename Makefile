@@ -132,28 +132,33 @@ signoff_inputs_nat64_slice_b0 := $(BUILD)/nat64_slice/eco/nat64_slice.def $(BUIL
 signoff_inputs_nat64_engine_b0 := signoff-nat64_slice_b0 $(slice_b0_views) $(BUILD)/nat64_engine/eco/nat64_engine.def \
   $(BUILD)/nat64_engine/eco/nat64_engine.gds
 
+# A release run keeps its exit status and ends, so that the runs ordered
+# behind it go on where it fails; the release target then gives the status.
 define signoff_config
-.PHONY: signoff-$(1) release-$(1)
+.PHONY: signoff-$(1) release-$(1) release-run-$(1)
 signoff-$(1): $$(signoff_inputs_$(1))
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) $$(signoff_first_$(1)) -j $(THREADS) > $(BUILD)/signoff-$(1).log 2>&1; status=$$$$?; \
 	  tail -n 3 $(BUILD)/signoff-$(1).log; exit $$$$status
 
-release-$(1): signoff-$(1)
+release-run-$(1): signoff-$(1)
 	$(SIGNOFF) run signoff/$(1).toml --release --out $(BUILD)/signoff/$(1)-release -j $(THREADS) > $(BUILD)/release-$(1).log 2>&1; \
-	  status=$$$$?; tail -n 3 $(BUILD)/release-$(1).log; exit $$$$status
+	  echo $$$$? > $(BUILD)/release-$(1).status; tail -n 3 $(BUILD)/release-$(1).log
+
+release-$(1): release-run-$(1)
+	@exit $$$$(cat $(BUILD)/release-$(1).status)
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
 # One top-level run at a time: with two or more beside the slice's runs, a
 # run of the top has been killed for want of memory on a 47 GB machine
-signoff-nat64_engine_b0: | release-nat64_engine
-release-nat64_engine: | signoff-nat64_slice_b0 release-nat64_slice
+signoff-nat64_engine_b0: | release-run-nat64_engine
+release-run-nat64_engine: | signoff-nat64_slice_b0 release-run-nat64_slice
 
 # The engine's views of each revision follow its first sign-off run, whose
 # extraction they read
 .PHONY: engine-views-a0 engine-views-b0 handoff-views
 engine-views-a0: signoff-nat64_engine
-	$(MAKE) --no-print-directory $(engine_views_a0)
+	$(MAKE) --no-print-directory $(engine_views_a0) $(BUILD)/nat64_engine/views/abstract.frozen
 
 engine-views-b0: signoff-nat64_engine_b0 engine-views-a0
 	$(MAKE) --no-print-directory $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same

@@ -14,7 +14,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # Scripts that each stage reads
 layout_common := flow/scripts/open.tcl flow/scripts/liberty.tcl flow/scripts/save.tcl
 floorplan_scripts = $(layout_common) flow/scripts/views.tcl flow/scripts/floorplan.tcl flow/scripts/scan_cells.tcl \
-  flow/scripts/scan_swap.tcl flow/$(1)/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl
+  flow/scripts/scan_swap.tcl flow/$(1)/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/frozen_pins.tsv)
 grid_scripts = $(layout_common) flow/scripts/grid.tcl flow/$(1)/views.tcl flow/$(1)/grid.tcl
 place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/unbuffer.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl $(wildcard flow/$(1)/repeaters.tcl)
@@ -205,8 +205,15 @@ $(BUILD)/nat64_engine/views_b0/abstract.same: $(BUILD)/nat64_engine/views/nat64_
 	cmp $^ || { echo "layout: the engine's B0 abstract differs from the A0 one"; exit 1; }
 	touch $@
 
+# The chip's floorplan reads the engine's abstract of release 1.1, so the
+# A0 abstract must equal it
+$(BUILD)/nat64_engine/views/abstract.frozen: $(BUILD)/nat64_engine/views/nat64_engine.lef flow/nat64_engine/abstract.sha256
+	test "$$(sha256sum $< | cut -d ' ' -f 1)" = "$$(grep -v '^#' flow/nat64_engine/abstract.sha256)" \
+	  || { echo "layout: the engine's abstract differs from release 1.1's"; exit 1; }
+	touch $@
+
 .PHONY: engine-views
-engine-views: $(engine_views_a0) $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same
+engine-views: $(engine_views_a0) $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same $(BUILD)/nat64_engine/views/abstract.frozen
 
 layout-b0: $(foreach level,nat64_slice nat64_engine,$(BUILD)/$(level)/eco/$(level).def $(BUILD)/$(level)/eco/$(level).gds) $(slice_b0_views)
 

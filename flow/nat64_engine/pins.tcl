@@ -39,3 +39,29 @@ foreach {first region} $chain_regions {
 }
 
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -corner_avoidance 1.0
+
+# Put every signal pin back where release 1.1 placed it, so that the
+# engine's abstract stands for the chip's floorplan. The placer above orders
+# pins by the netlist's connections, and the netlist follows the slice's
+# timing views, which change with each slice layout.
+set frozen_file [open flow/nat64_engine/frozen_pins.tsv]
+set frozen 0
+foreach line [split [read $frozen_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] name layer_name x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "frozen pin $name is not a port"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+  incr frozen
+}
+close $frozen_file
+puts "pins: $frozen placed as frozen"
