@@ -445,22 +445,22 @@ final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
      - 1,997
      - 6,358
      - 5,389
-     - 12,802
+     - 12,594
    * - placement repeaters
      - 10,414
      - 1,539
      - 11,268
-     - 395
+     - 372
    * - hold cells
      - 1,684
      - 840
      - 3,632
-     - 4,343
+     - 3,806
    * - clock tree and trunk
      - 405
      - 403
      - 1,063
-     - 1,047
+     - 1,104
    * - port buffers and interface repeaters
      - 403
      - 427
@@ -475,12 +475,12 @@ final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
      - 35,430
      - 29,998
      - 54,110
-     - 52,172
+     - 51,461
    * - standard-cell area (um2)
      - 4,894.5
      - 4,624.1
      - 8,004.0
-     - 7,940.7
+     - 7,873.9
 
 The synthesized cells keep their count but take more area once placed: the
 scan swap replaces every flop with its scan twin (385 um2 in a slice,

@@ -595,13 +595,50 @@ area of the synthesized netlist's cells.
      - 4,624.1
    * - :doc:`recovery_1`
      - nat64_engine
-     - route repair, the same, inputs repaired to 30 ps of hold uncertainty
+     - route repair, the same, inputs repaired to 30 ps of hold uncertainty,
+       pins as placed by the placer
      - 0.0
      - 0.0
      - 3.5
      - 0
      - 0
      - 7,940.7
+   * - :doc:`release_5`
+     - nat64_slice
+     - final, sign-off timing (setup +14.9)
+     - 0.0
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - 4,624.1
+   * - :doc:`release_5`
+     - nat64_slice
+     - B0 ECO, sign-off timing with B0 constraints (setup +14.9)
+     - 0.0
+     - 0.0
+     - 5.4
+     - 0
+     - 0
+     - 4,624.1
+   * - :doc:`release_5`
+     - nat64_engine
+     - final, pins of release 1.1, sign-off timing (setup +25.6)
+     - 0.0
+     - 0.0
+     - 7.1
+     - 0
+     - 0
+     - 7,873.9
+   * - :doc:`release_5`
+     - nat64_engine
+     - B0 ECO, B0 constraints (setup +25.6)
+     - 0.0
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - 7,873.9
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -686,6 +723,11 @@ its record.
      - both levels, A0 and B0
      - PASS on all four with ``--release``, own checks but the top's
        utilization, the engine's views and their checks; release 1.1
+   * - :doc:`release_5`
+     - both levels, A0 and B0
+     - A0 OPEN on the new area goals (FAIL with ``--release``), slice B0
+       PASS, top B0 FAIL on one clock pin's slew; own checks but the listed
+       ones and the top's clock tree; release 1.2, not signed off
 
 Studies and probes
 ------------------

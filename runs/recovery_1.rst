@@ -226,9 +226,10 @@ of failing 1,539 cells and 100 um2. The 4,405 um2 goal would leave 422 um2
 for slew repair, and the 29,373 cells of the count goal 5,733 buffers. The
 slice misses both by 2 to 5%.
 
-At the top, 12,802 slew and load buffers (1,240 um2) stand mostly on nets
+At the top, 12,594 slew and load buffers (1,228 um2) stand mostly on nets
 of one to eight sinks that cross the die between the slices, the ports and
-the top's units: 2,356 trees of release 1.1 spanned over 40 um. Its 4,343
-hold cells (317 um2) stand mostly behind the inputs, repaired to 30 ps for
-the flat timing. The top ends at 52,172 cells and 7,940.7 um2 against
+the top's units: 2,356 trees of release 1.1 spanned over 40 um. Its 3,806
+hold cells (272 um2) stand mostly behind the inputs, repaired to 30 ps for
+the flat timing. With its pins frozen where release 1.1 placed them
+(``runs/release_5``) the top ends at 51,461 cells and 7,873.9 um2, against
 goals of 42,500 and 7,204.

@@ -5,67 +5,67 @@ nat64_engine,bench_idle_latency_cycles,15
 nat64_engine,bench_inbound_heavy_headers_per_kcycle,990.5
 nat64_engine,bench_one_slice_headers_per_kcycle,574
 nat64_engine,bench_tracking_depth,10
-nat64_engine,cell_area_um2,8003.98
+nat64_engine,cell_area_um2,7873.89
 nat64_engine,core_area_um2,96165.4
 nat64_engine,die_area_um2,96377.4
-nat64_engine,excepted_endpoints,4154
+nat64_engine,excepted_endpoints,4156
 nat64_engine,exceptions,14
-nat64_engine,hold_slack_ns,0.003602
+nat64_engine,hold_slack_ns,0.007094
 nat64_engine,max_delays_ns,11.111
 nat64_engine,period_ns,1.111
-nat64_engine,power_mw,221.007
-nat64_engine,setup_slack_ns,0.034537
-nat64_engine,synth_cells,30357
+nat64_engine,power_mw,220.962
+nat64_engine,setup_slack_ns,0.025627
+nat64_engine,synth_cells,31168
 nat64_engine,throughput_margin_per_kcycle,49.8
-nat64_engine,timed_endpoints,46972
-nat64_engine,wire_length_um,613445
+nat64_engine,timed_endpoints,46973
+nat64_engine,wire_length_um,615731
 nat64_engine_b0,bench_cycles,12000
 nat64_engine_b0,bench_headers_per_kcycle,999.8
 nat64_engine_b0,bench_idle_latency_cycles,15
 nat64_engine_b0,bench_inbound_heavy_headers_per_kcycle,990.5
 nat64_engine_b0,bench_one_slice_headers_per_kcycle,574
 nat64_engine_b0,bench_tracking_depth,10
-nat64_engine_b0,cell_area_um2,8026.67
+nat64_engine_b0,cell_area_um2,7873.94
 nat64_engine_b0,core_area_um2,96165.4
 nat64_engine_b0,die_area_um2,96377.4
-nat64_engine_b0,excepted_endpoints,4154
+nat64_engine_b0,excepted_endpoints,4156
 nat64_engine_b0,exceptions,14
-nat64_engine_b0,hold_slack_ns,0.004944
+nat64_engine_b0,hold_slack_ns,0.005959
 nat64_engine_b0,max_delays_ns,11.111
 nat64_engine_b0,period_ns,1.111
-nat64_engine_b0,power_mw,221.026
-nat64_engine_b0,setup_slack_ns,0.034529
-nat64_engine_b0,synth_cells,30357
+nat64_engine_b0,power_mw,220.963
+nat64_engine_b0,setup_slack_ns,0.025627
+nat64_engine_b0,synth_cells,31168
 nat64_engine_b0,throughput_margin_per_kcycle,49.8
-nat64_engine_b0,timed_endpoints,46972
-nat64_engine_b0,wire_length_um,613823
+nat64_engine_b0,timed_endpoints,46973
+nat64_engine_b0,wire_length_um,615732
 nat64_slice,bench_slice_latency_cycles,6
 nat64_slice,bench_slice_requests_per_kcycle,265.9
 nat64_slice,bench_workload_end_ns,18077.1
-nat64_slice,cell_area_um2,4894.49
+nat64_slice,cell_area_um2,4624.13
 nat64_slice,core_area_um2,15778.7
 nat64_slice,die_area_um2,15856.2
 nat64_slice,excepted_endpoints,0
 nat64_slice,exceptions,2
-nat64_slice,hold_slack_ns,0.002854
+nat64_slice,hold_slack_ns,0.007926
 nat64_slice,period_ns,1.111
-nat64_slice,power_mw,39.076
-nat64_slice,setup_slack_ns,0.020732
+nat64_slice,power_mw,39.0929
+nat64_slice,setup_slack_ns,0.014926
 nat64_slice,synth_cells,20981
 nat64_slice,timed_endpoints,23308
-nat64_slice,wire_length_um,286198
+nat64_slice,wire_length_um,278730
 nat64_slice_b0,bench_slice_latency_cycles,6
 nat64_slice_b0,bench_slice_requests_per_kcycle,265.9
 nat64_slice_b0,bench_workload_end_ns,18077.1
-nat64_slice_b0,cell_area_um2,4896.94
+nat64_slice_b0,cell_area_um2,4624.13
 nat64_slice_b0,core_area_um2,15778.7
 nat64_slice_b0,die_area_um2,15856.2
 nat64_slice_b0,excepted_endpoints,0
 nat64_slice_b0,exceptions,2
-nat64_slice_b0,hold_slack_ns,0.000209
+nat64_slice_b0,hold_slack_ns,0.005371
 nat64_slice_b0,period_ns,1.111
-nat64_slice_b0,power_mw,39.0773
-nat64_slice_b0,setup_slack_ns,0.020571
+nat64_slice_b0,power_mw,39.0932
+nat64_slice_b0,setup_slack_ns,0.014926
 nat64_slice_b0,synth_cells,20981
 nat64_slice_b0,timed_endpoints,23308
-nat64_slice_b0,wire_length_um,286662
+nat64_slice_b0,wire_length_um,278730
