@@ -16,6 +16,10 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # insertion within the tolerance
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
+# The band's tap drives the root wire of the band's tree, which the tree
+# builder lays out as if its root were ideal: with BUFx12f the routed wire
+# of 214 um gave 90.0 ps at its farthest branch (runs/release_5)
+set band_tap_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_R
 set trunk_step 60.0
 set band_inset 3.0

@@ -83,7 +83,8 @@ set tap_place(east) [list [expr {$vertical_x + 1.0}] $cross_y]
 set tap_place(west) [list [expr {$band_x + 1.0}] [expr {$cross_y + 2.0}]]
 set tap_place(band) [list [expr {$band_x - 2.0}] $cross_y]
 foreach tap {east west band} {
-  set tap_net($tap) [add_clock_buffer clock_tap_$tap $tap_buffer {*}$tap_place($tap) $tap_feed($tap)]
+  set tap_master [expr {$tap eq "band" ? $band_tap_buffer : $tap_buffer}]
+  set tap_net($tap) [add_clock_buffer clock_tap_$tap $tap_master {*}$tap_place($tap) $tap_feed($tap)]
 }
 foreach name {u_slice1 u_slice3} {
   [[$block findInst $name] findITerm core_clk] connect $tap_net(east)
