@@ -741,6 +741,12 @@ sign-off verdict of their own.
    * - Record
      - Level
      - What it measured
+   * - :doc:`recovery_2`
+     - both
+     - the top's band tap at BUFx12f, BUFx16f and BUFx24 for the clock
+       slew at the band's root (BUFx16f taken), and two recovery changes
+       not taken: B0's slew aim from placement on, upper layers for long
+       nets
    * - :doc:`placed_size_1`
      - both
      - release 1.1's growth from netlist to placed cells by stage and

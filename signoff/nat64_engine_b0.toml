@@ -31,13 +31,13 @@ sdc = ["constraints/nat64_engine.shift.b0.sdc"]
 start = "build/nat64_engine/final/nat64_engine.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
-# The ECO's budget against the 57,601 cells placed in the A0 database (taps,
-# fill, decap, macros and slices not counted): 2% added is 1,152 cells and
-# 3% moved is 1,728
+# The ECO's budget against the 51,287 cells placed in the release 1.2 A0
+# database (taps, fill, decap, macros and slices not counted): 2% added is
+# 1,025 cells and 3% moved is 1,538
 [[goal]]
 figure = "cells_added"
-max = 1152
+max = 1025
 
 [[goal]]
 figure = "cells_moved"
-max = 1728
+max = 1538

@@ -22,13 +22,13 @@ sdc = ["constraints/nat64_slice.shift.b0.sdc"]
 start = "build/nat64_slice/final/nat64_slice.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
-# The ECO's budget against the 35,430 cells placed in the A0 database (taps,
-# fill, decap and macros not counted): 2% added is 708 cells and 3% moved is
-# 1,062
+# The ECO's budget against the 29,998 cells placed in the release 1.2 A0
+# database (taps, fill, decap and macros not counted): 2% added is 599 cells
+# and 3% moved is 899
 [[goal]]
 figure = "cells_added"
-max = 708
+max = 599
 
 [[goal]]
 figure = "cells_moved"
-max = 1062
+max = 899
