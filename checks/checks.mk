@@ -258,8 +258,10 @@ timing-views-nat64_engine: $(engine_views_$(REVISION))
 
 # Inputs of the view checks' cases: a fast functional view written from the
 # constraints with their driving cells, and a copy of the abstract with one
-# pin moved. The timing check's bad input is the A0 view set against the B0
-# database, which the ECO changed at the ports.
+# pin moved. The timing check's bad input is the slow view given as the fast
+# one, the view that a session with several corners loaded writes: the fast
+# corner's arcs with the slow corner's delays. (The A0 view set against the
+# B0 database served until an ECO left the ports within 2 ps.)
 check_case_views := $(BUILD)/nat64_engine/views_case
 $(check_case_views)/nat64_engine_fast.lib: $(BUILD)/nat64_engine/final/nat64_engine.odb constraints/nat64_engine.func.sdc \
   $(BUILD)/nat64_slice/views/nat64_slice_fast.lib $(BUILD)/signoff/nat64_engine/parasitics/FF.spef flow/scripts/block_views.tcl
@@ -323,10 +325,9 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_v
 	else echo "case placed-cells-cut-short: no components to cut in $(nat64_slice_CHECK_DEF)"; missed="$$missed placed-cells-cut-short"; fi; \
 	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
 	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \
-	expect_failure timing-views env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py --level nat64_engine \
-	  --netlist $(BUILD)/signoff/nat64_engine_b0/layout/final.v --parasitics '$(BUILD)/signoff/nat64_engine_b0/parasitics/{corner}.spef' \
-	  --block-views '$(BUILD)/nat64_slice/views_b0/nat64_slice_{view}.lib' --views $(BUILD)/nat64_engine/views \
-	  --mode func=constraints/nat64_engine.func.b0.sdc --corners FF --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_stale; \
+	expect_failure timing-views env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py $(check_engine_timing) \
+	  --views $(BUILD)/nat64_engine/views --view-file $(BUILD)/nat64_engine/views/nat64_engine_slow.lib \
+	  --mode func=constraints/nat64_engine.func.sdc --corners FF --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_slow_as_fast; \
 	echo "==== timing-views-driving-cells"; \
 	if cmp -s $(check_case_views)/nat64_engine_fast.lib $(BUILD)/nat64_engine/views/nat64_engine_fast.lib; then \
 	  echo "the view written with the driving cells equals the one without, byte for byte: the writer leaves them out"; \
