@@ -98,8 +98,8 @@ Each view also gives the input pins' capacitance, the output pins' drive
 (transition tables and a limit of 92.16 fF, 368.64 fF on
 ``ahb_hreadyout``), each clock's minimum period and pulse width from the
 paths inside the engine, the clock-tree path from each clock pin to the
-registers (below), and as area the cells' area, 64,850.9 um2 in A0 and
-64,851.0 um2 in B0, where the abstract gives the die. Some pins have no arc:
+registers (below), and as area the cells' area, 64,830.8 um2 in A0 and
+B0, where the abstract gives the die. Some pins have no arc:
 the 99 inputs that the logic does not read, which have no load either
 (``in_tdata[511:421]``, ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``), the 90 outputs that it drives with a constant
@@ -110,7 +110,7 @@ What the views leave out:
 
 - the paths inside the engine, register to register, which its own sign-off
   judges; they show only as each clock's minimum period (``core_clk``
-  1085.5 ps at SS, against the 1111 ps clock);
+  1085.7 ps at SS, against the 1111 ps clock);
 - the modes other than these two, such as scan capture;
 - in functional mode, the reset pins' bound: the constraints bound
   ``core_rst_n`` and ``fabric_rst_n`` to one core period from the clock's
@@ -128,7 +128,7 @@ The own check ``timing-views-nat64_engine`` compares every view, by corner
 and mode, with static timing of the routed netlist and the same extraction:
 for each port group of *Port budgets*, the worst setup and hold constraints
 and the latest and earliest clock-to-output. Every figure of both
-revisions agrees within 1.27 ps (``runs/release_5``).
+revisions agrees within 0.84 ps (``runs/release_6``).
 
 Release 1.2 keeps the abstract of release 1.1 byte for byte: the engine's
 pins are frozen where release 1.1 placed them, and the build compares the
@@ -144,26 +144,27 @@ functional mode, are:
      - Release 1.2, SS and FF
    * - stream inputs, setup
      - 25.2 and -29.9 ps
-     - 39.8 and -40.7 ps
+     - 48.8 and -35.0 ps
    * - stream inputs, hold
      - 399.9 and 276.1 ps
-     - 348.1 and 260.4 ps
+     - 331.8 and 241.2 ps
    * - stream outputs, clock to output, latest
      - 887.8 and 536.5 ps
-     - 924.5 and 555.4 ps
+     - 896.2 and 532.9 ps
    * - stream outputs, clock to output, earliest
      - 553.8 and 339.4 ps
-     - 578.4 and 359.6 ps
+     - 557.4 and 341.8 ps
    * - AHB-Lite inputs, hold
      - 4.1 and 12.5 ps
-     - -31.0 and -5.9 ps
+     - -31.5 and -5.7 ps
    * - AHB-Lite outputs, clock to output, latest
      - 453.5 and 225.1 ps
-     - 376.8 and 192.9 ps
+     - 373.8 and 193.2 ps
 
-The stream outputs now leave 37 ps later at SS, and the stream inputs need
-15 ps more setup. The insertion delay below moved by 3.3 ps at most at the
-latest register.
+The stream outputs now leave 8 ps later at SS, and the stream inputs need
+24 ps more setup. The insertion delay below came 2.5 to 5.9 ps earlier at
+the latest register than in release 1.1, and 4.1 to 6.6 ps at the
+earliest.
 
 Outline and pins
 ----------------
@@ -251,7 +252,7 @@ slices. The limits are 595 ps and 100 ps at SS.
 The chip's spine must balance to the insertion delay below: the rising
 edge's arrival at the engine's registers, the slices' included, from the
 ``core_clk`` pin, on the routed layout with the sign-off extraction
-(``runs/release_5``, A0; B0 gives the same figures). The clock tree check gives the
+(``runs/release_6``, A0; B0 gives the same figures). The clock tree check gives the
 registers' earliest and latest arrival; the timing views give the same tree
 as their clock-tree path arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising), and every arc of a view counts from the
@@ -265,23 +266,23 @@ pin, so the views include this delay and your timing must not add it again.
      - Skew
      - View's clock-tree path, min and max
    * - SS
-     - 445.7 to 496.2 ps
-     - 50.5 ps
-     - 427.5 and 499.1 ps
+     - 442.9 to 493.6 ps
+     - 50.7 ps
+     - 424.7 and 496.5 ps
    * - TT
-     - 335.2 to 386.9 ps
+     - 332.8 to 384.5 ps
      - 51.7 ps
-     - 324.0 and 390.4 ps
+     - 321.6 and 387.7 ps
    * - FF
-     - 275.4 to 328.5 ps
-     - 53.1 ps
-     - 267.0 and 331.2 ps
+     - 273.3 to 326.1 ps
+     - 52.8 ps
+     - 264.8 and 328.5 ps
 
-The two measures agree at the latest register. At the early end the views'
+The two measures agree within 3 ps at the latest register. At the early end the views'
 minimum path lies 18 ps (SS) below the check's earliest register; the views
 do not say which clock pin gives it. ``fabric_clk``
-reaches the slave's registers in 45.6 to 50.5 ps at SS, 35.3 to 39.2 ps at TT
-and 29.6 to 32.8 ps at FF (the views' clock-tree paths).
+reaches the slave's registers in 45.5 to 50.4 ps at SS, 35.2 to 39.2 ps at TT
+and 29.5 to 32.8 ps at FF (the views' clock-tree paths).
 
 ``fabric_clk`` enters on the west edge beside the AHB-Lite pins and reaches
 only the slave. It is asynchronous to ``core_clk``.
@@ -475,10 +476,10 @@ connect both revisions the same way.
      - ``build/<level>/eco``
    * - Cells added, at most
      - none
-     - 708 in a slice, 1,152 at the top (2%)
+     - 599 in a slice, 1,025 at the top (2% of release 1.2's A0 cells)
    * - Cells moved, at most
      - none
-     - 1,062 in a slice, 1,728 at the top (3%)
+     - 899 in a slice, 1,538 at the top (3%)
 
 Timed under the B0 constraints, the A0 layouts miss hold at FF on 5
 endpoints in the slice and 42 at the top, nearly all scan links

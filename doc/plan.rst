@@ -424,7 +424,7 @@ Placed size
 
 Layout adds cells to each netlist: port buffers, the clock tree, repeaters
 for slew and load, delay cells for hold, and tie cells. The table gives the
-final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
+final A0 layouts of release 1.2 (``runs/release_6``) by cause, counted by
 ``checks/placed_cells.py`` without taps and fill, beside release 1.1
 (``runs/placed_size_1``).
 
@@ -445,7 +445,7 @@ final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
      - 1,997
      - 6,358
      - 5,389
-     - 12,594
+     - 12,753
    * - placement repeaters
      - 10,414
      - 1,539
@@ -455,12 +455,12 @@ final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
      - 1,684
      - 840
      - 3,632
-     - 3,806
+     - 4,035
    * - clock tree and trunk
      - 405
      - 403
      - 1,063
-     - 1,104
+     - 542
    * - port buffers and interface repeaters
      - 403
      - 427
@@ -475,12 +475,12 @@ final A0 layouts of release 1.2 (``runs/release_5``) by cause, counted by
      - 35,430
      - 29,998
      - 54,110
-     - 51,461
+     - 51,287
    * - standard-cell area (um2)
      - 4,894.5
      - 4,624.1
      - 8,004.0
-     - 7,873.9
+     - 7,853.7
 
 The synthesized cells keep their count but take more area once placed: the
 scan swap replaces every flop with its scan twin (385 um2 in a slice,
@@ -493,7 +493,9 @@ Each remaining cause is needed:
   that the B0 ECO has no slew to mend. In the slice these buffers drive the
   response selects, the scan enable tree and the nets to the macros and
   ports; at the top most of them repeat nets of one to eight sinks across
-  the die, between the slices, the ports and the top's units.
+  the die, between the slices, the ports and the top's units. Aiming at
+  90 ps from placement on, and giving nets over 100 um the upper layers,
+  saved nothing beyond what a placement seed moves (``runs/recovery_2``).
 - The placement repeaters that stay are those on paths within 100 ps of
   failing when placement ends; the others are taken out, and repair on the
   legal placement rebuilds what slew needs (``runs/recovery_1``).

@@ -639,6 +639,42 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 7,873.9
+   * - :doc:`release_6`
+     - nat64_slice
+     - final, sign-off timing (setup +14.9)
+     - 0.0
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - 4,624.1
+   * - :doc:`release_6`
+     - nat64_slice
+     - B0 ECO, sign-off timing with B0 constraints (setup +14.9)
+     - 0.0
+     - 0.0
+     - 5.4
+     - 0
+     - 0
+     - 4,624.1
+   * - :doc:`release_6`
+     - nat64_engine
+     - final, BUFx16f band tap, sign-off timing (setup +25.4)
+     - 0.0
+     - 0.0
+     - 9.1
+     - 0
+     - 0
+     - 7,853.7
+   * - :doc:`release_6`
+     - nat64_engine
+     - B0 ECO, B0 constraints (setup +25.4)
+     - 0.0
+     - 0.0
+     - 6.1
+     - 0
+     - 0
+     - 7,853.8
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -728,6 +764,11 @@ its record.
      - A0 OPEN on the new area goals (FAIL with ``--release``), slice B0
        PASS, top B0 FAIL on one clock pin's slew; own checks but the listed
        ones and the top's clock tree; release 1.2, not signed off
+   * - :doc:`release_6`
+     - both levels, A0 and B0
+     - A0 OPEN on the listed area goals (FAIL with ``--release``), B0
+       PASS on both levels with ``--release``; own checks but the listed
+       ones; release 1.2, not signed off
 
 Studies and probes
 ------------------
