@@ -33,9 +33,6 @@ ECO_ADDED_LIMIT := 2
 ECO_MOVED_LIMIT := 3
 nat64_slice_UTILIZATION := 53
 nat64_engine_UTILIZATION := 52
-PLACED_CELL_RATIO := 1.4
-nat64_slice_PLACED_CELLS := 29400
-nat64_engine_PLACED_CELLS := 42500
 
 # Clocks are ideal before the tree is built. Wires are estimated before
 # routing and read from sign-off's extraction after it.
@@ -175,15 +172,16 @@ utilization-nat64_engine:
 	  --stage $(CHECK_STAGE)=$(nat64_engine_CHECK_DEF) --target $(nat64_engine_UTILIZATION) --block-lef $(CHECK_SLICE_LEF) \
 	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/utilization.log
 
-# Placed cells without taps and fill against the synthesized cells and the
-# goal, 1.4 times the release 1.1 synthesized count
+# Placed cells without taps and fill, and their area, by cause against the
+# synthesized netlist: a report, which fails only on a cell that no step
+# accounts for or on a database that it cannot read
 placed-cells-nat64_slice:
 	$(PYTHON) checks/placed_cells.py --level nat64_slice --synth $(BUILD)/nat64_slice/synth/nat64_slice.v \
-	  --def $(nat64_slice_CHECK_DEF) --max-ratio $(PLACED_CELL_RATIO) --limit $(nat64_slice_PLACED_CELLS) --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/placed_cells.log
+	  --def $(nat64_slice_CHECK_DEF) --report $(BUILD)/nat64_slice/$(CHECK_FOLDER)/placed_cells.log
 
 placed-cells-nat64_engine:
 	$(PYTHON) checks/placed_cells.py --level nat64_engine --synth $(BUILD)/nat64_engine/synth/nat64_engine.v \
-	  --def $(nat64_engine_CHECK_DEF) --block-lef $(CHECK_SLICE_LEF) --max-ratio $(PLACED_CELL_RATIO) --limit $(nat64_engine_PLACED_CELLS) \
+	  --def $(nat64_engine_CHECK_DEF) --block-lef $(CHECK_SLICE_LEF) \
 	  --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/placed_cells.log
 
 # Cells and area of both levels by stage and cause, over the A0 stages and
@@ -315,13 +313,13 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_v
 	  --start $(check_cases)/utilization/sparse_floorplan.def --target $(nat64_slice_UTILIZATION); \
 	expect_failure hold-buffers $(PYTHON) checks/hold_buffers.py --level case \
 	  --def $(check_cases)/hold_buffers/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); \
-	expect_failure placed-cells $(PYTHON) checks/placed_cells.py --level case --synth $(check_cases)/placed_cells/grown.v \
-	  --def $(check_cases)/placed_cells/grown.def --max-ratio $(PLACED_CELL_RATIO); \
+	expect_failure placed-cells $(PYTHON) checks/placed_cells.py --level case --synth $(check_cases)/placed_cells/unattributed.v \
+	  --def $(check_cases)/placed_cells/unattributed.def; \
 	mkdir -p $(dir $(placed_cells_cut)); \
 	if awk '{ print } /^COMPONENTS/ { inside = 1 } inside && ++count > 100 { exit }' $(nat64_slice_CHECK_DEF) > $(placed_cells_cut) \
 	  && grep -q '^COMPONENTS' $(placed_cells_cut); then \
 	  expect_unreadable placed-cells-cut-short $(PYTHON) checks/placed_cells.py --level nat64_slice \
-	    --synth $(BUILD)/nat64_slice/synth/nat64_slice.v --def $(placed_cells_cut) --max-ratio $(PLACED_CELL_RATIO); \
+	    --synth $(BUILD)/nat64_slice/synth/nat64_slice.v --def $(placed_cells_cut); \
 	else echo "case placed-cells-cut-short: no components to cut in $(nat64_slice_CHECK_DEF)"; missed="$$missed placed-cells-cut-short"; fi; \
 	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
 	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \

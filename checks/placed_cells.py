@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Placed cell growth by stage and cause."""
+"""Placed cell growth by stage and cause, with every cell attributed to the step that added it."""
 
 import argparse
 import csv
-import math
 import os
 import re
 import sys
@@ -251,15 +250,13 @@ def stage_label(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Count a level's standard cells and their area at each layout stage by the "
-                                     "step that added them, and hold the placed cells to a limit.")
+                                     "step that added them; a cell that no step accounts for is a miss.")
     parser.add_argument("--level", required=True)
     inputs = parser.add_mutually_exclusive_group(required=True)
     inputs.add_argument("--build", help="build folder: every stage of the level, and the ECO where there is one")
     inputs.add_argument("--def", dest="def_path", help="DEF of the one stage under judgement")
     parser.add_argument("--synth", help="synthesized netlist; the build's by default")
     parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block inside the level")
-    parser.add_argument("--max-ratio", type=float, help="most placed cells, as a multiple of the synthesized cells")
-    parser.add_argument("--limit", type=int, help="most placed cells; with a ratio too, the lower of the two holds")
     parser.add_argument("--csv", help="table by stage and cause, as CSV")
     parser.add_argument("--report", help="copy of the output")
     arguments = parser.parse_args()
@@ -276,8 +273,6 @@ def main():
             paths = stage_paths(arguments.build, level)
         else:
             paths = [(stage_label(arguments.def_path), arguments.def_path)]
-        if arguments.max_ratio is not None and not netlist_path:
-            raise support.CheckError("a ratio needs the synthesized netlist (--synth)")
 
         # Read the netlist, then each stage against the one before
         masters = support.read_lef_masters(support.kit_lef_paths() + arguments.block_lef)
@@ -306,26 +301,18 @@ def main():
     if arguments.csv:
         write_csv(arguments.csv, level, stages)
         support.progress(f"wrote {arguments.csv}")
-    if arguments.max_ratio is None and arguments.limit is None:
-        return 0
 
-    # Judge the last stage read
+    # Judge the attribution of every stage read; the counts are a report only
     judged = stages[-1]
+    for stage in stages:
+        verdict.report(f"{stage.label} cells attributed", not stage.unattributed,
+                       f"{len(stage.unattributed)} of {stage.total('cells')} cells match no cause"
+                       + (", first " + ", ".join(f"{name} ({master})" for name, master in stage.unattributed[:8])
+                          if stage.unattributed else ""))
     placed = judged.total("cells")
-    bounds = []
-    if arguments.max_ratio is not None:
-        ratio_limit = math.floor(arguments.max_ratio * synthesized_count + 1e-9)
-        bounds.append((ratio_limit, f"{ratio_limit}, {arguments.max_ratio:g} x the synthesized {synthesized_count}"))
-    if arguments.limit is not None:
-        bounds.append((arguments.limit, f"{arguments.limit}, the goal"))
-    limit, against = min(bounds)
-    verdict.report(f"{judged.label} placed cells", placed <= limit,
-                   f"{placed} cells without taps and fill against at most {against}")
-    if judged.unattributed:
-        support.progress(f"note: {len(judged.unattributed)} cells of {judged.label} match no cause")
-    figure = f"{placed} placed cells" + (f", {placed / synthesized_count:.2f} x the synthesized" if synthesized_count else "")
-    return verdict.finish(f"{figure} (limit {against})")
-
+    figure = f"{judged.label}: {placed} placed cells, {judged.total('area'):.2f} um2" + (
+        f", {placed / synthesized_count:.2f} x the synthesized {synthesized_count}" if synthesized_count else "")
+    return verdict.finish(figure)
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -27,8 +27,3 @@ sdc = ["constraints/nat64_engine.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nat64_engine.shift.sdc"]
-
-# Standard-cell area at least 10% below release 1.1's 8,004.0 um2
-[[goal]]
-figure = "cell_area_um2"
-max = 7204

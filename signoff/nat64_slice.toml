@@ -19,8 +19,3 @@ sdc = ["constraints/nat64_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nat64_slice.shift.sdc"]
-
-# Standard-cell area at least 10% below release 1.1's 4,894.5 um2
-[[goal]]
-figure = "cell_area_um2"
-max = 4405

@@ -1,4 +1,4 @@
-# Five synthesized cells grown to twelve placed cells, far over 1.4 times, written by hand
+# Every cell of the synthesized netlist and of each repair step, and one cell, late_fix1, whose name no step gives, written by hand
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -22,7 +22,7 @@ COMPONENTS 16 ;
     - input1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 540 810 ) FS ;
     - output2 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1080 810 ) FS ;
     - clkbuf_0_clk BUFx4_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1620 810 ) FS ;
-    - spare_cell INVx1_ASAP7_75t_R + PLACED ( 2160 810 ) FS ;
+    - late_fix1 INVx1_ASAP7_75t_R + PLACED ( 2160 810 ) FS ;
     - FILLER_0_10 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 3780 270 ) FS ;
     - FILLER_1_10 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 3780 540 ) N ;
 END COMPONENTS
