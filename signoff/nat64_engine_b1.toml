@@ -1,0 +1,26 @@
+# Engine top level sign-off, revision B1
+include = ["signoff/nat64_engine.limits.toml", "signoff/nat64_engine.bumps.toml", "signoff/nat64_engine.common.toml"]
+design = "signoff/designs/nat64_engine_b1.json"
+
+[files]
+synth = "build/nat64_engine/synth_b1/nat64_engine.v"
+def = "build/nat64_engine/b1/nat64_engine.def"
+gds = "build/nat64_engine/b1/nat64_engine.gds"
+
+# Hardened slice at B0, judged by its B0 run
+[[macro]]
+name = "nat64_slice"
+lef = "build/nat64_slice/views_b0/nat64_slice.lef"
+gds = "build/nat64_slice/eco/nat64_slice.gds"
+lib = { slow = "build/nat64_slice/views_b0/nat64_slice_slow.lib", typical = "build/nat64_slice/views_b0/nat64_slice_typical.lib", fast = "build/nat64_slice/views_b0/nat64_slice_fast.lib" }
+model = ["rtl/slice/nat64_slice.sv"]
+report = "build/signoff/nat64_slice_b0/report.json"
+
+# Modes, with B0's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/nat64_engine.func.b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nat64_engine.shift.b0.sdc"]
