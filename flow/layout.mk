@@ -12,11 +12,11 @@ IMAGE_FOLDER ?= doc/images
 KIT := $(FLOW_HOME)/platforms/asap7
 
 # Scripts that each stage reads
-layout_common := flow/scripts/open.tcl flow/scripts/liberty.tcl flow/scripts/save.tcl
+layout_common := flow/scripts/open.tcl flow/scripts/liberty.tcl flow/scripts/save.tcl flow/scripts/spare_report.tcl
 floorplan_scripts = $(layout_common) flow/scripts/views.tcl flow/scripts/floorplan.tcl flow/scripts/scan_cells.tcl \
   flow/scripts/scan_swap.tcl flow/$(1)/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/frozen_pins.tsv)
 grid_scripts = $(layout_common) flow/scripts/grid.tcl flow/$(1)/views.tcl flow/$(1)/grid.tcl
-place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/unbuffer.tcl flow/scripts/timing.tcl \
+place_scripts = $(layout_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/unbuffer.tcl flow/scripts/spares.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl $(wildcard flow/$(1)/repeaters.tcl)
 groute_scripts = $(layout_common) flow/scripts/groute.tcl flow/scripts/channels.tcl flow/scripts/timing.tcl \
   flow/$(1)/views.tcl flow/$(1)/place.tcl flow/$(1)/groute.tcl
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $$(call $(2)_inputs,$(1)) $$(call $(2)_scripts,$(1)
 	LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) $$(LAYOUT_RUN) flow/scripts/$(2).tcl > $$(@D)/$(2).log 2>&1 \
 	  || { tail -n 30 $$(@D)/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
-	@grep -h -E "^(slice outline|age macro|top outline|top utilization|scan chain|channel|macro clocks|trunk|tap|clock|repair margins|routed repair|estimates|antenna|drc|overflow|wns|tns|hold)" $$(@D)/$(2).log || true
+	@grep -h -E "^(slice outline|age macro|top outline|top utilization|scan chain|channel|macro clocks|trunk|tap|clock|repair margins|routed repair|estimates|antenna|drc|overflow|wns|tns|hold|spares)" $$(@D)/$(2).log || true
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb
 	@test -f $$@ || { echo "layout: $$@ is missing"; exit 1; }
@@ -129,7 +129,7 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(call a0_parasitics,$(
 	  LAYOUT_ECO_PARASITICS=$(call a0_parasitics,$(1))/parasitics $$($(1)_eco_environment) \
 	  $$(LAYOUT_RUN) flow/scripts/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -n 30 $$(@D)/eco.log; exit 1; }; \
 	echo "layout: $(1) eco took $$$$(( $$$$(date +%s) - start )) s"
-	@grep -h -E "^(eco|round|antenna|drc|wns|hold)" $$(@D)/eco.log || true
+	@grep -h -E "^(eco|round|antenna|drc|wns|hold|spares)" $$(@D)/eco.log || true
 
 $(BUILD)/$(1)/eco/$(1).def: $(BUILD)/$(1)/eco/$(1).odb
 	@test -f $$@ || { echo "layout: $$@ is missing"; exit 1; }

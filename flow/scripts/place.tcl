@@ -59,6 +59,10 @@ foreach blockage [$block getBlockages] {
 foreach inst $interface_repeaters {
   $inst setPlacementStatus PLACED
 }
+
+# Put the spare cells on free sites, fixed, so that the legalizer moves the
+# placed cells off them
+source flow/scripts/spares.tcl
 detailed_placement
 check_placement -verbose
 
