@@ -18,6 +18,9 @@ KIT_MACROS = ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_256x256", "fake
 # Cells with no function, left out of every cell count
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
 
+# Spare cells and their tie cells, which the layout names spare_<group>_<kind>
+SPARE = re.compile(r"^spare_g\d{4}_[a-z0-9]+$")
+
 
 class CheckError(Exception):
     """A check that cannot run: a missing file, an unread line or a failed tool."""

@@ -65,10 +65,18 @@ def main():
         support.progress(f"{label:<10} {len(cells):>8} {percent(len(cells)):>9.2f}%" + (f"   first {cells[0]}" if cells else ""))
     support.progress(f"against {placed} placed cells of the start")
 
+    # The spares wait for a metal-only fix, so the ECO must leave every one
+    # where and as it stands; they count among the placed cells
+    spares = [cell for cell in start if support.SPARE.match(cell)]
+    touched = sorted({cell for cell in added + removed + resized + moved if support.SPARE.match(cell)})
+    support.progress(f"spares: {len(spares)} in the start, {len(touched)} added, removed, resized or moved")
+
     verdict.report("added cells", percent(len(added)) <= arguments.added_limit,
                    f"{len(added)} new, {percent(len(added)):.2f}% against at most {arguments.added_limit:g}%")
     verdict.report("moved cells", percent(len(moved)) <= arguments.moved_limit,
                    f"{len(moved)} moved, {percent(len(moved)):.2f}% against at most {arguments.moved_limit:g}%")
+    verdict.report("spares untouched", not touched,
+                   f"{len(touched)} of {len(spares)} changed" + (f", first {touched[0]}" if touched else ""))
     verdict.report("macros and blocks in place", not moved_fixed,
                    f"{len(moved_fixed)} moved" + (f", first {moved_fixed[0]}" if moved_fixed else ""))
     return verdict.finish(f"added {percent(len(added)):.2f}% (limit {arguments.added_limit:g}%), "

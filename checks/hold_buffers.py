@@ -12,14 +12,20 @@ DELAY_CELL = re.compile(r"^(BUF|HB|DLY)")
 
 
 def logic_cells(design, masters):
-    """Name, master and area of each logic cell, without macros, blocks and physical cells."""
+    """Name, master and area of each logic cell, without macros, blocks and physical cells,
+    and the spare cells apart."""
     cells = {}
+    spares = {}
     for name, component in design["components"].items():
         master = component["master"]
         if support.PHYSICAL_ONLY.match(master) or master in support.KIT_MACROS or support.is_block(masters, master):
             continue
-        cells[name] = (master, support.master_area(masters, master))
-    return cells
+        entry = (master, support.master_area(masters, master))
+        if support.SPARE.match(name):
+            spares[name] = entry
+        else:
+            cells[name] = entry
+    return cells, spares
 
 
 def main():
@@ -39,10 +45,10 @@ def main():
     try:
         masters = support.read_lef_masters(support.kit_lef_paths() + arguments.block_lef)
         support.progress(f"reading {arguments.def_path}")
-        cells = logic_cells(support.read_def(arguments.def_path), masters)
+        cells, spares = logic_cells(support.read_def(arguments.def_path), masters)
         if arguments.before:
             support.progress(f"reading {arguments.before} from before hold repair")
-            earlier = logic_cells(support.read_def(arguments.before), masters)
+            earlier, _ = logic_cells(support.read_def(arguments.before), masters)
             method = f"buffers new since {arguments.before}"
             hold = {cell: entry for cell, entry in cells.items() if cell not in earlier and DELAY_CELL.match(entry[0])}
         else:
@@ -55,6 +61,11 @@ def main():
     except (support.CheckError, OSError, ValueError, re.error) as error:
         return support.cannot_run(name, error)
 
+    # Spare delay cells wait for a later fix and hold no path, so they count
+    # neither as hold buffers nor in the cell area against which those count
+    spare_delay = [master for master, _ in spares.values() if DELAY_CELL.match(master)]
+    support.progress(f"left out: {len(spares)} spare cells, {len(spare_delay)} of them buffers and delay cells, "
+                     f"{sum(area for _, area in spares.values()):.2f} um2")
     total = sum(area for _, area in cells.values())
     hold_area = sum(area for _, area in hold.values())
     share = 100.0 * hold_area / total if total else 0.0

@@ -30,6 +30,7 @@ CAUSES = [
     ("port_buffer", "port buffers"),
     ("interface_repeater", "the top's own channel repeaters"),
     ("scan_inverter", "output inverters of the scan flop swap"),
+    ("spare", "spare cells and their tie cells, for metal-only fixes"),
     ("unattributed", "names that no rule knows"),
 ]
 
@@ -101,6 +102,8 @@ def read_stage(path, masters):
 
 
 def cause_of(name, master, synthesized):
+    if support.SPARE.match(name):
+        return "spare"
     if TIE_CELL.match(master):
         return "tie"
     if synthesized is not None and name in synthesized:

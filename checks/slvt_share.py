@@ -9,8 +9,9 @@ import check_support as support
 
 
 def count_flavors(design, masters, block_names):
-    """Count logic cells by threshold flavor, and the copies of each hardened block."""
+    """Count logic cells by threshold flavor, the spare cells apart, and the copies of each hardened block."""
     flavors = Counter()
+    spares = Counter()
     blocks = Counter()
     for name, component in design["components"].items():
         master = component["master"]
@@ -22,8 +23,11 @@ def count_flavors(design, masters, block_names):
         flavor = support.flavor(master)
         if flavor is None:
             raise support.CheckError(f"{design['path']}: {name} is a {master}, which is no kit cell, macro or block")
-        flavors[flavor] += 1
-    return flavors, blocks
+        if support.SPARE.match(name):
+            spares[flavor] += 1
+        else:
+            flavors[flavor] += 1
+    return flavors, spares, blocks
 
 
 def share_line(label, flavors):
@@ -51,15 +55,22 @@ def main():
         masters = support.read_lef_masters(support.kit_lef_paths())
         support.progress(f"reading {arguments.def_path}")
         design = support.read_def(arguments.def_path)
-        flavors, copies = count_flavors(design, masters, set(blocks))
+        flavors, spares, copies = count_flavors(design, masters, set(blocks))
         block_flavors = {}
+        block_spares = {}
         for block, path in blocks.items():
             support.progress(f"reading {path} for {copies[block]} copies of {block}")
             if copies[block] == 0:
                 raise support.CheckError(f"{arguments.def_path} holds no instance of {block}")
-            block_flavors[block], _ = count_flavors(support.read_def(path), masters, set())
+            block_flavors[block], block_spares[block], _ = count_flavors(support.read_def(path), masters, set())
     except (support.CheckError, OSError, ValueError) as error:
         return support.cannot_run(name, error)
+
+    # Spare cells stay out of the share, which they would only thin out,
+    # and must hold no SLVT cell
+    for label, counts in [(arguments.level, spares)] + [(f"{block} (one copy)", counts) for block, counts in block_spares.items()]:
+        support.progress(f"spares of {label}: {sum(counts.values())}, {counts['R']} RVT, {counts['L']} LVT, {counts['SL']} SLVT")
+        verdict.report(f"{label} spares", counts["SL"] == 0, f"{counts['SL']} of {sum(counts.values())} spare cells SLVT")
 
     support.progress(f"{'cells of':<24} {'all':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'share':>8}")
     total, share = share_line(arguments.level, flavors)
