@@ -12,5 +12,5 @@ set repeater_slack 100
 
 # Spare cells: groups at least this far apart along x plus y, found on
 # samples of the free rows this far apart
-set spare_pitch 40.0
+set spare_pitch 46.0
 set spare_sample 1.0

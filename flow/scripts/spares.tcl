@@ -184,13 +184,15 @@ foreach sample $samples {
   }
   set window [list [expr {$x - $pitch / 2}] [expr {$y - $pitch / 2}] [expr {$x + $pitch / 2}] [expr {$y + $pitch / 2}]]
 
-  # Place the group and tie its inputs low
+  # Place the group and tie its inputs low. The tie net takes the cell's
+  # name with a suffix, because an instance and a net of one name clash in
+  # the extracted parasitics, which then leave the net unannotated.
   set group [format "g%04d" $group_index]
   set tie [place_spare ${spare_prefix}${group}_tie $spare_tie_master $window $x $y]
   if {$tie eq ""} {
     continue
   }
-  set tie_net [odb::dbNet_create $block ${spare_prefix}${group}_tie]
+  set tie_net [odb::dbNet_create $block ${spare_prefix}${group}_tie_net]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $tie_net
