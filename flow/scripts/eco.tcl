@@ -499,7 +499,7 @@ set hold_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]] || [string match spare_g* [$inst getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($database_units) ** 2}]

@@ -2,48 +2,54 @@
 
 # Record each spare as placed, tied and untouchable, compare the record
 # with the place stage's, and count the spares by master. A stage that
-# changed a spare stops here.
-set spare_records {}
-set spare_masters [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^spare_g[0-9]+_} $name]} {
-    continue
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      lappend nets [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+# changed a spare stops here. The work stays inside a proc, so that none
+# of its names overwrites a variable of the stage that sources it.
+proc report_spares {} {
+  global block stage stage_folder build_folder
+  set records {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_g[0-9]+_} $name]} {
+      continue
     }
-  }
-  set master [[$inst getMaster] getName]
-  lappend spare_records [join [list $name $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
-    [$inst isDoNotTouch] [join [lsort $nets] ,]] "\t"]
-  dict incr spare_masters $master
-}
-set spare_records [lsort $spare_records]
-set spare_file [open [file join $stage_folder spares.tsv] w]
-puts $spare_file [join $spare_records "\n"]
-close $spare_file
-
-if {[llength $spare_records] > 0} {
-  set counts [lmap master [lsort [dict keys $spare_masters]] {format "%s %d" $master [dict get $spare_masters $master]}]
-  puts "spares: [llength $spare_records] cells by master: [join $counts {, }]"
-  set placed_file [file join $build_folder place spares.tsv]
-  if {$stage ne "place"} {
-    set handle [open $placed_file]
-    set placed_records [split [string trimright [read $handle] "\n"] "\n"]
-    close $handle
-    set changed {}
-    foreach record $spare_records {
-      if {[lsearch -exact -sorted $placed_records $record] < 0} {
-        lappend changed [lindex [split $record "\t"] 0]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend nets [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
       }
     }
-    if {[llength $changed] > 0 || [llength $placed_records] != [llength $spare_records]} {
-      error "spares: $stage has [llength $spare_records] spares of [llength $placed_records] and changed [llength $changed] since place, first [lrange $changed 0 4]"
-    }
-    puts "spares: all [llength $spare_records] unchanged since place"
+    set master [[$inst getMaster] getName]
+    lappend records [join [list $name $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+      [$inst isDoNotTouch] [join [lsort $nets] ,]] "\t"]
+    dict incr masters $master
   }
+  set records [lsort $records]
+  set handle [open [file join $stage_folder spares.tsv] w]
+  puts $handle [join $records "\n"]
+  close $handle
+  if {[llength $records] == 0} {
+    return
+  }
+
+  set counts [lmap master [lsort [dict keys $masters]] {format "%s %d" $master [dict get $masters $master]}]
+  puts "spares: [llength $records] cells by master: [join $counts {, }]"
+  if {$stage eq "place"} {
+    return
+  }
+  set handle [open [file join $build_folder place spares.tsv]]
+  set placed [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set changed {}
+  foreach record $records {
+    if {[lsearch -exact -sorted $placed $record] < 0} {
+      lappend changed [lindex [split $record "\t"] 0]
+    }
+  }
+  if {[llength $changed] > 0 || [llength $placed] != [llength $records]} {
+    error "spares: $stage has [llength $records] spares of [llength $placed] and changed [llength $changed] since place, first [lrange $changed 0 4]"
+  }
+  puts "spares: all [llength $records] unchanged since place"
 }
+report_spares
