@@ -476,10 +476,11 @@ connect both revisions the same way.
      - ``build/<level>/eco``
    * - Cells added, at most
      - none
-     - 599 in a slice, 1,025 at the top (2% of release 1.2's A0 cells)
+     - 605 in a slice, 1,042 at the top (2% of the A0 cells with their
+       spares, ``runs/spares_1``)
    * - Cells moved, at most
      - none
-     - 899 in a slice, 1,538 at the top (3%)
+     - 908 in a slice, 1,563 at the top (3%)
 
 Timed under the B0 constraints, the A0 layouts miss hold at FF on 5
 endpoints in the slice and 42 at the top, nearly all scan links

@@ -31,13 +31,13 @@ sdc = ["constraints/nat64_engine.shift.b0.sdc"]
 start = "build/nat64_engine/final/nat64_engine.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
-# The ECO's budget against the 51,287 cells placed in the release 1.2 A0
-# database (taps, fill, decap, macros and slices not counted): 2% added is
-# 1,025 cells and 3% moved is 1,538
+# The ECO's budget against the 52,125 cells placed in the A0 database with
+# its 688 spare cells (taps, fill, decap, macros and slices not counted):
+# 2% added is 1,042 cells and 3% moved is 1,563
 [[goal]]
 figure = "cells_added"
-max = 1025
+max = 1042
 
 [[goal]]
 figure = "cells_moved"
-max = 1538
+max = 1563

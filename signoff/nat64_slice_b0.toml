@@ -22,13 +22,13 @@ sdc = ["constraints/nat64_slice.shift.b0.sdc"]
 start = "build/nat64_slice/final/nat64_slice.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
-# The ECO's budget against the 29,998 cells placed in the release 1.2 A0
-# database (taps, fill, decap and macros not counted): 2% added is 599 cells
-# and 3% moved is 899
+# The ECO's budget against the 30,291 cells placed in the A0 database with
+# its 416 spare cells (taps, fill, decap and macros not counted): 2% added
+# is 605 cells and 3% moved is 908
 [[goal]]
 figure = "cells_added"
-max = 599
+max = 605
 
 [[goal]]
 figure = "cells_moved"
-max = 899
+max = 908
