@@ -278,7 +278,8 @@ $(check_case_views)/nat64_engine.lef: $(BUILD)/nat64_engine/views/nat64_engine.l
 placed_cells_cut := $(BUILD)/nat64_slice/$(CHECK_FOLDER)/cases/placed_cells/cut_short.def
 
 # Run each check on its bad input in tests/cases, where it must report a
-# miss (exit 1) rather than pass or fail to run (exit 2). The clock tree and
+# miss (exit 1) rather than pass or fail to run (exit 2). The second ECO
+# case moves a spare alone, within both budgets. The clock tree and
 # flat timing cases need a stage with a clock tree. A DEF cut short must stop
 # the placed cell check as unreadable (exit 2).
 own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_views)/nat64_engine_fast.lib \
@@ -323,6 +324,8 @@ own-check-cases: check-views-nat64_slice check-views-nat64_engine $(check_case_v
 	else echo "case placed-cells-cut-short: no components to cut in $(nat64_slice_CHECK_DEF)"; missed="$$missed placed-cells-cut-short"; fi; \
 	expect_failure eco-changes $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/start.def \
 	  --end $(check_cases)/eco_changes/end.def $(eco_limits); \
+	expect_failure eco-changes-spare $(PYTHON) checks/eco_changes.py --level case --start $(check_cases)/eco_changes/spare_start.def \
+	  --end $(check_cases)/eco_changes/spare_end.def $(eco_limits); \
 	expect_failure timing-views env CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py $(check_engine_timing) \
 	  --views $(BUILD)/nat64_engine/views --view-file $(BUILD)/nat64_engine/views/nat64_engine_slow.lib \
 	  --mode func=constraints/nat64_engine.func.sdc --corners FF --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/cases/timing_views_slow_as_fast; \
