@@ -514,6 +514,146 @@ cells (slice 29,373, top 42,500) or a standard-cell area 10% below
 release 1.1 (slice 4,405 um2, top 7,204 um2). Both stand in
 ``signoff/pending`` with their figures and limits.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after B0 can be
+made in the metal layers alone. Such a fix adds a few gates to a few tens
+of gates beside a register group: a changed enable or select, a term
+added to a decode, a counter bit gated, or a flag inverted. Its new paths
+are short and may miss hold at FF, which a metal-only fix can mend only
+with delay cells that already stand nearby. Revision B1 of the top, for
+example, builds a fix of 12 to 40 gates beside the register unit
+``u_engine_registers``. The spares are laid out for any register group,
+not for that fix.
+
+Mix
+~~~
+
+The spares stand in groups, each with one cell of every kind below and a
+tie cell. The logic kinds are LVT, which is free under the specification
+and leaks little while the spares are idle. The delay cells are RVT, for
+the longest delay per cell. No kind is a flop. A spare flop would hang a
+dont_touch clock pin on the tree, which stops the tree builder, and would
+have to be kept out of the scan chains, so a fix that needs a register
+takes one of the design's own behind a spare mux. ASAP7 has no 2-input mux cell, and the ``ao22`` cell
+stands in for one, with the group's inverter driving the complement of
+the select.
+
+.. list-table:: One spare group (load within 90 ps of output slew at SS, 20 ps input slew)
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Area (um2)
+     - Load within 90 ps
+   * - ``inv``
+     - ``INVx6_ASAP7_75t_L``
+     - 0.117
+     - 44 fF
+   * - ``buf``
+     - ``BUFx8_ASAP7_75t_L``
+     - 0.175
+     - 55 fF
+   * - ``nand2``, ``nor2``
+     - ``NAND2x2``, ``NOR2x2`` (LVT)
+     - 0.146 each
+     - 14 and 15 fF
+   * - ``and2``, ``or2``
+     - ``AND2x4``, ``OR2x4`` (LVT)
+     - 0.146, 0.117
+     - 29 fF
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 0.160 each
+     - 15 fF
+   * - ``ao22`` (mux)
+     - ``AO22x2_ASAP7_75t_L``
+     - 0.146
+     - 15 fF
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 0.117 each
+     - 7 fF
+   * - ``hb1`` to ``hb4``
+     - ``HB1xp67`` to ``HB4xp67`` (RVT)
+     - 0.058 to 0.102
+     - 41 to 91 ps of delay at SS, 20 to 45 ps at FF
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.044
+     - holds every input of the group low
+
+A wire on M2 to M4 adds about 0.18 fF/um, so the buffer drives about
+280 um within the B0 slew limit and the inverter about 220 um, while the
+gates drive local nets of up to about 70 um. A fix that reaches a few
+hundred microns drives its long net through the group's buffer or
+inverter. A group takes 1.910 um2 and leaks 12.8 nW at TT (the Liberty
+average over input states).
+
+Pattern and count
+~~~~~~~~~~~~~~~~~
+
+The groups are spread over the free rows of each level, never over a
+macro, a slice or a halo. A group stands wherever no other group lies
+within one pitch, measured along x plus y as the wires run. In open rows
+that gives a staggered lattice in which every site lies within about half
+a pitch of a group, and each channel narrower than the pitch gets a group
+every pitch along it. The pitch is set for about 1% of each level's
+standard-cell area in release 1.2.
+
+.. list-table:: Spare groups by level (place stage, runs/spares_1)
+   :header-rows: 1
+
+   * - Level
+     - Free rows
+     - Pitch
+     - Groups
+     - Area
+     - Share of release 1.2 cell area
+     - Leakage at TT
+   * - ``nat64_slice``
+     - 6,153 um2
+     - 30 um
+     - 26
+     - 49.7 um2
+     - 1.07% of 4,624.1 um2
+     - 0.33 uW
+   * - ``nat64_engine``
+     - 25,778 um2
+     - 46 um
+     - 43
+     - 82.1 um2
+     - 1.05% of 7,853.7 um2
+     - 0.55 uW
+
+Each master therefore appears 26 times in a slice and 43 times at the
+top. In the A0 layouts every register lies within 29 um of a group in a
+slice and within 32 um at the top, measured along x plus y. Within 60 um
+of the middle of ``u_engine_registers`` the top has 7 groups, which is 63
+gates, 14 inverters and buffers and 28 delay cells, enough for a fix of 40
+gates that needs up to seven of any one kind. A gate 60 um from its load
+adds about 11 fF, within what the gates of the table drive.
+
+Placement
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` puts the groups in after global placement,
+before legalization, with the pitch of ``flow/<level>/place.tcl``. It finds
+the free sites by query (rows less fixed cells, macros and hard
+blockages), places each cell fixed on the free site nearest its group's
+point, and the legalizer then moves the placed cells off them. Every spare
+is named ``spare_<group>_<kind>`` with a four-digit group index (for
+example ``spare_g0014_nand2``). The tie cell of a group is
+``spare_<group>_tie``, and its net ``spare_<group>_tie_net`` ties every
+input of the group. The net cannot take the cell's own name, since the
+sign-off extraction then takes the net's nodes for the cell's pins and
+leaves the net unannotated. Outputs have no net. Spares and tie nets are marked
+dont_touch, so no repair of A0 or B0 uses, sizes, moves or removes them,
+and every stage stops if a spare differs from the place stage's record
+(``spares.tsv`` in each stage folder). A fix takes a spare by moving its
+inputs from the tie net to the fix's nets and giving its output a net.
+
 Verification
 ------------
 

@@ -675,6 +675,42 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 7,853.8
+   * - :doc:`spares_1`
+     - nat64_slice
+     - final, with spares, sign-off timing (setup +19.8)
+     - 0.0
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 4,697.1
+   * - :doc:`spares_1`
+     - nat64_slice
+     - B0 ECO (no change), B0 constraints (setup +19.8)
+     - 0.0
+     - 0.0
+     - 4.5
+     - 0
+     - 0
+     - 4,697.1
+   * - :doc:`spares_1`
+     - nat64_engine
+     - final, with spares, sign-off timing (setup +8.3)
+     - 0.0
+     - 0.0
+     - 8.1
+     - 0
+     - 0
+     - 7,977.6
+   * - :doc:`spares_1`
+     - nat64_engine
+     - B0 ECO, B0 constraints (setup +8.3)
+     - 0.0
+     - 0.0
+     - 5.0
+     - 0
+     - 0
+     - 7,977.7
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
@@ -769,6 +805,11 @@ its record.
      - A0 OPEN on the listed area goals (FAIL with ``--release``), B0
        PASS on both levels with ``--release``; own checks but the listed
        ones; release 1.2, not signed off
+   * - :doc:`spares_1`
+     - both levels, A0 and B0
+     - timing, layout and logic only: 19 and 20 passed, the slice's B0
+       FAIL on the frozen check of an unchanged database (then listed);
+       own checks but the listed one; spare cells in both levels
 
 Studies and probes
 ------------------
