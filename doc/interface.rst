@@ -597,9 +597,31 @@ Counters:
      - ``BINDINGS_EXPIRED``
      - bindings removed by aging
 
-A counter write that meets an event in the same cycle clears the counter and
-loses that event. A read returns the value at some cycle between the start
-and the end of the access.
+A write that clears a counter in a core cycle with no event of that counter
+leaves 0. What a clearing write leaves when it meets an event in the same
+cycle depends on the revision. In revisions A0 and B0 it clears the counter
+and loses that event. From revision B1 on, the counter keeps that cycle's
+step, so no event is lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events of the counter in the cycle of the clearing write
+     - A0 and B0
+     - B1
+   * - None
+     - 0
+     - 0
+   * - One event of counters 0 to 8
+     - 0
+     - 1
+   * - *n* bindings removed by aging (``BINDINGS_EXPIRED``, *n* from 1 to 4,
+       one a slice at most)
+     - 0
+     - *n*
+
+A read returns the value at some cycle between the start and the end of the
+access.
 
 AHB-Lite slave
 --------------
@@ -654,8 +676,9 @@ Accesses complete in order, one at a time.
 
 Two accesses to one register take effect in bus order. A beat taken in the
 core cycle in which a ``CTRL`` write takes effect is handled as before the
-write. A counter access and a counted event in one core cycle are ordered
-with the event first.
+write. A counter read and a counted event in one core cycle are ordered
+with the event first. So is a counter write in A0 and B0, while from B1 on
+the write comes first (see *Registers*).
 
 Test ports
 ----------
@@ -736,6 +759,10 @@ Requests that meet on one resource
    * - One register
      - Two accesses
      - In bus order.
+   * - One counter
+     - A clearing write and a counted event in the same core cycle
+     - In A0 and B0 the counter is cleared and the event is lost. From B1
+       on the counter holds the cycle's step (see *Registers*).
 
 Partition ports
 ---------------
