@@ -18,6 +18,7 @@ export SDC_HELPER ?= $(SIGNOFF_HOME)/sdc.tcl
 include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state dispatch-runs signoff model views clean ci \
   early-nat64_slice early-nat64_engine ci-design placed-checks
