@@ -235,7 +235,7 @@ $(call handoff_engine_views,b0): $(HANDOFF)/b0/nat64_engine/%: $(BUILD)/nat64_en
 	cp $< $@
 
 # Continuous integration
-ci: ci-design place equivalence early placed-checks check-floorplan
+ci: ci-design ci-b1 place equivalence early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
 # Both levels' functional checks, coverage and mutant draws, side by side
