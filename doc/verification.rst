@@ -969,6 +969,115 @@ pass, and the longest runs are:
 With its limit set to 10 in a scratch copy, the assertion fails in the aging
 run.
 
+Revision B1 counter clears
+--------------------------
+
+Revision B1 changes what a counter clear leaves when it meets an event of
+the same core cycle (:doc:`interface`, *Registers*). The RTL change is
+``eco/b1/rtl.patch``, and the tests come as ``eco/b1/tb.patch`` and
+``eco/b1/model.patch``. ``make b1-source`` applies all three to a copy of
+the sources in ``build/b1/source``, and ``make b1-b0-rtl`` applies the bench
+and model patches alone to a second copy, ``build/b1/b0_rtl``, which keeps
+the B0 RTL.
+
+The cycle in which a counter write takes effect is not visible at the
+ports, since the write crosses from the fabric clock. A B0 clear and a B1
+clear one cycle later leave the same count, so no stimulus at the ports can
+tell the two rules apart. The tests therefore place the event themselves.
+``tb/nat64_clear_probe_tb.sv``, which the bench patch adds, wraps
+``nat64_engine_tb``, watches the access
+port of ``u_engine_registers`` and, in the middle of the clearing write's
+cycle, sets the register that carries the counter's event (``rx_event`` of
+the engine, the egress event registers of ``u_header_rebuild``,
+``binding_made`` of ``u_reverse_map`` and the four expiry bits). The next
+edge loads that register again, so the event lasts exactly one cycle. The
+probe also records, for every counter clear, the step that the counter's
+event input brought in that cycle, and each test fails unless that record is
+the intended step. A test cannot pass with its event a cycle early or late.
+The scoreboard adds each placed event to its counts, so the closing check of
+all ten counters still holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=clear_same_cycle``
+     - After 300 cycles of traffic, two clears of each of counters 0 to 8,
+       each with an event in its cycle. The counter must read 1 after each.
+   * - ``+test=clear_expired_one``
+     - Four clears of ``BINDINGS_EXPIRED``, each after a count of 4 and with
+       one expiry in its cycle, from slice 0, 1, 2 and 3 in turn. The counter
+       must read 1.
+   * - ``+test=clear_expired_four``
+     - Two clears of ``BINDINGS_EXPIRED``, each after a count of 2 and with
+       an expiry of every slice in its cycle. The counter must read 4.
+   * - ``+test=clear_no_event``
+     - A clear of each of the ten counters, with one event placed a few
+       cycles before it and none in its cycle. The counter must read 0. This
+       catches a clear that loads the step whatever the event.
+
+The probe reaches inside the design, which the sign-off command does not
+allow its bench, and the design's bench list already holds the twelve runs
+that the command allows. ``signoff/designs/nat64_engine_b1.json`` therefore
+names the B1 copies with the twelve runs of A0 and B0, and the clear tests
+run in ``make b1-bench-cases``. A trial description with the probe as the
+bench's top and all sixteen runs failed the command's design check on both
+counts (``bench/runs`` counted 16 runs against at most 12, and
+``bench/inside`` found 24 places).
+
+``make b1-bench-cases`` builds the bench with the probe on both copies in
+Verilator and runs the four tests on each. It fails unless the three
+same-cycle tests fail on the B0 RTL, on the counter's value, and all four
+pass on the B1 RTL. A run that ends with no verdict, or whose probe record
+shows the event outside the clearing cycle, fails the target too. The run
+of commit ``5bfb014`` (about 65 s, with 4 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - B0 RTL
+     - B1 RTL
+   * - ``clear_same_cycle``
+     - fail, every clear left 0 (the run stops at 20 errors)
+     - pass
+   * - ``clear_expired_one``
+     - fail, each of the 4 clears left 0
+     - pass
+   * - ``clear_expired_four``
+     - fail, each of the 2 clears left 0
+     - pass
+   * - ``clear_no_event``
+     - pass
+     - pass
+
+The target was seen to fail on two bad inputs in scratch copies. With the
+B1 RTL changed to load the step at every clear, ``clear_no_event`` failed
+on it (counter 0 read 1 after a clear that met no event), and with the
+probe placing the event one cycle after the clear, the three same-cycle
+tests were reported as not run to a verdict on the B1 RTL.
+
+The register unit bench (``tb/unit/registers``) expects the B1 rule after
+the patch: one event in the access cycle leaves 1, three expiries leave 3,
+one expiry of each slice leaves 1, four leave 4, and a clear with no event
+leaves 0. ``make b1-unit-registers`` runs it on the B1 copy, where all 18
+runs pass. On the B0 copy the nine runs of ``tb_engine_registers`` fail, as
+they should. ``make b1-model`` runs the model's tests on the B1 copy, where
+the new counter tests and the 28 others pass.
+
+On the B1 copy, ``signoff run signoff/nat64_engine_b1.toml --only
+lock,design,bench`` passed design (14 of 14 items) and bench (16 of 16) in
+48 s, with no shared lock to compare. ``--only coverage`` passed with
+99.4% of lines (1,702 of 1,712) and 99.1% of branches (639 of 645). Both
+arms of the new clear branch count as covered by the twelve runs, where
+clears meet traffic by chance, and no line of ``engine_registers.sv`` is
+left uncovered. ``--only mutants`` passed with 27 of 30 mutants caught over
+all modules (90%) and 14 of 20 in control logic (70%, the bar), in 754 s.
+No mutant of that draw fell on the new clear branch, so the sign-off
+command's mutants do not test the B1 rule. The clear tests of ``make
+b1-bench-cases`` do (:doc:`../runs/b1_function_1`).
+
 Running
 -------
 

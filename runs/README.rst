@@ -841,3 +841,8 @@ sign-off verdict of their own.
      - the engine's abstract and timing views of both revisions against
        the routed layouts: every pin shape as routed, every view within
        0.84 ps of static timing; the views' delays come without derate
+   * - :doc:`b1_function_1`
+     - nat64_engine
+     - revision B1's counter clear tests, which fail on the B0 RTL as they
+       should and pass on B1, and B1's bench, coverage and mutants in
+       sign-off
