@@ -53,3 +53,8 @@ b1-bench: $(B1_SOURCE)/applied
 # them for A0 and B0
 ci-b1: b1-bench-cases b1-unit-registers b1-model
 	$(SIGNOFF) run signoff/nat64_engine_b1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/nat64_engine/signoff/b1_ci -j $(THREADS)
+
+# The register unit bench on the B1 copy in four states, outside CI
+.PHONY: b1-unit-four-state
+b1-unit-four-state: $(B1_SOURCE)/applied
+	FOUR_STATE_SIMULATE='$(UNIT_FOUR_STATE_SIMULATE)' $(B1_SOURCE)/tb/unit/registers/run.sh --four-state
