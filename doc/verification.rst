@@ -1078,6 +1078,12 @@ No mutant of that draw fell on the new clear branch, so the sign-off
 command's mutants do not test the B1 rule. The clear tests of ``make
 b1-bench-cases`` do (:doc:`../runs/b1_function_1`).
 
+CI runs ``make ci-b1``: the copies, the clear tests on both RTLs, the
+register unit bench and the model's tests on the B1 copy, and the lock,
+design, bench, coverage and mutant checks of ``signoff/nat64_engine_b1.toml``.
+It took 852 s of one job slot in a CI run of 1,131 s, 832 s of it for the
+sign-off run with its mutants.
+
 Running
 -------
 

@@ -85,6 +85,11 @@ Register unit bench and model
      - not run
      - 30 pass
 
+In four states, ``make b1-unit-four-state`` ran the register unit bench on
+the B1 copy, where all 18 runs pass in 5 s. On the B0 copy with seed 1,
+``tb_engine_registers`` fails on the same reads as in Verilator (counter 0
+read 0 where 1 was due).
+
 Sign-off
 --------
 
@@ -129,3 +134,33 @@ tests added failed the design check:
 
 The clear tests therefore stay out of the sign-off bench and run in
 ``make b1-bench-cases``.
+
+Continuous integration
+----------------------
+
+``make -j 2 ci THREADS=4`` at commit ``8c3544b`` passed in 1,131 s
+(18.9 min), with the copies and both clear benches already built. The B1
+step took one of the two job slots from 19:57:32 to 20:11:44 (852 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the B1 step
+     - Time
+   * - clear cases on both RTLs, with the benches built before (a clean
+       build adds about 50 s)
+     - 7 s
+   * - register unit bench and model tests
+     - 20 s
+   * - sign-off's lock, design, bench and coverage
+     - 121 s
+   * - sign-off's mutants, beside the other checks
+     - 832 s
+
+The A0 engine's functional checks held the other slot for 870 s, and the
+slice's layout, equivalence and early checks followed in 260 s once a slot
+was free. Without the B1 step the layout would have followed the slice's
+own checks in the second slot, so the B1 step lengthened this CI run by
+about 4 minutes, nearly all of it for its mutants. Release 1.2's CI run
+took 661 s with six threads a tool, and was not repeated here.
+
