@@ -44,6 +44,12 @@ What the model covers
      - The whole engine for packets taken one at a time: classification,
        table, translation, identification count and the ten event counters.
 
+Revision B1's model patch (``eco/b1/model.patch``) adds ``Engine.clear``,
+which clears a counter as a register write does and keeps the step of the
+events in the write's own cycle (1, or 1 to 4 expiries), with tests of its
+own in ``test_model.py``. ``make b1-model`` runs the tests on the patched
+copy.
+
 Index allocation order is free in the specification. ``BindingTable`` takes
 the lowest free index unless you pass the index that the engine chose, so a
 testbench can follow the engine's choice and check everything else. You can
