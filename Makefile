@@ -18,6 +18,7 @@ export SDC_HELPER ?= $(SIGNOFF_HOME)/sdc.tcl
 include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state dispatch-runs signoff model views clean ci \
   early-nat64_slice early-nat64_engine ci-design placed-checks
@@ -234,7 +235,7 @@ $(call handoff_engine_views,b0): $(HANDOFF)/b0/nat64_engine/%: $(BUILD)/nat64_en
 	cp $< $@
 
 # Continuous integration
-ci: ci-design place equivalence early placed-checks check-floorplan
+ci: ci-design ci-b1 place equivalence early placed-checks check-floorplan
 	@echo "ci: every step passed"
 
 # Both levels' functional checks, coverage and mutant draws, side by side
