@@ -49,10 +49,10 @@ b1-bench: $(B1_SOURCE)/applied
 	$(SIGNOFF) run signoff/nat64_engine_b1.toml --only lock,design,bench --out $(BUILD)/nat64_engine/signoff/b1_bench -j $(THREADS)
 
 # Continuous integration of B1: the clear cases, the unit bench and the
-# model's tests, then the functional checks of sign-off as ci-design runs
-# them for A0 and B0
+# model's tests, then sign-off's bench and coverage. B1's mutant draw takes
+# 14 minutes and runs in make signoff, to keep CI near its 20 minutes.
 ci-b1: b1-bench-cases b1-unit-registers b1-model
-	$(SIGNOFF) run signoff/nat64_engine_b1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/nat64_engine/signoff/b1_ci -j $(THREADS)
+	$(SIGNOFF) run signoff/nat64_engine_b1.toml --only lock,design,bench,coverage --out $(BUILD)/nat64_engine/signoff/b1_ci -j $(THREADS)
 
 # The register unit bench on the B1 copy in four states, outside CI
 .PHONY: b1-unit-four-state
