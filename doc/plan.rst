@@ -509,10 +509,14 @@ Each remaining cause is needed:
   drive are the same in every run, and the interface repeaters carry the
   top's buses along their channels.
 
-Neither level meets the release 1.2 goals of 1.4 times its synthesized
-cells (slice 29,373, top 42,500) or a standard-cell area 10% below
-release 1.1 (slice 4,405 um2, top 7,204 um2). Both stand in
-``signoff/pending`` with their figures and limits.
+Release 1.2 aimed at 1.4 times the synthesized cells (slice 29,373, top
+42,500), a standard-cell area 10% below release 1.1 (slice 4,405 um2, top
+7,204 um2) and no more standard-cell power than release 1.1. These were
+aims of the recovery, not targets of the specification, and neither level
+reaches the first two: the slice misses them by 2% and 5%, the top by 21%
+and 9%, for the causes above. They are recorded as missed and do not bar
+the sign-off. ``checks/placed_cells.py`` still gives the cells and area of
+every stage by cause, and fails only on a cell that no step accounts for.
 
 Spare cells
 -----------

@@ -149,4 +149,6 @@ flops, 641 um2 of slew and load buffers to B0's 90 ps limit and 284 um2 of
 everything else; the goal of 4,405 um2 leaves 706 um2 for all repair, tree
 and port cells. The top's goal of 42,500 cells lies 8,787 under the taken
 flow, as many as all its hold cells and 37% of its slew buffers together.
-Both area goals and both cell goals stay listed in ``signoff/pending``.
+Both area goals and both cell goals stayed listed in ``signoff/pending``
+until release 1.2's sign-off took them out of the bars as missed aims of
+the recovery (``runs/release_7``).
