@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
 
-.PHONY: all synth place early check-floorplan equivalence bench unit-tests unit-four-state dispatch-runs signoff model views clean ci \
+.PHONY: all synth synth-b1 place early check-floorplan equivalence bench unit-tests unit-four-state dispatch-runs signoff model views clean ci \
   early-nat64_slice early-nat64_engine ci-design placed-checks
 
 all: synth
@@ -61,6 +61,15 @@ $(BUILD)/nat64_slice/synth/nat64_slice.v: $(nat64_slice_FILES) constraints/nat64
 
 $(BUILD)/nat64_engine/synth/nat64_engine.v: $(nat64_engine_FILES) constraints/nat64_engine.func.sdc tools/synth.tcl $(nat64_engine_BLOCK_VIEWS)
 	$(call synthesize,nat64_engine,$(nat64_engine_FILES),constraints/nat64_engine.func.sdc,$(nat64_engine_MACROS),nat64_slice,$(nat64_engine_BLOCK_VIEWS),$(nat64_engine_REPORT))
+
+# Revision B1 of the top, from the patched copy of the RTL that make
+# b1-source writes under B1_SOURCE, synthesized as the A0 RTL is
+B1_SOURCE ?= $(BUILD)/b1/source
+nat64_engine_b1_FILES := $(addprefix $(B1_SOURCE)/,$(nat64_engine_FILES))
+synth-b1: $(BUILD)/nat64_engine/synth_b1/nat64_engine.v
+
+$(BUILD)/nat64_engine/synth_b1/nat64_engine.v: $(nat64_engine_b1_FILES) constraints/nat64_engine.func.sdc tools/synth.tcl $(nat64_engine_BLOCK_VIEWS)
+	$(call synthesize,nat64_engine,$(nat64_engine_b1_FILES),constraints/nat64_engine.func.sdc,$(nat64_engine_MACROS),nat64_slice,$(nat64_engine_BLOCK_VIEWS),$(nat64_engine_REPORT))
 
 # Global placement with scan stitched, by the layout scripts
 place: $(call placed_def,nat64_slice)
