@@ -38,8 +38,9 @@ define synthesize
 	@head -n 40 $(@D)/cells_by_unit.txt
 endef
 
-# Prove a netlist equal to the RTL: $(call prove_equal,TOP,NETLIST,FILES,MACROS,STAGES,CLOCKS,FOLDER)
-# FILES are the copies that synthesis read, and STAGES its stages.
+# Prove a netlist equal to the RTL: $(call prove_equal,TOP,NETLIST,FILES,MACROS,STAGES,CLOCKS,FOLDER,BOXES)
+# FILES are the copies that synthesis read, and STAGES its stages. BOXES
+# names the hardened blocks that both sides compare at their pins.
 # The checker refuses linked paths and inputs beside its job, so the job runs
 # in the real folder with each input one folder below it.
 EQUIVALENCE_JOB := tools/eqcheck_job.yaml
@@ -47,7 +48,7 @@ define prove_equal
 	@echo "equivalence: $(2) against the RTL of $(1)"
 	@rm -rf $(7) && mkdir -p $(7)/reference $(7)/netlist $(7)/stages
 	$(GATESYN) ref --top $(1) $(foreach library,$(call slow_libraries,$(4)),--lib $(library)) \
-	  --remove-port scan_out -o $(7)/reference/$(1).v $(3) > $(7)/reference.log 2>&1 \
+	  --remove-port scan_out $(foreach box,$(8),--blackbox $(box)) -o $(7)/reference/$(1).v $(3) > $(7)/reference.log 2>&1 \
 	  || { tail -n 30 $(7)/reference.log; exit 1; }
 	$(PYTHON) tools/drop_ports.py scan_out --cells 'TAPCELL*' 'FILLER*' 'DECAP*' < $(2) > $(7)/netlist/$(1).v
 	cp -r $(5)/. $(7)/stages/
