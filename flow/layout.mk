@@ -238,3 +238,56 @@ $(IMAGE_FOLDER)/$(1)_$(2).png: $(BUILD)/$(1)/$(call image_stage,$(2))/$(1).def f
 	convert $(BUILD)/$(1)/images/$(2).png -resize 50% -colors 64 $$@
 endef
 $(foreach level,nat64_slice nat64_engine,$(foreach stage,placed congestion routed,$(eval $(call layout_image,$(level),$(stage)))))
+
+# Revision B1: the counter fix as a metal-only ECO of the top's B0 database
+# on its spare cells. The patch session times the new paths on sign-off's
+# extraction of B0; the router then works in a session of its own that holds
+# every other net's wiring, and the new wiring is spliced into the patched
+# layout.
+B1_BASE_STAGE ?= eco
+B1_PARASITICS ?= $(BUILD)/signoff/nat64_engine_b0/parasitics
+B1_REVISED ?= $(BUILD)/nat64_engine/synth_b1/nat64_engine.v
+b1_folder := $(BUILD)/nat64_engine/b1
+b1_work := $(b1_folder)/work
+b1_environment := LAYOUT_LEVEL=nat64_engine LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_SLICE_VIEWS=$(BUILD)/nat64_slice/views_b0
+
+$(b1_work)/patched.def: $(BUILD)/nat64_engine/$(B1_BASE_STAGE)/nat64_engine.odb $(B1_REVISED) \
+  constraints/nat64_engine.func.b0.sdc constraints/nat64_engine.shift.b0.sdc $(layout_common) \
+  flow/scripts/eco_b1.tcl flow/scripts/eco_patch.py flow/nat64_engine/eco.tcl $(nat64_engine_eco_extra)
+	@mkdir -p $(@D)
+	@echo "layout: nat64_engine b1 patch, log in $(b1_folder)/patch.log"
+	@for input in $(BUILD)/nat64_engine/$(B1_BASE_STAGE)/nat64_engine.odb $(B1_REVISED) flow/scripts/eco_patch.py; do \
+	  if [ $$input -nt $(@D)/patch.tsv ]; then rm -f $(@D)/patch.tsv; fi; done
+	$(b1_environment) LAYOUT_CONSTRAINTS=constraints/nat64_engine.func.b0.sdc ECO_BASE_STAGE=$(B1_BASE_STAGE) \
+	  ECO_PARASITICS=$(B1_PARASITICS) ECO_REVISED=$(B1_REVISED) ECO_PYTHON=$(LAYOUT_PYTHON) \
+	  $(LAYOUT_RUN) flow/scripts/eco_b1.tcl > $(b1_folder)/patch.log 2>&1 || { tail -n 30 $(b1_folder)/patch.log; exit 1; }
+	@grep -h -E "^(eco b1|patch)" $(b1_folder)/patch.log | grep -v "^patch: changed"
+
+$(b1_work)/routed.def: $(b1_work)/patched.def flow/scripts/eco_route.tcl flow/nat64_engine/route.tcl
+	@echo "layout: nat64_engine b1 route, log in $(b1_folder)/route.log"
+	$(b1_environment) ECO_ROUTE_DEF=$< ECO_ROUTE_NETS=$(@D)/route_nets.txt ECO_ROUTE_OUTPUT=$@ \
+	  $(LAYOUT_RUN) flow/scripts/eco_route.tcl > $(b1_folder)/route.log 2>&1 || { tail -n 30 $(b1_folder)/route.log; exit 1; }
+	@grep -h "^eco route" $(b1_folder)/route.log
+
+$(b1_work)/spliced.def: $(b1_work)/routed.def flow/scripts/def_splice.py
+	$(LAYOUT_PYTHON) flow/scripts/def_splice.py --base $(@D)/patched.def --routed $< --nets $(@D)/route_nets.txt --output $@
+
+$(b1_folder)/nat64_engine.odb $(b1_folder)/nat64_engine.def &: $(b1_work)/spliced.def flow/scripts/eco_b1_save.tcl
+	@echo "layout: nat64_engine b1 database, log in $(b1_folder)/save.log"
+	$(b1_environment) $(LAYOUT_RUN) flow/scripts/eco_b1_save.tcl > $(b1_folder)/save.log 2>&1 || { tail -n 30 $(b1_folder)/save.log; exit 1; }
+	@grep -h "^eco b1" $(b1_folder)/save.log
+
+$(BUILD)/nat64_engine/b1_report/changed_paths.tsv: $(b1_folder)/nat64_engine.odb flow/scripts/eco_b1_report.tcl $(layout_common)
+	@mkdir -p $(@D)
+	@echo "layout: nat64_engine b1 checks, log in $(@D)/report.log"
+	$(b1_environment) LAYOUT_CONSTRAINTS=constraints/nat64_engine.func.b0.sdc \
+	  $(LAYOUT_RUN) flow/scripts/eco_b1_report.tcl > $(@D)/report.log 2>&1 || { tail -n 30 $(@D)/report.log; exit 1; }
+	@grep -h "^eco b1" $(@D)/report.log
+
+nat64_engine_b1_stream_lefs := $(nat64_engine_eco_stream_lefs)
+nat64_engine_b1_stream_layouts := $(nat64_engine_eco_stream_layouts)
+$(eval $(call layout_stream,nat64_engine,b1))
+
+.PHONY: layout-b1
+layout-b1: $(b1_folder)/nat64_engine.def $(b1_folder)/nat64_engine.gds $(BUILD)/nat64_engine/b1_report/changed_paths.tsv

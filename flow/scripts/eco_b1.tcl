@@ -1,0 +1,322 @@
+# Revision B1 on spare cells
+
+set stage b1
+set previous_stage [expr {[info exists ::env(ECO_BASE_STAGE)] ? $::env(ECO_BASE_STAGE) : "eco"}]
+set timing_corners {SS FF}
+set clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/$level/eco.tcl
+set work_folder [file join $stage_folder work]
+file mkdir $work_folder
+
+# Find the spares: the loads of each spare tie net whose outputs are open
+set spares [dict create]
+set spare_ties [dict create]
+foreach net [$block getNets] {
+  if {![string match spare_*_tie [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      dict set spare_ties [$inst getName] [$net getName]
+      continue
+    }
+    set open 1
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {$open} {
+      set box [$inst getBBox]
+      dict set spares [$inst getName] [list [[$inst getMaster] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName]]
+    }
+  }
+}
+puts "eco b1: [dict size $spares] unused spares in [dict size $spare_ties] groups"
+if {[dict size $spares] == 0} {
+  error "eco b1: the database holds no spare cells"
+}
+
+# Write the base netlist, the cells' places and the spares for the patch
+set base_netlist [file join $work_folder base.v]
+set places_file [file join $work_folder places.tsv]
+set spares_file [file join $work_folder spares.tsv]
+write_verilog $base_netlist
+set handle [open $places_file w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $handle "[$inst getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+close $handle
+set handle [open $spares_file w]
+dict for {name fields} $spares {
+  puts $handle [join [list $name {*}$fields] "\t"]
+}
+close $handle
+
+# Find the changed registers and their patch on the spares' functions
+set patch_file [file join $work_folder patch.tsv]
+if {![file exists $patch_file]} {
+  set libraries {}
+  foreach flavor $cell_flavors {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libraries [lindex [lsort [glob $library_folder/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
+    }
+    lappend libraries $library_folder/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  exec $::env(ECO_PYTHON) flow/scripts/eco_patch.py --base $base_netlist --revised $::env(ECO_REVISED) \
+    --liberty {*}$libraries --spares $spares_file --places $places_file --output $patch_file.part >@ stdout 2>@ stderr
+  file rename -force $patch_file.part $patch_file
+}
+
+# Time on sign-off's extraction of the base at both corners. The new nets
+# carry no parasitics, which makes the new paths faster and their hold
+# check the harder.
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner [file join $::env(ECO_PARASITICS) $timing_corner.spef]
+}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+read_constraints
+set_case_analysis 0 [get_ports scan_en]
+
+proc sta_pin {inst_name pin_name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+}
+
+# Least hold slack at a pin over the corners, and setup slack at the slow one
+proc pin_hold {pin} {
+  global timing_corners
+  set least 1e6
+  foreach timing_corner $timing_corners {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -scenes $timing_corner] 0]
+    if {$path ne ""} {
+      set least [expr {min($least, [get_property $path slack])}]
+    }
+  }
+  return $least
+}
+proc pin_setup {pin} {
+  set path [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+
+# Take a spare: clear dont_touch on it and on its tie net, and free its
+# inputs from the tie
+proc take_spare {name} {
+  global block spares changed_nets used_spares
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+      $net setDoNotTouch 0
+      dict set changed_nets [$net getName] 1
+      $iterm disconnect
+    }
+  }
+  dict unset spares $name
+  return $inst
+}
+
+# Find the nearest unused spare of some masters
+proc nearest_spare {masters x y} {
+  global spares
+  set best ""
+  set best_distance 0
+  dict for {name fields} $spares {
+    lassign $fields master spare_x spare_y
+    if {$master in $masters} {
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc connect_iterm {inst pin net} {
+  global changed_nets
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    dict set changed_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set changed_nets [$net getName] 1
+}
+
+# Read the patch
+set gates [dict create]
+set drives {}
+set delay_masters {}
+set handle [open $patch_file]
+foreach line [split [string trim [read $handle]] "\n"] {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    gate {
+      lassign $fields kind id register masters output_pin
+      dict set gates $id [list $register [split $masters ,] $output_pin [lrange $fields 5 end]]
+    }
+    drive {
+      lappend drives [lrange $fields 1 end]
+    }
+    delay {
+      set delay_masters [split [lindex $fields 1] ,]
+    }
+  }
+}
+close $handle
+puts "eco b1: patch of [llength $drives] registers on [dict size $gates] gates"
+if {[llength $drives] == 0} {
+  error "eco b1: the patch changes no register"
+}
+
+# Build each register's gates on the nearest spares, then check hold on its
+# new path before the spares are committed, and mend a miss with the nearest
+# spare delay cell that meets the margin
+set changed_nets [dict create]
+set gate_nets [dict create]
+set used_spares {}
+set net_index 0
+set report {}
+foreach drive $drives {
+  lassign $drive register data_pin old_net last
+  set register_inst [$block findInst $register]
+  set box [$register_inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {id gate} $gates {
+    lassign $gate gate_register masters output_pin connections
+    if {$gate_register ne $register || [dict exists $gate_nets $id]} {
+      continue
+    }
+    lassign [nearest_spare $masters $x $y] spare distance
+    if {$spare eq ""} {
+      error "eco b1: no unused spare of $masters left for $register"
+    }
+    set inst [take_spare $spare]
+    set net [odb::dbNet_create $block eco_b1_[incr net_index]]
+    connect_iterm $inst $output_pin $net
+    foreach connection $connections {
+      lassign [split $connection =] pin source
+      set source_net [expr {[string match @* $source] ? [dict get $gate_nets [string range $source 1 end]] : [$block findNet $source]}]
+      if {$source_net eq "NULL"} {
+        error "eco b1: no net $source in the database"
+      }
+      connect_iterm $inst $pin $source_net
+    }
+    dict set gate_nets $id $net
+    lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$net getName] $register \
+      [format %.1f [expr {$distance / double($database_units)}]]]
+    puts [format "eco b1: %s (%s) drives %s for %s, %.1f um away" $spare [[$inst getMaster] getName] [$net getName] \
+      $register [expr {$distance / double($database_units)}]]
+  }
+  set last_net [dict get $gate_nets [string range $last 1 end]]
+  connect_iterm $register_inst $data_pin $last_net
+  set pin [sta_pin $register $data_pin]
+  set hold [pin_hold $pin]
+  set setup [pin_setup $pin]
+  set delay_spare ""
+  if {$hold < $eco_hold_margin} {
+    # Try the nearest spare of each delay master and keep the least delay
+    # that meets the margin and setup
+    set best ""
+    foreach master $delay_masters {
+      lassign [nearest_spare [list $master] $x $y] spare distance
+      if {$spare eq ""} {
+        continue
+      }
+      set inst [$block findInst $spare]
+      set tie_iterm [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set tie_net [$tie_iterm getNet]
+      set delayed [odb::dbNet_create $block eco_b1_trial]
+      $inst setDoNotTouch 0
+      $tie_iterm disconnect
+      $tie_iterm connect $last_net
+      [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $delayed
+      [$register_inst findITerm $data_pin] disconnect
+      [$register_inst findITerm $data_pin] connect $delayed
+      set trial_hold [pin_hold $pin]
+      set trial_setup [pin_setup $pin]
+      puts [format "eco b1: %s (%s) on %s: hold %.1f ps, setup %.1f ps" $spare $master $register $trial_hold $trial_setup]
+      if {$trial_hold >= $eco_hold_margin && $trial_setup >= $eco_setup_margin && ($best eq "" || $trial_setup > [lindex $best 1])} {
+        set best [list $spare $trial_setup]
+      }
+      [$register_inst findITerm $data_pin] disconnect
+      [$register_inst findITerm $data_pin] connect $last_net
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+      $tie_iterm connect $tie_net
+      $inst setDoNotTouch 1
+      odb::dbNet_destroy $delayed
+    }
+    if {$best eq ""} {
+      puts [format "eco b1: %s misses hold by %.1f ps and no spare delay cell mends it" $register [expr {$eco_hold_margin - $hold}]]
+    } else {
+      set delay_spare [lindex $best 0]
+      set inst [take_spare $delay_spare]
+      set net [odb::dbNet_create $block eco_b1_[incr net_index]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          connect_iterm $inst [[$iterm getMTerm] getName] $last_net
+        } elseif {[$iterm isOutputSignal]} {
+          connect_iterm $inst [[$iterm getMTerm] getName] $net
+        }
+      }
+      connect_iterm $register_inst $data_pin $net
+      set box [$inst getBBox]
+      lappend used_spares [list $delay_spare [[$inst getMaster] getName] [$inst getLocation] [$net getName] $register \
+        [format %.1f [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($database_units)}]]]
+      set hold [pin_hold $pin]
+      set setup [pin_setup $pin]
+    }
+  }
+  lappend report [list $register $old_net $hold $setup $delay_spare]
+  puts [format "eco b1: %s/%s now on the patch, hold %.1f ps, setup %.1f ps (estimate, new wires unextracted)" \
+    $register $data_pin $hold $setup]
+}
+
+# Keep dont_touch on every spare left unused
+dict for {name fields} $spares {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Write the patched database, the nets to route, the dont_touch marks and
+# the spares taken
+write_db [file join $work_folder patched.odb]
+write_def [file join $work_folder patched.def]
+set handle [open [file join $work_folder route_nets.txt] w]
+puts $handle [join [lsort [dict keys $changed_nets]] "\n"]
+close $handle
+set handle [open [file join $work_folder dont_touch.txt] w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle "instance\t[$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $handle "net\t[$net getName]"
+  }
+}
+close $handle
+set handle [open [file join $work_folder spares_used.tsv] w]
+foreach used $used_spares {
+  lassign $used name master location net register distance
+  puts $handle [join [list $name $master [format %.3f [expr {[lindex $location 0] / double($database_units)}]] \
+    [format %.3f [expr {[lindex $location 1] / double($database_units)}]] $net $register $distance] "\t"]
+}
+close $handle
+puts "eco b1: [llength $used_spares] spares taken, [dict size $changed_nets] nets to route"

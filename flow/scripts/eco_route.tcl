@@ -1,0 +1,96 @@
+# Routing of named nets with all other wiring held
+
+set level $::env(LAYOUT_LEVEL)
+set build_root [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build"}]
+set corner_view slow
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# Read the abstracts and the patched layout. The session starts from the
+# DEF, since the held wiring is rewritten below and never saved.
+source flow/$level/views.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $cell_flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $kit_macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach abstract $block_abstracts {
+  read_lef $abstract
+}
+read_def $::env(ECO_ROUTE_DEF)
+set block [ord::get_db_block]
+
+source flow/$level/place.tcl
+source flow/$level/clock_tree.tcl
+source flow/$level/route.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read the nets to route
+set handle [open $::env(ECO_ROUTE_NETS)]
+set route_nets [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {[string trim $name] ne ""} {
+    dict set route_nets [string trim $name] 1
+  }
+}
+close $handle
+puts "eco route: [dict size $route_nets] nets to route"
+
+# Hold every other routed net as special wiring. The router moves regular
+# wires of nets that it was not asked to touch, whatever their wire type, so
+# each held net's shapes become special boxes, which it only routes around.
+set held 0
+set boxes 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {[dict exists $route_nets $name]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict unset route_nets $name
+    continue
+  }
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr boxes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco route: $held nets held as $boxes special boxes"
+if {[dict size $route_nets] > 0} {
+  error "eco route: no such nets: [dict keys $route_nets]"
+}
+
+# Route the named nets alone
+global_route -allow_congestion -verbose {*}$global_route_options
+set marker_file $::env(ECO_ROUTE_OUTPUT).drc.rpt
+detailed_route -output_drc $marker_file -top_routing_layer $top_routing_layer -verbose 1 {*}$detail_route_options
+set marker_count 0
+if {[file exists $marker_file]} {
+  set handle [open $marker_file]
+  set marker_count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+puts "eco route: $marker_count router markers"
+write_def $::env(ECO_ROUTE_OUTPUT)
