@@ -101,6 +101,17 @@ $(BUILD)/nat64_slice/equivalence/proved: $(BUILD)/nat64_slice/netlist/nat64_slic
 	$(call prove_equal,nat64_slice,$<,$(addprefix $(BUILD)/nat64_slice/synth/sources/,$(nat64_slice_FILES)),$(nat64_slice_MACROS),$(BUILD)/nat64_slice/synth/stages,$(nat64_slice_CLOCKS),$(@D))
 	touch $@
 
+# Revision B1's layout against the patched RTL, with the slices boxed
+.PHONY: equivalence-b1
+equivalence-b1: $(BUILD)/nat64_engine/equivalence_b1/proved
+
+$(BUILD)/nat64_engine/netlist/nat64_engine.b1.v: $(BUILD)/nat64_engine/b1/nat64_engine.odb
+	$(call export_netlist,$<,$@)
+
+$(BUILD)/nat64_engine/equivalence_b1/proved: $(BUILD)/nat64_engine/netlist/nat64_engine.b1.v $(BUILD)/nat64_engine/synth_b1/nat64_engine.v $(EQUIVALENCE_JOB)
+	$(call prove_equal,nat64_engine,$<,$(addprefix $(BUILD)/nat64_engine/synth_b1/sources/,$(nat64_engine_b1_FILES)),$(nat64_engine_MACROS),$(BUILD)/nat64_engine/synth_b1/stages,$(nat64_engine_CLOCKS),$(@D),nat64_slice)
+	touch $@
+
 # Testbench on the RTL
 bench:
 	$(SIGNOFF) run signoff/nat64_engine.toml --only design,bench --out $(BUILD)/nat64_engine/signoff/bench -j $(THREADS)
