@@ -38,6 +38,9 @@ foreach line [split [string trim [read $handle]] "\n"] {
 close $handle
 puts "eco b1: $marked cells and nets marked dont_touch again"
 
+# Keep the spliced DEF as the revision's DEF, so that every net but the
+# routed ones stays as the base wrote it
 write_db [file join $stage_folder $level.odb]
-write_def [file join $stage_folder $level.def]
+file copy -force [file join $work_folder spliced.def] [file join $stage_folder $level.def]
+file mtime [file join $stage_folder $level.def] [clock seconds]
 write_verilog [file join $stage_folder $level.v]
