@@ -9,33 +9,40 @@ source flow/$level/eco.tcl
 set work_folder [file join $stage_folder work]
 file mkdir $work_folder
 
-# Find the spares: the loads of each spare tie net whose outputs are open
+# Find the spares: the loads of each spare tie cell's net whose outputs
+# are open
 set spares [dict create]
 set spare_ties [dict create]
-foreach net [$block getNets] {
-  if {![string match spare_*_tie [$net getName]]} {
+foreach tie [$block getInsts] {
+  if {![string match spare_*_tie [$tie getName]]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      dict set spare_ties [$inst getName] [$net getName]
+  foreach tie_iterm [$tie getITerms] {
+    set net [$tie_iterm getNet]
+    if {![$tie_iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set open 1
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        set open 0
+    dict set spare_ties [$net getName] [$tie getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $tie} {
+        continue
       }
-    }
-    if {$open} {
-      set box [$inst getBBox]
-      dict set spares [$inst getName] [list [[$inst getMaster] getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName]]
+      set open 1
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set open 0
+        }
+      }
+      if {$open} {
+        set box [$inst getBBox]
+        dict set spares [$inst getName] [list [[$inst getMaster] getName] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName]]
+      }
     }
   }
 }
-puts "eco b1: [dict size $spares] unused spares in [dict size $spare_ties] groups"
+puts "eco b1: [dict size $spares] unused spares on [dict size $spare_ties] tie cells"
 if {[dict size $spares] == 0} {
   error "eco b1: the database holds no spare cells"
 }
@@ -110,18 +117,20 @@ proc pin_setup {pin} {
 # Take a spare: clear dont_touch on it and on its tie net, and free its
 # inputs from the tie
 proc take_spare {name} {
-  global block spares changed_nets used_spares
+  global block spares spare_ties changed_nets
   set inst [$block findInst $name]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+    if {$net ne "NULL" && [dict exists $spare_ties [$net getName]]} {
       $net setDoNotTouch 0
       dict set changed_nets [$net getName] 1
       $iterm disconnect
     }
   }
-  dict unset spares $name
+  if {[dict exists $spares $name]} {
+    dict unset spares $name
+  }
   return $inst
 }
 
@@ -194,15 +203,36 @@ foreach drive $drives {
   set box [$register_inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Pick the spares from the output back, each nearest to the spare of the
+  # gate that it feeds, so that a chain of gates stays together
+  set register_gates {}
   dict for {id gate} $gates {
-    lassign $gate gate_register masters output_pin connections
-    if {$gate_register ne $register || [dict exists $gate_nets $id]} {
-      continue
+    if {[lindex $gate 0] eq $register && ![dict exists $gate_nets $id]} {
+      lappend register_gates $id
     }
-    lassign [nearest_spare $masters $x $y] spare distance
+  }
+  set targets [dict create]
+  set picks [dict create]
+  foreach id [lreverse $register_gates] {
+    lassign [dict get $gates $id] gate_register masters output_pin connections
+    lassign [expr {[dict exists $targets $id] ? [dict get $targets $id] : [list $x $y]}] target_x target_y
+    lassign [nearest_spare $masters $target_x $target_y] spare distance
     if {$spare eq ""} {
       error "eco b1: no unused spare of $masters left for $register"
     }
+    lassign [lrange [dict get $spares $spare] 1 2] spare_x spare_y
+    dict unset spares $spare
+    dict set picks $id [list $spare $distance]
+    foreach connection $connections {
+      set source [lindex [split $connection =] 1]
+      if {[string match @* $source] && ![dict exists $targets [string range $source 1 end]]} {
+        dict set targets [string range $source 1 end] [list $spare_x $spare_y]
+      }
+    }
+  }
+  foreach id $register_gates {
+    lassign [dict get $gates $id] gate_register masters output_pin connections
+    lassign [dict get $picks $id] spare distance
     set inst [take_spare $spare]
     set net [odb::dbNet_create $block eco_b1_[incr net_index]]
     connect_iterm $inst $output_pin $net
@@ -217,7 +247,7 @@ foreach drive $drives {
     dict set gate_nets $id $net
     lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$net getName] $register \
       [format %.1f [expr {$distance / double($database_units)}]]]
-    puts [format "eco b1: %s (%s) drives %s for %s, %.1f um away" $spare [[$inst getMaster] getName] [$net getName] \
+    puts [format "eco b1: %s (%s) drives %s for %s, %.1f um from its load" $spare [[$inst getMaster] getName] [$net getName] \
       $register [expr {$distance / double($database_units)}]]
   }
   set last_net [dict get $gate_nets [string range $last 1 end]]
