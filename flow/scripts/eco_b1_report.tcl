@@ -17,7 +17,8 @@ proc sta_pin {inst_name pin_name} {
 set extraction_options -allow_connection_faults
 read_extracted_parasitics [file join $stage_folder $level.spef]
 
-# Time each changed register's data pin in both modes
+# Time each changed register's data pin in the functional mode, where the
+# data pin is live; sign-off times the shift mode
 set handle [open [file join $work_folder patch.tsv]]
 set drives {}
 foreach line [split [string trim [read $handle]] "\n"] {
@@ -28,15 +29,9 @@ foreach line [split [string trim [read $handle]] "\n"] {
 close $handle
 set table [open [file join $report_folder changed_paths.tsv] w]
 puts $table "mode\tregister\thold_SS\thold_FF\tsetup_SS\tstartpoint_FF"
-foreach mode {func shift} {
-  if {$mode eq "func"} {
-    read_constraints
-    set_case_analysis 0 [get_ports scan_en]
-  } else {
-    foreach constraint_file [string map {.func. .shift.} $constraint_files] {
-      read_sdc $constraint_file
-    }
-  }
+foreach mode {func} {
+  read_constraints
+  set_case_analysis 0 [get_ports scan_en]
   set worst_hold 1e6
   set worst_setup 1e6
   foreach drive $drives {
