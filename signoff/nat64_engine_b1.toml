@@ -24,3 +24,25 @@ sdc = ["constraints/nat64_engine.func.b0.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nat64_engine.shift.b0.sdc"]
+
+# The ECO starts from the B0 routed database and only connects spare cells
+# that the layout already carries: no cell is added or moved, and only the
+# nets whose pins the patch changes are routed again
+[frozen]
+start = "build/nat64_engine/eco/nat64_engine.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patch routes 116 nets again: its 47 new nets, the 17 tie nets whose
+# spares it takes, and 52 existing nets that gain a load or lose a register
+# (runs/eco_b1_1)
+[[goal]]
+figure = "nets_rerouted"
+max = 116
