@@ -675,6 +675,15 @@ area of the synthesized netlist's cells.
      - 0
      - 0
      - 7,853.8
+   * - :doc:`eco_b1_1`
+     - nat64_engine
+     - B1 ECO on test spares, sign-off timing with B0 constraints
+     - -677.4
+     - about -2,100
+     - 5.9
+     - not run
+     - 3
+     - not recorded
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
