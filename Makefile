@@ -67,6 +67,7 @@ $(BUILD)/nat64_engine/synth/nat64_engine.v: $(nat64_engine_FILES) constraints/na
 # b1-source writes under B1_SOURCE, synthesized as the A0 RTL is
 B1_SOURCE ?= $(BUILD)/b1/source
 nat64_engine_b1_FILES := $(addprefix $(B1_SOURCE)/,$(nat64_engine_FILES))
+$(nat64_engine_b1_FILES): $(B1_SOURCE)/applied ;
 synth-b1: $(BUILD)/nat64_engine/synth_b1/nat64_engine.v
 
 $(BUILD)/nat64_engine/synth_b1/nat64_engine.v: $(nat64_engine_b1_FILES) constraints/nat64_engine.func.sdc tools/synth.tcl $(nat64_engine_BLOCK_VIEWS)
@@ -135,9 +136,9 @@ unit-four-state:
 # the top's run reads the slice's run. Run it as make -k -j 4 signoff, so
 # that a listed miss does not stop the rest.
 SIGNOFF_RECORD ?=
-SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0
+SIGNOFF_CONFIGS := nat64_slice nat64_engine nat64_slice_b0 nat64_engine_b0 nat64_engine_b1
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix release-,$(SIGNOFF_CONFIGS)) \
-  own-checks-a0 own-checks-b0 own-check-cases-a0 handoff-views
+  own-checks-a0 own-checks-b0 own-checks-b1 own-check-cases-a0 handoff-views
 
 # The top's first run leaves out the mutants and the decks, which take most
 # of an hour there and which its release run gives in full
@@ -146,12 +147,16 @@ top_first_checks := lock design bench coverage gatesim size equiv rtl structure 
 comma := ,
 signoff_first_nat64_engine := --only $(subst $() ,$(comma),$(strip $(top_first_checks)))
 signoff_first_nat64_engine_b0 := $(signoff_first_nat64_engine)
+signoff_first_nat64_engine_b1 := $(signoff_first_nat64_engine)
 
 signoff_inputs_nat64_slice := $(call final_def,nat64_slice) $(call final_gds,nat64_slice)
 signoff_inputs_nat64_engine := signoff-nat64_slice $(slice_signoff_views) $(call final_def,nat64_engine) $(call final_gds,nat64_engine)
 signoff_inputs_nat64_slice_b0 := $(BUILD)/nat64_slice/eco/nat64_slice.def $(BUILD)/nat64_slice/eco/nat64_slice.gds
 signoff_inputs_nat64_engine_b0 := signoff-nat64_slice_b0 $(slice_b0_views) $(BUILD)/nat64_engine/eco/nat64_engine.def \
   $(BUILD)/nat64_engine/eco/nat64_engine.gds
+signoff_inputs_nat64_engine_b1 := signoff-nat64_slice_b0 $(slice_b0_views) $(B1_SOURCE)/applied \
+  $(BUILD)/nat64_engine/synth_b1/nat64_engine.v $(BUILD)/nat64_engine/eco/nat64_engine.def \
+  $(BUILD)/nat64_engine/b1/nat64_engine.def $(BUILD)/nat64_engine/b1/nat64_engine.gds
 
 # A release run keeps its exit status and ends, so that the runs ordered
 # behind it go on where it fails; the release target then gives the status.
@@ -173,18 +178,22 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 # One top-level run at a time: with two or more beside the slice's runs, a
 # run of the top has been killed for want of memory on a 47 GB machine
 signoff-nat64_engine_b0: | release-run-nat64_engine
+signoff-nat64_engine_b1: | release-run-nat64_engine_b0
 release-run-nat64_engine: | signoff-nat64_slice_b0 release-run-nat64_slice
 
 # The engine's views of each revision follow its first sign-off run, whose
 # extraction they read
-.PHONY: engine-views-a0 engine-views-b0 handoff-views
+.PHONY: engine-views-a0 engine-views-b0 engine-views-b1 handoff-views
 engine-views-a0: signoff-nat64_engine
 	$(MAKE) --no-print-directory $(engine_views_a0) $(BUILD)/nat64_engine/views/abstract.frozen
 
 engine-views-b0: signoff-nat64_engine_b0 engine-views-a0
 	$(MAKE) --no-print-directory $(engine_views_b0) $(BUILD)/nat64_engine/views_b0/abstract.same
 
-.PHONY: own-checks-a0 own-checks-b0 own-check-cases-a0
+engine-views-b1: signoff-nat64_engine_b1 engine-views-b0
+	$(MAKE) --no-print-directory $(engine_views_b1) $(BUILD)/nat64_engine/views_b1/abstract.same
+
+.PHONY: own-checks-a0 own-checks-b0 own-checks-b1 own-check-cases-a0
 own-check-cases-a0: signoff-nat64_slice signoff-nat64_engine engine-views-a0 signoff-nat64_engine_b0
 	$(MAKE) --no-print-directory own-check-cases REVISION=a0
 
@@ -194,8 +203,11 @@ own-checks-a0: signoff-nat64_slice signoff-nat64_engine engine-views-a0
 own-checks-b0: signoff-nat64_slice_b0 signoff-nat64_engine_b0 engine-views-b0
 	$(MAKE) --no-print-directory own-checks REVISION=b0
 
+own-checks-b1: signoff-nat64_slice_b0 signoff-nat64_engine_b1 engine-views-b1 $(B1_SOURCE)/applied
+	$(MAKE) --no-print-directory own-checks REVISION=b1
+
 # The hand-off views, once both revisions' views are written
-handoff-views: engine-views-a0 engine-views-b0 signoff-nat64_slice_b0
+handoff-views: engine-views-a0 engine-views-b0 engine-views-b1 signoff-nat64_slice_b0
 	$(MAKE) --no-print-directory views
 
 # Protocol models, outside CI
@@ -211,15 +223,16 @@ endif
 # level's abstract, the slice's timing views by corner, and the engine's by
 # corner and mode
 HANDOFF := $(BUILD)/handoff
-handoff_stage = $(if $(filter b0,$(1)),eco,final)
-handoff_suffix = $(if $(filter b0,$(1)),_b0)
+handoff_stage = $(if $(filter b0,$(1)),eco,$(if $(filter b1,$(1)),b1,final))
+handoff_suffix = $(if $(filter b0 b1,$(1)),_$(1))
 handoff_level = $(foreach suffix,odb def gds v,$(HANDOFF)/$(1)/$(2)/$(2).$(suffix)) \
   $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef) \
-  $(foreach mode,func shift,$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc $(if $(filter b0,$(1)),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).b0.sdc))
+  $(foreach mode,func shift,$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc $(if $(filter b0 b1,$(1)),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).b0.sdc))
 handoff_slice_views = $(foreach view,nat64_slice.lef nat64_slice_slow.lib nat64_slice_typical.lib nat64_slice_fast.lib,$(HANDOFF)/$(1)/nat64_slice/$(view))
 handoff_engine_views = $(foreach view,$(engine_view_names),$(HANDOFF)/$(1)/nat64_engine/$(view))
 VIEW_FILES ?= $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(call handoff_level,$(revision),$(level))) \
-  $(call handoff_slice_views,$(revision)) $(call handoff_engine_views,$(revision)))
+  $(call handoff_slice_views,$(revision)) $(call handoff_engine_views,$(revision))) \
+  $(call handoff_level,b1,nat64_engine) $(call handoff_engine_views,b1)
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files under $(HANDOFF)"
 
@@ -237,6 +250,7 @@ $(HANDOFF)/$(1)/$(2)/$(2).%: $(BUILD)/$(2)/$(call handoff_stage,$(1))/$(2).% $(B
 	cp $$< $$@
 endef
 $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(revision),$(level)))))
+$(eval $(call handoff_rules,b1,nat64_engine))
 
 $(call handoff_slice_views,a0): $(HANDOFF)/a0/nat64_slice/%: $(BUILD)/nat64_slice/views/%
 	@mkdir -p $(@D)
@@ -251,6 +265,10 @@ $(call handoff_engine_views,a0): $(HANDOFF)/a0/nat64_engine/%: $(BUILD)/nat64_en
 	cp $< $@
 
 $(call handoff_engine_views,b0): $(HANDOFF)/b0/nat64_engine/%: $(BUILD)/nat64_engine/views_b0/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(call handoff_engine_views,b1): $(HANDOFF)/b1/nat64_engine/%: $(BUILD)/nat64_engine/views_b1/%
 	@mkdir -p $(@D)
 	cp $< $@
 

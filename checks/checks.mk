@@ -7,19 +7,21 @@ BUILD ?= build
 CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
-# Revision under judgement: a0, the routed layouts, or b0, their ECO
+# Revision under judgement: a0, the routed layouts, b0, their ECO, or b1,
+# the top's metal-only ECO on its B0 layout with the slices at B0
 REVISION ?= a0
-revision_suffix = $(if $(filter b0,$(REVISION)),_b0)
+revision_suffix = $(if $(filter b0 b1,$(REVISION)),_$(REVISION))
+slice_suffix = $(if $(filter b0 b1,$(REVISION)),_b0)
 CHECK_FOLDER := checks$(revision_suffix)
 
 # Database under judgement, and the stage whose stitch report lists the chains.
 # The checks read what the layout has built and never build it themselves.
-CHECK_STAGE ?= $(if $(filter b0,$(REVISION)),eco,final)
+CHECK_STAGE ?= $(if $(filter b0,$(REVISION)),eco,$(if $(filter b1,$(REVISION)),b1,final))
 SCAN_CHAIN_STAGE ?= clock_tree
 
 # ECO databases, and the stage before hold repair where one is kept
-ECO_FROM_STAGE ?= final
-ECO_STAGE ?= eco
+ECO_FROM_STAGE ?= $(if $(filter b1,$(REVISION)),eco,final)
+ECO_STAGE ?= $(if $(filter b1,$(REVISION)),b1,eco)
 HOLD_BEFORE_STAGE ?=
 
 # The specification's targets
@@ -29,8 +31,8 @@ INSERTION_DELAY_LIMIT_PS := 595
 CLOCK_SKEW_LIMIT_PS := 100
 SLVT_LIMIT ?= 25
 HOLD_BUFFER_LIMIT := 10
-ECO_ADDED_LIMIT := 2
-ECO_MOVED_LIMIT := 3
+ECO_ADDED_LIMIT := $(if $(filter b1,$(REVISION)),0,2)
+ECO_MOVED_LIMIT := $(if $(filter b1,$(REVISION)),0,3)
 nat64_slice_UTILIZATION := 53
 nat64_engine_UTILIZATION := 52
 
@@ -43,13 +45,15 @@ CHECK_ESTIMATE ?= $(if $(filter groute global_route,$(CHECK_STAGE)),global_routi
 # Stage views of a level: $(1) is the level. An estimate comes with a netlist
 # written from the database; sign-off's extraction with its own netlist.
 define check_views
-$(1)_CHECK_DATABASE ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb
-$(1)_CHECK_PARASITICS ?= $(if $(check_estimated),estimate,$(BUILD)/signoff/$(1)$(revision_suffix)/parasitics/{corner}.spef)
-$(1)_CHECK_VIEWS := $(BUILD)/$(1)/$(CHECK_FOLDER)/views/$(CHECK_STAGE)
+$(1)_STAGE := $(if $(and $(filter b1,$(REVISION)),$(filter nat64_slice,$(1))),eco,$(CHECK_STAGE))
+$(1)_SUFFIX := $(if $(filter nat64_slice,$(1)),$(slice_suffix),$(revision_suffix))
+$(1)_CHECK_DATABASE ?= $(BUILD)/$(1)/$$($(1)_STAGE)/$(1).odb
+$(1)_CHECK_PARASITICS ?= $(if $(check_estimated),estimate,$(BUILD)/signoff/$(1)$$($(1)_SUFFIX)/parasitics/{corner}.spef)
+$(1)_CHECK_VIEWS := $(BUILD)/$(1)/$(CHECK_FOLDER)/views/$$($(1)_STAGE)
 $(1)_CHECK_ESTIMATED = $$(filter estimate,$$($(1)_CHECK_PARASITICS))
-$(1)_CHECK_NETLIST ?= $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).v,$(BUILD)/signoff/$(1)$(revision_suffix)/layout/final.v)
+$(1)_CHECK_NETLIST ?= $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).v,$(BUILD)/signoff/$(1)$$($(1)_SUFFIX)/layout/final.v)
 $(1)_CHECK_SPEF = $$(if $$($(1)_CHECK_ESTIMATED),$$($(1)_CHECK_VIEWS)/$(1).spef,$$($(1)_CHECK_PARASITICS))
-$(1)_CHECK_DEF ?= $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).def
+$(1)_CHECK_DEF ?= $(BUILD)/$(1)/$$($(1)_STAGE)/$(1).def
 $(1)_CHECK_FLOORPLAN_DEF ?= $(BUILD)/$(1)/floorplan/$(1).def
 $(1)_CHECK_CHAINS ?= $(BUILD)/$(1)/$(SCAN_CHAIN_STAGE)/scan_chains.txt
 $(1)_ECO_START_DEF ?= $(BUILD)/$(1)/$(ECO_FROM_STAGE)/$(1).def
@@ -78,21 +82,24 @@ endef
 $(foreach level,nat64_slice nat64_engine,$(eval $(call check_views,$(level))))
 
 # Arguments of the flat sessions
-check_sdc = constraints/$(1).$(2)$(if $(filter b0,$(REVISION)),.b0).sdc
+check_sdc = constraints/$(1).$(2)$(if $(filter b0 b1,$(REVISION)),.b0).sdc
 check_modes = --mode func=$(call check_sdc,$(1),func) --mode shift=$(call check_sdc,$(1),shift)
 check_slice_block = --block nat64_slice --block-netlist $(nat64_slice_CHECK_NETLIST) --block-parasitics '$(nat64_slice_CHECK_SPEF)'
-CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views$(revision_suffix)/nat64_slice.lef
+CHECK_SLICE_LEF ?= $(BUILD)/nat64_slice/views$(slice_suffix)/nat64_slice.lef
 
-# Both revisions take the scan, clock, timing, SLVT and hold buffer checks.
-# The starting utilization and the placed cell count belong to A0, and the
-# cells that the ECO added and moved to B0.
-OWN_CHECK_TARGETS := scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
+# A0 and B0 take the scan, clock, timing, SLVT and hold buffer checks. The
+# starting utilization and the placed cell count belong to A0, and the
+# cells that the ECO added and moved to B0. B1 changes only the top, so it
+# takes the top's checks, with the reset check on its RTL.
+OWN_CHECK_TARGETS := $(if $(filter b1,$(REVISION)),scan-shift-nat64_engine reset-x clock-tree-nat64_engine flat-timing \
+    slvt-share-nat64_engine hold-buffers-nat64_engine abstract-nat64_engine timing-views-nat64_engine eco-changes-nat64_engine, \
+  scan-shift-nat64_slice scan-shift-nat64_engine reset-x \
   clock-tree-nat64_slice clock-tree-nat64_engine flat-timing \
   slvt-share-nat64_slice slvt-share-nat64_engine \
   hold-buffers-nat64_slice hold-buffers-nat64_engine \
   abstract-nat64_slice abstract-nat64_engine timing-views-nat64_engine \
   $(if $(filter b0,$(REVISION)),eco-changes-nat64_slice eco-changes-nat64_engine,utilization-nat64_slice utilization-nat64_engine \
-    placed-cells-nat64_slice placed-cells-nat64_engine)
+    placed-cells-nat64_slice placed-cells-nat64_engine))
 OWN_CHECKS := own-checks
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 check_cases := tests/cases
@@ -126,7 +133,7 @@ scan-shift-nat64_engine: check-views-nat64_engine check-views-nat64_slice
 
 # Control outputs after reset, on the RTL in four states
 reset-x:
-	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py --design signoff/designs/nat64_engine.json \
+	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' $(PYTHON) checks/reset_x.py --design signoff/designs/nat64_engine$(if $(filter b1,$(REVISION)),_b1).json \
 	  --macro-models $(CHECK_MACRO_MODELS) --cell-models $(CHECK_CELL_MODELS) \
 	  --output $(BUILD)/nat64_engine/$(CHECK_FOLDER)/reset_x --report $(BUILD)/nat64_engine/$(CHECK_FOLDER)/reset_x.log
 
@@ -247,7 +254,7 @@ abstract-nat64_engine: $(CHECK_ENGINE_VIEWS)/nat64_engine.lef
 # routed netlist with sign-off's extraction, port group by port group
 check_engine_timing = --level nat64_engine --netlist $(BUILD)/signoff/nat64_engine$(revision_suffix)/layout/final.v \
   --parasitics '$(BUILD)/signoff/nat64_engine$(revision_suffix)/parasitics/{corner}.spef' \
-  --block-views '$(BUILD)/nat64_slice/views$(revision_suffix)/nat64_slice_{view}.lib'
+  --block-views '$(BUILD)/nat64_slice/views$(slice_suffix)/nat64_slice_{view}.lib'
 
 timing-views-nat64_engine: $(engine_views_$(REVISION))
 	CHECK_LAYOUT_RUN='$(CHECK_LAYOUT_RUN)' $(PYTHON) checks/timing_views.py $(check_engine_timing) --views $(CHECK_ENGINE_VIEWS) \

@@ -169,12 +169,14 @@ $(slice_b0_views) &: $(BUILD)/nat64_slice/eco/nat64_slice.odb $(slice_b0_view_co
 engine_view_names := nat64_engine.lef $(foreach view,slow typical fast,nat64_engine_$(view).lib nat64_engine_$(view)_shift.lib)
 engine_views_a0 := $(addprefix $(BUILD)/nat64_engine/views/,$(engine_view_names))
 engine_views_b0 := $(addprefix $(BUILD)/nat64_engine/views_b0/,$(engine_view_names))
+engine_views_b1 := $(addprefix $(BUILD)/nat64_engine/views_b1/,$(engine_view_names))
 
 $(BUILD)/nat64_engine/views/nat64_engine.%.views.sdc: constraints/nat64_engine.%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/nat64_engine/views_b0/nat64_engine.%.views.sdc: constraints/nat64_engine.%.sdc constraints/nat64_engine.%.b0.sdc
+$(BUILD)/nat64_engine/views_b0/nat64_engine.%.views.sdc $(BUILD)/nat64_engine/views_b1/nat64_engine.%.views.sdc: \
+  constraints/nat64_engine.%.sdc constraints/nat64_engine.%.b0.sdc
 	@mkdir -p $(@D)
 	{ grep -v '^set_driving_cell' $<; grep -v '^source' $(word 2,$^); } > $@
 
@@ -200,9 +202,15 @@ $$(engine_views_$(1)) &: $(BUILD)/nat64_engine/$(2)/nat64_engine.odb \
 endef
 $(eval $(call engine_views_rule,a0,final,,views,views))
 $(eval $(call engine_views_rule,b0,eco,_b0,views_b0,views_b0))
+$(eval $(call engine_views_rule,b1,b1,_b1,views_b1,views_b0))
 
 $(BUILD)/nat64_engine/views_b0/abstract.same: $(BUILD)/nat64_engine/views/nat64_engine.lef $(BUILD)/nat64_engine/views_b0/nat64_engine.lef
 	cmp $^ || { echo "layout: the engine's B0 abstract differs from the A0 one"; exit 1; }
+	touch $@
+
+# A metal-only ECO changes no pin, so the B1 abstract must equal the B0 one
+$(BUILD)/nat64_engine/views_b1/abstract.same: $(BUILD)/nat64_engine/views_b0/nat64_engine.lef $(BUILD)/nat64_engine/views_b1/nat64_engine.lef
+	cmp $^ || { echo "layout: the engine's B1 abstract differs from the B0 one"; exit 1; }
 	touch $@
 
 # The chip's floorplan reads the engine's abstract of release 1.1, so the
@@ -245,14 +253,22 @@ $(foreach level,nat64_slice nat64_engine,$(foreach stage,placed congestion route
 # every other net's wiring, and the new wiring is spliced into the patched
 # layout.
 B1_BASE_STAGE ?= eco
-B1_PARASITICS ?= $(BUILD)/signoff/nat64_engine_b0/parasitics
+b0_parasitics := $(BUILD)/nat64_engine/b0_parasitics
+B1_PARASITICS ?= $(b0_parasitics)/parasitics
 B1_REVISED ?= $(BUILD)/nat64_engine/synth_b1/nat64_engine.v
 b1_folder := $(BUILD)/nat64_engine/b1
 b1_work := $(b1_folder)/work
 b1_environment := LAYOUT_LEVEL=nat64_engine LAYOUT_BUILD=$(BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) \
   LAYOUT_SLICE_VIEWS=$(BUILD)/nat64_slice/views_b0
 
-$(b1_work)/patched.def: $(BUILD)/nat64_engine/$(B1_BASE_STAGE)/nat64_engine.odb $(B1_REVISED) \
+# Sign-off's extraction of the top's B0 database, which the patch times
+$(b0_parasitics)/report.json: $(BUILD)/nat64_engine/eco/nat64_engine.def $(BUILD)/nat64_engine/eco/nat64_engine.gds $(nat64_engine_eco_extra)
+	@echo "layout: nat64_engine sign-off extraction of the B0 database"
+	$(SIGNOFF) run signoff/nat64_engine_b0.toml --only parasitics --out $(b0_parasitics) -j $(LAYOUT_THREADS) > $(b0_parasitics).log 2>&1 \
+	  || { tail -n 20 $(b0_parasitics).log; exit 1; }
+	@test -f $@ || { echo "layout: sign-off wrote no extraction of the B0 database"; exit 1; }
+
+$(b1_work)/patched.def: $(BUILD)/nat64_engine/$(B1_BASE_STAGE)/nat64_engine.odb $(B1_REVISED) $(b0_parasitics)/report.json \
   constraints/nat64_engine.func.b0.sdc constraints/nat64_engine.shift.b0.sdc $(layout_common) \
   flow/scripts/eco_b1.tcl flow/scripts/eco_patch.py flow/nat64_engine/eco.tcl $(nat64_engine_eco_extra)
 	@mkdir -p $(@D)
