@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan went through two reviews against the requirements, each working
-concrete cases through it. Every finding below was worked through the plan,
+concrete cases through it, and the plan for spare cells and revision B1
+through a third. Every finding below was worked through the plan,
 which now carries the fix. The table gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs (see
@@ -261,3 +262,65 @@ Second review
        same pool index is in flight to a different slice or the slow-path
        FIFO.
      - ``+test=pool`` (inbound packets of indices that move to other slices with ``out_tready`` mostly low)
+
+Spare cells and revision B1
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The B1 ECO routes its new nets in an ordinary incremental round.
+       The router then also moves neighbouring wires and clock trunks, so
+       masks beyond the changed nets change and the clock tree's wiring
+       differs from B0's.
+     - high
+     - Only the changed nets are routed. In a session of its own, every
+       other net's wiring is held as special wiring, and the new wiring is
+       spliced into the patched DEF. The frozen table keeps the base
+       layers, the clock tree, pins and outline, and bounds the nets
+       routed again.
+     - ``flow/scripts/eco_route.tcl`` and ``flow/scripts/def_splice.py``;
+       the frozen check and ``nets_rerouted`` goal of
+       ``signoff/nat64_engine_b1.toml`` (``runs/eco_b1_1``)
+   * - B2
+     - Spares are dont_touch so that no repair of A0 or B0 takes them,
+       and the router refuses to connect a pin of a dont_touch cell, so a
+       taken spare stays unconnected.
+     - high
+     - The B1 ECO clears dont_touch on each spare that it takes and on
+       that spare's tie net, and leaves it on every other spare.
+     - ``flow/scripts/eco_b1.tcl`` (its list of cleared cells and nets);
+       sign-off's routing check of B1 (every net routed)
+   * - B3
+     - The event registers feed the changed D pins by new short paths,
+       which can miss hold at FF although every old path met it.
+     - high
+     - The ECO times hold on each new path before it commits a spare, and
+       mends a miss with a spare delay cell (HB1 to HB4 stand in every
+       group).
+     - ``flow/scripts/eco_b1.tcl``; the changed paths of
+       ``runs/eco_b1_1``; sign-off's slack check of B1 at FF
+   * - B4
+     - The spare and B1 work changes files and builds while a release run
+       reads the same checkout, so that run no longer stands for one
+       commit.
+     - high
+     - The release run reads a clone of its own at its own commit, with
+       an empty build folder, and other work uses other clones and build
+       folders. The record reads the commit at the start and at the end.
+     - ``runs/release_7`` (commit and work tree at start and end)
+   * - B5
+     - A test of the new clear rule that fails on B0 could still pass a
+       clear that loads the step whatever the event.
+     - low
+     - Three tests with an event in the clearing write's cycle must fail
+       on the B0 RTL and pass on B1's, and a clear without an event must
+       pass on both.
+     - ``make b1-bench-cases`` (``runs/b1_function_1``)

@@ -814,6 +814,11 @@ its record.
      - A0 OPEN on the listed area goals (FAIL with ``--release``), B0
        PASS on both levels with ``--release``; own checks but the listed
        ones; release 1.2, not signed off
+   * - :doc:`release_7`
+     - both levels, A0 and B0
+     - PASS on all four with ``--release`` once the recovery's aims left
+       the bars; own checks but the listed top utilization; release 1.2,
+       signed off
    * - :doc:`spares_1`
      - both levels, A0 and B0
      - timing, layout and logic only: 19 and 20 passed, the slice's B0
