@@ -489,6 +489,43 @@ B0 constraints where a fill gap lies within 10 um or a Vt swap reaches
 that. It adds 42 delay cells and resizes 22 cells in the slice, and adds 5
 and resizes one at the top, and moves no cell (``runs/eco_2``).
 
+Revision B1
+-----------
+
+B1 is a metal-only ECO of the top's routed B0 database. It changes one
+rule of the event counters: a clearing write that meets an event in the
+same cycle leaves the counter at that cycle's step instead of 0
+(*Registers* in :doc:`interface`). Software that reads and clears
+``BINDINGS_MADE`` and ``BINDINGS_EXPIRED`` then loses no event. Nothing else
+changes for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1 against B0
+   * - Cells, their masters and places, fill, the slices and macros
+     - the same: the new logic is built from spare cells that B0 already
+       carries
+   * - Base layers (wells, diffusion, poly, contacts)
+     - the same
+   * - Metal and via layers
+     - changed only on the nets that the fix connects, and on the tie nets
+       of the spares that it takes
+   * - Outline, pins and pin order, abstract
+     - the same (the build compares the B1 abstract with the B0 one)
+   * - Clock tree and its wiring
+     - the same
+   * - Constraints
+     - B0's, ``constraints/nat64_engine.<mode>.b0.sdc``
+   * - Timing views
+     - written from the B1 database as B0's are
+       (``build/nat64_engine/views_b1``)
+   * - Slices
+     - B0
+   * - Database
+     - ``build/nat64_engine/b1``
+
 Sign-off state, A0
 ------------------
 
@@ -529,3 +566,18 @@ Sign-off state, B0
 
 The README gives the measured state of each revision with the commit it was
 measured at.
+
+Sign-off state, B1
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Sign-off configuration
+     - State
+   * - ``nat64_engine``
+     - B1
+     - ``signoff/nat64_engine_b1.toml``
+     - see README
