@@ -61,8 +61,9 @@ foreach inst $interface_repeaters {
 }
 
 # Put the spare cells on free sites, fixed, so that the legalizer moves the
-# placed cells off them
+# placed cells off them, and join them to the supplies
 source flow/scripts/spares.tcl
+global_connect
 detailed_placement
 check_placement -verbose
 
