@@ -901,3 +901,8 @@ sign-off verdict of their own.
      - revision B1's counter clear tests, which fail on the B0 RTL as they
        should and pass on B1, and B1's bench, coverage and mutants in
        sign-off
+   * - :doc:`eco_room_1`
+     - nat64_slice
+     - the B0 ECO with spares leaves one scan link at +4.5 ps: a gap
+       within 20 or 25 um, shifted rows and a sized-down neighbour tried,
+       none taken; B0 equals A0
