@@ -42,7 +42,9 @@ endef
 # FILES are the copies that synthesis read, and STAGES its stages. BOXES
 # names the hardened blocks that both sides compare at their pins.
 # The checker refuses linked paths and inputs beside its job, so the job runs
-# in the real folder with each input one folder below it.
+# in the real folder with each input one folder below it. The stages
+# instantiate the boxed blocks without defining them, and the checker drops
+# such a stage as a hint, so each stage gets the reference's box stubs.
 EQUIVALENCE_JOB := tools/eqcheck_job.yaml
 define prove_equal
 	@echo "equivalence: $(2) against the RTL of $(1)"
@@ -52,6 +54,7 @@ define prove_equal
 	  || { tail -n 30 $(7)/reference.log; exit 1; }
 	$(PYTHON) tools/drop_ports.py scan_out --cells 'TAPCELL*' 'FILLER*' 'DECAP*' < $(2) > $(7)/netlist/$(1).v
 	cp -r $(5)/. $(7)/stages/
+	$(if $(8),for stage in $(7)/stages/*.v; do cat $(7)/reference/$(1).v.boxes >> $$stage; done)
 	$(PYTHON) tools/eqcheck_job.py --top $(1) --clocks '$(6)' --threads $(THREADS) \
 	  --libraries '$(call slow_libraries,$(4))' < $(EQUIVALENCE_JOB) > $(7)/job.yaml
 	cd $(7) && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
