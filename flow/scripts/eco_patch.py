@@ -2,6 +2,7 @@
 """Functional patch of a routed netlist from a resynthesized one."""
 
 import argparse
+import fnmatch
 import gzip
 import itertools
 import random
@@ -411,19 +412,20 @@ def truth_tables(keys):
 
 # Exact search of a small circuit on the spares' functions
 
-def search(target, candidates, functions, limit, mask):
-    """Circuits of up to limit gates over candidate signals that give the target."""
+def search(target, candidates, functions, limit, mask, every=0):
+    """Circuits of up to limit gates over candidate signals that give the
+    target: the first found, or up to every of them."""
     inputs = list(candidates.items())
     first = {}
     for key, (arity, function, pin_names) in functions.items():
         for chosen in itertools.permutations(inputs, arity):
             value = function([signal for _, signal in chosen], mask)
-            if value not in first:
-                first[value] = [(key, [name for name, _ in chosen])]
+            first.setdefault(value, []).append([(key, [name for name, _ in chosen])])
     if target in first:
-        return first[target]
+        return first[target][:every] if every else first[target][0]
     if limit < 2:
-        return None
+        return [] if every else None
+    found = []
 
     # Let the output gate take one new input, and find what that input must
     # be on each pattern; a first-level gate must then agree wherever it
@@ -440,11 +442,14 @@ def search(target, candidates, functions, limit, mask):
                     continue
                 care = need_low ^ need_high
                 value = need_high & care
-                for inner, circuit in first.items():
+                for inner, circuits in first.items():
                     if inner & care == value:
                         names = [name for name, _ in chosen]
-                        return circuit + [(key, names[:slot] + ["@0"] + names[slot:])]
-    return None
+                        for circuit in circuits[:1 if every else None]:
+                            found.append(circuit + [(key, names[:slot] + ["@0"] + names[slot:])])
+                            if not every or len(found) >= every:
+                                return found if every else found[0]
+    return found if every else None
 
 
 def remap_cone(revised, output, cut, functions, base_value, revised_value):
@@ -498,6 +503,140 @@ def remap_cone(revised, output, cut, functions, base_value, revised_value):
     return circuit
 
 
+def fit(target, care, operands, functions, limit, mask, patterns, evaluate, cost=None, every=4000):
+    """Circuit of at most limit gates over named operands that gives the
+    target wherever care is set, found on samples of the care patterns and
+    checked on all of them. With a cost, the cheapest of many that hold."""
+    size = mask.bit_length()
+    cared = numpy.flatnonzero(bits_of(care, size)).tolist()
+    if not cared:
+        return None
+    changes = numpy.flatnonzero(bits_of(target & care, size)).tolist()
+    positions = sorted(set(random.sample(changes, min(patterns, len(changes))))
+                       | set(random.sample(cared, min(patterns, len(cared)))))
+    for attempt in range(6):
+        def project(value):
+            chosen = bits_of(value, size)[positions]
+            return int.from_bytes(numpy.packbits(chosen, bitorder="little").tobytes(), "little")
+        small = {name: project(value) for name, value in operands.items()}
+        if cost is None:
+            circuits = [search(project(target), small, functions, limit, (1 << len(positions)) - 1)]
+        else:
+            circuits = sorted(search(project(target), small, functions, limit, (1 << len(positions)) - 1, every), key=cost)
+        if not circuits or circuits[0] is None:
+            return None
+        for circuit in circuits:
+            failing = (evaluate(circuit) ^ target) & care
+            if failing == 0:
+                return circuit
+        failing = (evaluate(circuits[0]) ^ target) & care
+        failures = numpy.flatnonzero(bits_of(failing, size)).tolist()
+        positions = sorted(set(positions) | set(random.sample(failures, min(patterns, len(failures)))))
+    return None
+
+
+def symbolic(function, operands, functions):
+    """Circuit of at most two spare gates for a function of a few named
+    operands, or None."""
+    patterns, small = truth_tables(range(len(operands)))
+    slots = {f"s{index}": patterns[index] for index in range(len(operands))}
+    return search(function([patterns[index] for index in range(len(operands))], small), slots, functions, 2, small)
+
+
+def append_circuit(circuit, local, operands=None):
+    """Append a circuit whose own gates are numbered from zero, with its
+    operands s0, s1 and so on where given, and give the label of its
+    output."""
+    start = len(circuit)
+    for key, inputs in local:
+        circuit.append((key, [f"@{start + int(item[1:])}" if item.startswith("@")
+                              else operands[int(item[1:])] if operands is not None else item for item in inputs]))
+    return f"@{len(circuit) - 1}"
+
+
+def factor_set_term(old_net, old, target, operands, depth, fanout, functions, mask, patterns, evaluate):
+    """Circuit of old OR set, where set is a product of operands that
+    cover every new one of the next state, and of a residual of few gates
+    for the rest. The product is built from the earliest operand to the
+    latest, which enters the last gate beside the old next state."""
+    if old & ~target & mask:
+        return None
+    onset = target & ~old & mask
+    offset = mask & ~target
+    if onset == 0:
+        return None
+
+    # Take the operands that cover the new ones, most exclusive first and
+    # of fewer loads where they tie
+    literals = []
+    remaining = offset
+    while remaining:
+        best = None
+        for net, value in operands.items():
+            if net == old_net:
+                continue
+            for positive, literal in ((True, value), (False, mask ^ value)):
+                if onset & ~literal:
+                    continue
+                gain = (remaining & ~literal).bit_count()
+                rank = (gain, positive, -fanout(net))
+                if gain and (best is None or rank > best[0]):
+                    best = (rank, net, positive, literal)
+        if best is None:
+            break
+        literals.append((depth(best[1]), best[1], best[2]))
+        remaining &= best[3]
+
+    # Drop the operands that the others make needless, those of most loads
+    # first, so that the patch hangs few loads on shared nets
+    for literal in sorted(literals, key=lambda literal: -fanout(literal[1])):
+        others = [other for other in literals if other is not literal]
+        product = offset
+        for _, net, positive in others:
+            product &= operands[net] if positive else mask ^ operands[net]
+        if product == remaining:
+            literals = others
+
+    # Fit the residual on the patterns that the product leaves
+    circuit = []
+    if remaining:
+        residual = fit(onset, onset | remaining, {net: value for net, value in operands.items() if net != old_net},
+                       functions, 2, mask, patterns, evaluate)
+        if residual is None:
+            return None
+        residual_depth = max(depth(item) for _, inputs in residual for item in inputs if not item.startswith("@")) + len(residual)
+        literals.append((residual_depth, append_circuit(circuit, residual), True))
+    if not literals:
+        return None
+
+    # Join the product from the earliest operand on
+    literals.sort(key=lambda literal: literal[0])
+    late_depth, late, late_positive = literals.pop()
+    product = None
+    for _, net, positive in literals:
+        if product is None:
+            product = (net, positive)
+            continue
+        local = symbolic(lambda v, m, p=product[1], q=positive: (v[0] if p else m ^ v[0]) & (v[1] if q else m ^ v[1]),
+                         [product[0], net], functions)
+        if local is None:
+            return None
+        product = (append_circuit(circuit, local, [product[0], net]), True)
+    if product is None:
+        joined = [old_net, late]
+        local = symbolic(lambda v, m, q=late_positive: v[0] | (v[1] if q else m ^ v[1]), joined, functions)
+    else:
+        joined = [old_net, late, product[0]]
+        local = symbolic(lambda v, m, p=product[1], q=late_positive: v[0] | ((v[1] if q else m ^ v[1]) & (v[2] if p else m ^ v[2])),
+                         joined, functions)
+    if local is None:
+        return None
+    append_circuit(circuit, local, joined)
+    print(f"patch: set term of {old_net}: " + ", ".join(("" if positive else "!") + net for _, net, positive in literals)
+          + f", then {'' if late_positive else '!'}{late} at {late_depth} cells", flush=True)
+    return circuit
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the routed database")
@@ -508,6 +647,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="inputs held at a constant")
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--registers", default="*", help="compare only the registers of this pattern")
     parser.add_argument("--inputs", type=int, default=24, help="most inputs of a cone taken on every pattern")
     parser.add_argument("--random-width", type=int, default=1 << 20, help="random patterns of a wider cone")
     parser.add_argument("--candidates", type=int, default=16, help="most base nets offered to the search")
@@ -549,7 +689,7 @@ def main():
             return None
         return base_support | revised_support
 
-    for name in sorted(revised.registers):
+    for name in sorted(fnmatch.filter(revised.registers, args.registers)):
         before, base_pin = base.next_state(name)
         after, revised_pin = revised.next_state(name)
         differs = any(pin in before and before[pin] != after[pin] for pin in after)
@@ -591,6 +731,18 @@ def main():
                 x, y = places[member[0]]
                 best = min(best, abs(x - point[0]) + abs(y - point[1]))
         return best
+
+    # Rate a net's driver by the drive of its master's name (x1, xp67), so
+    # that the patch taps a strong copy of a signal before a weak one such
+    # as a register's output or a hold buffer's
+    def strength(net):
+        source = base.driver.get(net)
+        if source is None or source[0] == "=":
+            return 1.0
+        match = re.search(r"x(p?)(\d+)", base.instances[source[0]][0])
+        if match is None:
+            return 1.0
+        return float(f"0.{match.group(2)}") if match.group(1) else float(match.group(2))
 
     # Group the spares' masters by function, buffers aside. Offer each
     # function also with inputs tied together, which the search would not
@@ -646,7 +798,33 @@ def main():
         if value not in (0, MASK):
             by_value.setdefault(value, []).append(net)
 
+    # Count the gates of two or more inputs behind each net, which stands in
+    # for its arrival; buffers and inverters, such as a reset's repeater
+    # chain, count for nothing
+    depths = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            if base.key(current) is not None:
+                depths[current] = 0
+                stack.pop()
+                continue
+            inputs = base.inputs_of(current)
+            missing = [other for other in inputs if other not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[current] = (len(set(inputs)) > 1) + max((depths[other] for other in inputs), default=0)
+            stack.pop()
+        return depths[net]
+
     # Take each changed register on every pattern of its inputs
+    taken = {}
     lines = []
     gate_count = 0
     shared = {}
@@ -682,7 +860,7 @@ def main():
             matches = [other for polarity in (value, MASK ^ value) for other in by_value.get(polarity, [])]
             matches = [other for other in matches if local_value(other) in (local, mask ^ local)]
             if matches and net != revised_pins[revised_pin]:
-                cut[net] = min(matches, key=lambda other: distance(other, point))
+                cut[net] = min(matches, key=lambda other: distance(other, point) / strength(other))
                 continue
             if revised.key(net) is not None:
                 sys.exit(f"patch: {net} in the cone of {name} has no match in the base")
@@ -700,44 +878,60 @@ def main():
             if value is not None and value not in (0, mask) and value not in candidates and len(candidates) < args.candidates:
                 candidates[value] = net
 
-        # Search on the patterns where the next state changes and on some
-        # others, then check on all and add the patterns that fail
-        size = mask.bit_length()
-        changes = numpy.flatnonzero(bits_of(old ^ target, size)).tolist()
-        if not changes:
-            sys.exit(f"patch: no pattern shows the change of {name}")
-        positions = sorted(set(random.sample(changes, min(args.patterns, len(changes))))
-                           | set(random.sample(range(size), min(args.patterns, size))))
-        circuit = None
-        for attempt in range(6):
-            def project(value):
-                chosen = bits_of(value, size)[positions]
-                return int.from_bytes(numpy.packbits(chosen, bitorder="little").tobytes(), "little")
-            small = {net: project(value) for value, net in candidates.items()}
-            circuit = search(project(target), small, functions, 2, (1 << len(positions)) - 1)
-            if circuit is None:
-                break
+        def evaluate(circuit):
             signals = []
             for key, inputs in circuit:
                 arity, function, _ = functions[key]
                 arguments = [signals[int(item[1:])] if item.startswith("@") else base.evaluate(item, base_values, table, mask)
                              for item in inputs]
                 signals.append(function(arguments, mask))
-            failing = signals[-1] ^ target
-            if failing == 0:
-                break
-            failures = numpy.flatnonzero(bits_of(failing, size)).tolist()
-            positions = sorted(set(positions) | set(random.sample(failures, min(args.patterns, len(failures)))))
-            circuit = None
+            return signals[-1]
+
+        # Take one spare gate where one serves. Otherwise, where the change
+        # only sets the next state, join the old next state with the product
+        # that sets it, so that the latest term passes a single spare gate.
+        # Otherwise search two gates on the candidates, and last map the
+        # revised cone gate by gate.
+        if old == target:
+            sys.exit(f"patch: no pattern shows the change of {name}")
+        operands = {net: value for value, net in candidates.items()}
+        operands[base_pins[base_pin]] = old
+
+        def fanout(net):
+            return len(base.loads.get(net, []))
+
+        def cost(circuit):
+            arrivals = []
+            for key, inputs in circuit:
+                arrivals.append(1 + max(arrivals[int(item[1:])] if item.startswith("@") else depth(item) for item in inputs))
+            crowding = [taken.get(functions[key][2][3], 0) for key, _ in circuit]
+            loads = sum(fanout(item) for _, inputs in circuit for item in set(inputs) if not item.startswith("@"))
+            return (arrivals[-1] + max(crowding) // 3, sum(crowding), len(circuit), loads)
+
+        # Weigh the circuits by the arrival of their output, counted in
+        # gates, and by the spares of their masters that earlier registers
+        # took. Each group holds one spare of a kind, so every third use of
+        # a master counts as a gate more, for the longer wire to a farther
+        # group. Then weigh by size and by the loads of the nets they tap.
+        forms = []
+        for form, circuit in (
+                ("one spare gate", fit(target, mask, operands, functions, 1, mask, args.patterns, evaluate, cost)),
+                ("the old next state joined with its set term",
+                 factor_set_term(base_pins[base_pin], old, target, operands, depth, fanout, functions, mask, args.patterns, evaluate)),
+                ("two spare gates", fit(target, mask, operands, functions, 2, mask, args.patterns, evaluate, cost))):
+            if circuit is not None:
+                forms.append((cost(circuit), form, circuit))
+        form, circuit = (min(forms)[1:] if forms else (None, None))
+        for key, _ in circuit or []:
+            taken[functions[key][2][3]] = taken.get(functions[key][2][3], 0) + 1
         if circuit is None:
             circuit = remap_cone(revised, revised_pins[revised_pin], cut, functions, local_value,
                                  lambda net: revised.evaluate(net, revised_values, table, mask))
-            if circuit is not None:
-                print(f"patch: {name}: no circuit of two spare gates, the revised cone is mapped gate by gate", flush=True)
+            form = "the revised cone mapped gate by gate"
         if circuit is None:
             sys.exit(f"patch: neither the next state of {name} nor its revised cone maps onto the spares")
         print(f"patch: {name}: {len(support) if support is not None else 'many'} inputs, revised cone of {len(cone)} cells on {len(cut)} existing nets, "
-              f"remapped to {len(circuit)} spare gates", flush=True)
+              f"remapped to {len(circuit)} spare gates as {form}", flush=True)
 
         # Write the gates, sharing those that another register already uses
         labels = []
