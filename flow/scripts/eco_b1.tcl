@@ -10,7 +10,10 @@ set work_folder [file join $stage_folder work]
 file mkdir $work_folder
 
 # Find the spares: the loads of each spare tie cell's net whose outputs
-# are open
+# are open. Leave out the spares whose pins the router cannot reach
+# cleanly once three or more new nets meet there, which left end-of-line
+# markers on M2 each time that they were taken (runs/eco_b1_2).
+set spare_avoid {spare_g0001_ao22 spare_g0010_ao22 spare_g0030_ao22}
 set spares [dict create]
 set spare_ties [dict create]
 foreach tie [$block getInsts] {
@@ -34,7 +37,7 @@ foreach tie [$block getInsts] {
           set open 0
         }
       }
-      if {$open} {
+      if {$open && [$inst getName] ni $spare_avoid} {
         set box [$inst getBBox]
         dict set spares [$inst getName] [list [[$inst getMaster] getName] \
           [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName]]
@@ -84,8 +87,9 @@ if {![file exists $patch_file]} {
 }
 
 # Time on sign-off's extraction of the base at both corners. The new nets
-# carry no parasitics, which makes the new paths faster and their hold
-# check the harder.
+# take an estimate of their wire, and the existing nets that they tap only
+# the spares' pins, which makes the new paths somewhat faster and their
+# hold check the harder.
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner [file join $::env(ECO_PARASITICS) $timing_corner.spef]
 }
@@ -163,6 +167,24 @@ proc connect_iterm {inst pin net} {
   dict set changed_nets [$net getName] 1
 }
 
+# Give a new net the wire of its pins' spread at 0.2 fF/um, until it is
+# routed and extracted
+proc estimate_wire {net} {
+  global database_units
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] > 1} {
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($database_units)}]
+    set_load [expr {0.2 * $length}] [get_nets [$net getName]]
+  }
+}
+
 # Read the patch
 set gates [dict create]
 set drives {}
@@ -185,16 +207,104 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 puts "eco b1: patch of [llength $drives] registers on [dict size $gates] gates"
+
+# Let the registers of the longest patches take the nearest spares first
+set gate_counts [dict create]
+dict for {id gate} $gates {
+  dict incr gate_counts [lindex $gate 0]
+}
+set drives [lsort -decreasing -command {apply {{first second} {
+  expr {[dict get $::gate_counts [lindex $first 0]] - [dict get $::gate_counts [lindex $second 0]]}
+}}} $drives]
 if {[llength $drives] == 0} {
   error "eco b1: the patch changes no register"
+}
+
+# Drive an existing net through one spare buffer where the patch taps it
+# for three or more gates, or where a weak driver (x1 or less) stands far
+# from the changed registers. A decode shared by every counter would
+# otherwise take a wire to each spare group, and a register or hold buffer
+# across the die a long wire. The buffer stands beside the registers, or
+# beside the weak driver.
+set changed_nets [dict create]
+set used_spares {}
+set tap_limit 3
+set tap_reach [expr {30 * $database_units}]
+set tap_index 0
+set tap_nets {}
+set taps [dict create]
+dict for {id gate} $gates {
+  foreach connection [lindex $gate 3] {
+    set source [lindex [split $connection =] 1]
+    if {![string match @* $source]} {
+      dict lappend taps $source $id
+    }
+  }
+}
+dict for {source ids} $taps {
+  set ids [lsort -unique $ids]
+  set sum_x 0
+  set sum_y 0
+  foreach id $ids {
+    set box [[$block findInst [lindex [dict get $gates $id] 0]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $ids]}]
+  set y [expr {$sum_y / [llength $ids]}]
+  set weak_far 0
+  set driver [[$block findNet $source] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set drive 1.0
+    if {[regexp {x(p?)(\d+)} [[[$driver getInst] getMaster] getName] match fraction digits]} {
+      set drive [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+    }
+    if {$drive <= 1.0 && abs($driver_x - $x) + abs($driver_y - $y) > $tap_reach} {
+      set weak_far 1
+      set x $driver_x
+      set y $driver_y
+    }
+  }
+  if {[llength $ids] < $tap_limit && !$weak_far} {
+    continue
+  }
+  set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
+    {expr {[string match BUF* $master] ? $master : [continue]}}]
+  lassign [nearest_spare $buffer_masters $x $y] spare distance
+  if {$spare eq ""} {
+    puts "eco b1: no spare buffer left for $source, which feeds [llength $ids] gates"
+    continue
+  }
+  set inst [take_spare $spare]
+  set tap_net [odb::dbNet_create $block eco_b1_tap_[incr tap_index]]
+  lappend tap_nets $tap_net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_iterm $inst [[$iterm getMTerm] getName] [$block findNet $source]
+    } elseif {[$iterm isOutputSignal]} {
+      connect_iterm $inst [[$iterm getMTerm] getName] $tap_net
+    }
+  }
+  foreach id $ids {
+    lassign [dict get $gates $id] gate_register masters output_pin connections
+    set connections [lmap connection $connections {
+      lassign [split $connection =] pin from
+      expr {$from eq $source ? "$pin=[$tap_net getName]" : $connection}
+    }]
+    dict set gates $id [list $gate_register $masters $output_pin $connections]
+  }
+  lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$tap_net getName] "-" \
+    [format %.1f [expr {$distance / double($database_units)}]]]
+  puts "eco b1: $spare ([[$inst getMaster] getName]) drives $source again as [$tap_net getName] for [llength $ids] gates"
 }
 
 # Build each register's gates on the nearest spares, then check hold on its
 # new path before the spares are committed, and mend a miss with the nearest
 # spare delay cell that meets the margin
-set changed_nets [dict create]
 set gate_nets [dict create]
-set used_spares {}
 set net_index 0
 set report {}
 foreach drive $drives {
@@ -252,6 +362,12 @@ foreach drive $drives {
   }
   set last_net [dict get $gate_nets [string range $last 1 end]]
   connect_iterm $register_inst $data_pin $last_net
+  foreach id $register_gates {
+    estimate_wire [dict get $gate_nets $id]
+  }
+  foreach tap_net $tap_nets {
+    estimate_wire $tap_net
+  }
   set pin [sta_pin $register $data_pin]
   set hold [pin_hold $pin]
   set setup [pin_setup $pin]
@@ -314,7 +430,7 @@ foreach drive $drives {
     }
   }
   lappend report [list $register $old_net $hold $setup $delay_spare]
-  puts [format "eco b1: %s/%s now on the patch, hold %.1f ps, setup %.1f ps (estimate, new wires unextracted)" \
+  puts [format "eco b1: %s/%s now on the patch, hold %.1f ps, setup %.1f ps (estimate, new wires at 0.2 fF/um)" \
     $register $data_pin $hold $setup]
 }
 
