@@ -86,11 +86,53 @@ if {[dict size $route_nets] > 0} {
 global_route -allow_congestion -verbose {*}$global_route_options
 set marker_file $::env(ECO_ROUTE_OUTPUT).drc.rpt
 detailed_route -output_drc $marker_file -top_routing_layer $top_routing_layer -verbose 1 {*}$detail_route_options
-set marker_count 0
-if {[file exists $marker_file]} {
-  set handle [open $marker_file]
-  set marker_count [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+proc count_markers {marker_file} {
+  set count 0
+  if {[file exists $marker_file]} {
+    set handle [open $marker_file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  return $count
 }
+set marker_count [count_markers $marker_file]
 puts "eco route: $marker_count router markers"
+
+# Mend the markers between the new wires. The router leaves end-of-line
+# faults where several new nets meet on the pins of one spare, which a
+# further pass from its own wires clears.
+if {$marker_count > 0} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
+  if {[info commands layout_route_finish] ne ""} {
+    layout_route_finish
+    file delete $marker_file
+    layout_route_check $marker_file
+  } else {
+    detailed_route -output_drc $marker_file -top_routing_layer $top_routing_layer -verbose 1 {*}$detail_route_options
+  }
+  set marker_count [count_markers $marker_file]
+  puts "eco route: $marker_count router markers after the second pass"
+}
+
+# Name the spares under the markers that remain
+if {$marker_count > 0} {
+  set handle [open $marker_file]
+  set marker_text [read $handle]
+  close $handle
+  set units [$block getDbUnitsPerMicron]
+  set marked [dict create]
+  foreach {match x_low y_low x_high y_high} [regexp -all -inline \
+      {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $marker_text] {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[string match spare_* [$inst getName]] && [$box xMin] <= $x_high * $units && [$box xMax] >= $x_low * $units
+          && [$box yMin] <= $y_high * $units && [$box yMax] >= $y_low * $units} {
+        dict set marked [$inst getName] 1
+      }
+    }
+  }
+  puts "eco route: spares under the markers: [lsort [dict keys $marked]]"
+}
 write_def $::env(ECO_ROUTE_OUTPUT)
