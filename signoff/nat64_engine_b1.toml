@@ -40,9 +40,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch routes 116 nets again: its 47 new nets, the 17 tie nets whose
-# spares it takes, and 52 existing nets that gain a load or lose a register
-# (runs/eco_b1_1)
+# The patch routes 94 nets again: the 34 nets that its spares drive, the
+# 13 tie nets whose spares it takes, and 47 existing nets that gain a spare
+# input or lose a register's data pin (runs/eco_b1_2)
 [[goal]]
 figure = "nets_rerouted"
-max = 116
+max = 94
