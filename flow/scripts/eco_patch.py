@@ -833,10 +833,13 @@ def main():
         revised_pins = revised.instances[name][1]
         point = places.get(name, (0, 0))
         support = register_support(name)
+        # Fit the patch on every pattern of a few inputs, else on many random
+        # ones. A register whose change the first random comparison already
+        # showed has no table of its own, and 2,048 random patterns miss the
+        # rare ones that tell one counter's clear from another's.
         table, mask = tables[name]
         if table is None:
-            table, mask = RandomTable(WIDTH), MASK
-            table.update(variables)
+            table, mask = patterns_for(support, args.inputs, args.random_width)
         base_values = {}
         revised_values = {}
         old = base.evaluate(base_pins[base_pin], base_values, table, mask)
