@@ -40,9 +40,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch routes 94 nets again: the 34 nets that its spares drive, the
-# 13 tie nets whose spares it takes, and 47 existing nets that gain a spare
+# The patch routes 97 nets again: the 35 nets that its spares drive, the
+# 14 tie nets whose spares it takes, and 48 existing nets that gain a spare
 # input or lose a register's data pin (runs/eco_b1_2)
 [[goal]]
 figure = "nets_rerouted"
-max = 94
+max = 97
