@@ -595,6 +595,13 @@ hundred microns drives its long net through the group's buffer or
 inverter. A group takes 1.910 um2 and leaks 12.8 nW at TT (the Liberty
 average over input states).
 
+The B1 ECO of the top takes 35 spares from 15 groups (``runs/eco_b1_2``).
+Where its patch taps a net for three or more gates, or taps a weak driver
+far from the changed registers, it drives that net again through a group's
+buffer. Each group holds one spare of a kind, and the twelve counter bits
+take thirteen ``ao22`` cells, so the last ones stand up to 96 um from their
+registers.
+
 Pattern and count
 ~~~~~~~~~~~~~~~~~
 

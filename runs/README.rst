@@ -720,6 +720,15 @@ area of the synthesized netlist's cells.
      - not run
      - 3
      - not recorded
+   * - :doc:`eco_b1_2`
+     - nat64_engine
+     - B1 ECO on the real spares, routed, own extraction with B0 constraints
+     - -108.8
+     - not recorded
+     - 5.4
+     - not run
+     - 1
+     - not recorded
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
