@@ -722,10 +722,10 @@ area of the synthesized netlist's cells.
      - not recorded
    * - :doc:`eco_b1_2`
      - nat64_engine
-     - B1 ECO on the real spares, routed, own extraction with B0 constraints
-     - -108.8
-     - not recorded
-     - 5.4
+     - B1 ECO on the real spares, sign-off timing with B0 constraints
+     - -90.5
+     - -329.6
+     - met
      - not run
      - 1
      - not recorded

@@ -174,21 +174,44 @@ misses before it commits a spare.
 Sign-off
 --------
 
-Sign-off of the run before the last patch fix (94 nets routed) passed
-frozen, placement, grid and structure, and failed equiv on three registers:
+``signoff run signoff/nat64_engine_b1.toml --only logic,timing,layout --out
+build/signoff_b1 -j 4`` on this layout gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on B1
+   * - size, structure, crossings, frozen, placement, grid, parasitics,
+       corners, power, macros
+     - pass
+   * - equiv, rtl
+     - fail: ``g_counter[9].count[1]`` and ``g_counter[9].count[2]`` differ
+   * - setup, func, SS
+     - -90.5 ps, 10 of 23,005 endpoints, 330 ps in all, worst
+       ``binding_expired[1]`` to ``g_counter[9].count[31]``
+   * - hold, and setup at TT, FF and in the shift mode
+     - met
+   * - slew
+     - 211 pins over 90 ps at SS, 92 at TT, 53 at FF, worst
+       ``spare_g0016_aoi21/B`` with 424.5 ps
 
 .. code-block:: text
 
-   FAIL  equiv        5 of 6 items passed, 341 s
-           fail registers: 3 of 10528 registers' next states differ from the synthesised netlist: u_engine_registers.g_counter[1].count[0], u_engine_registers.g_counter[9].count[1], u_engine_registers.g_counter[9].count[2]
+   FAIL  equiv        5 of 6 items passed, 398 s
+           fail registers: 2 of 10528 registers' next states differ from the synthesised netlist: u_engine_registers.g_counter[9].count[1], u_engine_registers.g_counter[9].count[2]
 
-The patch of counter 1 had been fit on the 2,048 random patterns of the
-first comparison, which passed a single ``AND2`` of the wrong counter's
-clear. Every patch is now fit on all patterns of its inputs, or on 1,048,576
-random ones where it has more than 24. Counter 9's bits 1 and 2 keep the
-same patch after that fix, and its bit 2 set term holds no term of
-``binding_expired[3]``, so the random fit of counter 9 is suspect. The
-sign-off run of this layout had not ended when this record was written.
+A first sign-off of the run before the last patch fix failed equiv on
+``g_counter[1].count[0]`` as well. That patch had been fit on the 2,048
+random patterns of the first comparison, which passed a single ``AND2`` of
+the wrong counter's clear. Every patch is now fit on all patterns of its
+inputs, or on 1,048,576 random ones where it has more than 24, and counter 1
+is proved. Counter 9's bits still are not. Their next state reads more than
+24 inputs, and the clear of counter 9 is rare on random patterns: of
+1,048,576 patterns, 4 set bit 2 and a single one tells its set term from the
+right one. The set term of bit 2 holds no term of ``binding_expired[3]``.
+Counter 9 needs its patch fit on every pattern of the few nets that its
+revised cone meets, not of the registers behind them.
 
 ``make equivalence-b1`` now reads the synthesis stages, which get the box
 stubs of the slice. On the run before the last fix it ended NOT-EQUIVALENT
@@ -211,8 +234,10 @@ router pass cleared a marker.
 Not checked
 -----------
 
-Revision B1 is not signed off. Counter 3 misses setup by 39.5 ps and counter
-7 keeps 12.2 ps, B0's counter 9 carry path misses by 108.8 ps, 229 pins
-miss slew or load, and one router marker remains. The decks, the bench,
-mutants, goals and record checks were not run on B1. The ECO does not yet
-undo a spare whose check fails.
+Revision B1 is not signed off. Counter 9's bits 1 and 2 are not equal to
+the B1 RTL, counter 3 misses setup by 39.5 ps on the router's extraction,
+B0's counter 9 carry path misses by 90.5 ps at sign-off, 211 pins miss slew
+at SS, and one router marker remains. The decks, the bench, mutants, goals
+and record checks were not run on B1. The ECO does not yet undo a spare
+whose check fails, and it does not time the wire that a tap adds to an
+existing net.
