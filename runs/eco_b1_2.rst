@@ -195,6 +195,10 @@ build/signoff_b1 -j 4`` on this layout gives the following.
    * - slew
      - 211 pins over 90 ps at SS, 92 at TT, 53 at FF, worst
        ``spare_g0016_aoi21/B`` with 424.5 ps
+   * - routing
+     - one short on M2 between ``eco_b1_27`` and ``net15121`` at
+       (68.08, 26.85) um, where the router left its marker on the spares of
+       group g0005
 
 .. code-block:: text
 
@@ -237,7 +241,7 @@ Not checked
 Revision B1 is not signed off. Counter 9's bits 1 and 2 are not equal to
 the B1 RTL, counter 3 misses setup by 39.5 ps on the router's extraction,
 B0's counter 9 carry path misses by 90.5 ps at sign-off, 211 pins miss slew
-at SS, and one router marker remains. The decks, the bench, mutants, goals
+at SS, and the one router marker left is a short on M2. The decks, the bench, mutants, goals
 and record checks were not run on B1. The ECO does not yet undo a spare
 whose check fails, and it does not time the wire that a tap adds to an
 existing net.
