@@ -7,6 +7,7 @@ import gzip
 import itertools
 import random
 import re
+import subprocess
 import sys
 
 import numpy
@@ -637,6 +638,115 @@ def factor_set_term(old_net, old, target, operands, depth, fanout, functions, ma
     return circuit
 
 
+# Proof of a patch
+
+class Formula:
+    """Boolean expression in SMT-LIB text, built by the cell functions."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Formula):
+            return value
+        return Formula("true" if value else "false")
+
+    def __and__(self, other):
+        return Formula(f"(and {self.text} {Formula.of(other).text})")
+
+    def __or__(self, other):
+        return Formula(f"(or {self.text} {Formula.of(other).text})")
+
+    def __xor__(self, other):
+        return Formula(f"(xor {self.text} {Formula.of(other).text})")
+
+    def __rand__(self, other):
+        return Formula.of(other) & self
+
+    def __ror__(self, other):
+        return Formula.of(other) | self
+
+    def __rxor__(self, other):
+        return Formula.of(other) ^ self
+
+
+TRUE = Formula("true")
+
+
+def cone_terms(design, roots, prefix, names, lines):
+    """Define each net of the cones behind some nets, down to the
+    registers, ports and macros, whose variables both designs share."""
+    terms = {}
+    stack = list(roots)
+    while stack:
+        current = stack[-1]
+        if current in terms:
+            stack.pop()
+            continue
+        key = design.key(current)
+        if key is not None:
+            if key[0] == "constant":
+                terms[current] = Formula.of(design.constant(key, 1)).text
+            else:
+                if key not in names:
+                    names[key] = f"v{len(names)}"
+                    lines.append(f"(declare-const {names[key]} Bool)")
+                terms[current] = names[key]
+            stack.pop()
+            continue
+        inputs = design.inputs_of(current)
+        missing = [other for other in inputs if other not in terms]
+        if missing:
+            stack.extend(missing)
+            continue
+        source = design.driver[current]
+        if source[0] == "=":
+            text = terms[source[1]]
+        else:
+            master, pins = design.instances[source[0]]
+            function, pin_names = design.function(master, source[1])
+            value = function({pin: Formula(terms[pins[pin]]) if pins.get(pin) else 0 for pin in pin_names}, TRUE)
+            text = Formula.of(value).text
+        terms[current] = f"{prefix}{len(terms)}"
+        lines.append(f"(define-fun {terms[current]} () Bool {text})")
+        stack.pop()
+    return terms
+
+
+def prove(base, revised, target_net, circuit, functions, solver, seconds):
+    """Prove the patch circuit on the base equal to the revised next state
+    for every value of the registers, ports and macros behind them. Give
+    None when it holds, else the variables of a counterexample. An undecided
+    proof ends the run."""
+    names = {}
+    lines = ["(set-option :produce-models true)"]
+    operands = sorted({item for _, inputs in circuit for item in inputs if not item.startswith("@")})
+    base_terms = cone_terms(base, operands, "b", names, lines)
+    revised_terms = cone_terms(revised, [target_net], "r", names, lines)
+    signals = []
+    for index, (key, inputs) in enumerate(circuit):
+        _, function, _ = functions[key]
+        arguments = [Formula(signals[int(item[1:])]) if item.startswith("@") else Formula(base_terms[item]) for item in inputs]
+        lines.append(f"(define-fun p{index} () Bool {Formula.of(function(arguments, TRUE)).text})")
+        signals.append(f"p{index}")
+    lines.append(f"(assert (not (= {signals[-1]} {revised_terms[target_net]})))")
+    lines.append("(check-sat)")
+    variables = sorted(names.items(), key=lambda item: item[1])
+    if variables:
+        lines.append(f"(get-value ({' '.join(name for _, name in variables)}))")
+    result = subprocess.run([solver, "-smt2", f"-T:{seconds}", "-in"], input="\n".join(lines) + "\n",
+                            capture_output=True, text=True)
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer == "unsat":
+        return None
+    if answer != "sat":
+        sys.exit(f"patch: the proof of a patch ended undecided ({answer or result.stderr.strip()[:200]})")
+    values = dict(re.findall(r"\((v\d+) (true|false)\)", result.stdout))
+    by_name = {name: key for key, name in names.items()}
+    return {by_name[name]: value == "true" for name, value in values.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the routed database")
@@ -653,6 +763,9 @@ def main():
     parser.add_argument("--candidates", type=int, default=16, help="most base nets offered to the search")
     parser.add_argument("--depth", type=int, default=2, help="gates behind the old next state offered to the patch")
     parser.add_argument("--patterns", type=int, default=1024, help="patterns of each search round")
+    parser.add_argument("--solver", default="z3", help="SMT solver that proves each patch")
+    parser.add_argument("--proof-seconds", type=int, default=300, help="time limit of each proof")
+    parser.add_argument("--proof-rounds", type=int, default=8, help="most counterexamples taken into a patch's fit")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -840,101 +953,118 @@ def main():
         table, mask = tables[name]
         if table is None:
             table, mask = patterns_for(support, args.inputs, args.random_width)
-        base_values = {}
-        revised_values = {}
-        old = base.evaluate(base_pins[base_pin], base_values, table, mask)
-        target = revised.evaluate(revised_pins[revised_pin], revised_values, table, mask)
 
-        def local_value(net):
-            try:
-                return base.evaluate(net, base_values, table, mask)
-            except KeyError:
-                return None
+        # Prove each patch over every value of the registers, ports and
+        # macros behind it, and fit it again with each counterexample among
+        # the patterns. Random patterns can pass a patch that tells a rare
+        # clear from the right one wrongly, and such a patch is never written.
+        for attempt in range(args.proof_rounds + 1):
+            base_values = {}
+            revised_values = {}
+            old = base.evaluate(base_pins[base_pin], base_values, table, mask)
+            target = revised.evaluate(revised_pins[revised_pin], revised_values, table, mask)
 
-        # Walk the revised cone back to nets whose values the base has,
-        # taking for each the base's nearest net of that value
-        cone = []
-        cut = {}
-        stack = [revised_pins[revised_pin]]
-        while stack:
-            net = stack.pop()
-            value = revised.evaluate(net)
-            local = revised.evaluate(net, revised_values, table, mask)
-            matches = [other for polarity in (value, MASK ^ value) for other in by_value.get(polarity, [])]
-            matches = [other for other in matches if local_value(other) in (local, mask ^ local)]
-            if matches and net != revised_pins[revised_pin]:
-                cut[net] = min(matches, key=lambda other: distance(other, point) / strength(other))
-                continue
-            if revised.key(net) is not None:
-                sys.exit(f"patch: {net} in the cone of {name} has no match in the base")
-            if revised.driver[net][0] not in cone:
-                cone.append(revised.driver[net][0])
-                stack.extend(revised.inputs_of(net))
+            def local_value(net):
+                try:
+                    return base.evaluate(net, base_values, table, mask)
+                except KeyError:
+                    return None
 
-        # Offer the cut's nets first, then the old next state and the nets
-        # just behind it, one net for each value
-        offered = sorted(cut.values(), key=lambda other: distance(other, point))
-        offered += sorted(base.fanin(base_pins[base_pin], args.depth), key=lambda other: base.fanin(base_pins[base_pin], args.depth)[other])
-        candidates = {}
-        for net in offered:
-            value = local_value(net)
-            if value is not None and value not in (0, mask) and value not in candidates and len(candidates) < args.candidates:
-                candidates[value] = net
+            # Walk the revised cone back to nets whose values the base has,
+            # taking for each the base's nearest net of that value
+            cone = []
+            cut = {}
+            stack = [revised_pins[revised_pin]]
+            while stack:
+                net = stack.pop()
+                value = revised.evaluate(net)
+                local = revised.evaluate(net, revised_values, table, mask)
+                matches = [other for polarity in (value, MASK ^ value) for other in by_value.get(polarity, [])]
+                matches = [other for other in matches if local_value(other) in (local, mask ^ local)]
+                if matches and net != revised_pins[revised_pin]:
+                    cut[net] = min(matches, key=lambda other: distance(other, point) / strength(other))
+                    continue
+                if revised.key(net) is not None:
+                    sys.exit(f"patch: {net} in the cone of {name} has no match in the base")
+                if revised.driver[net][0] not in cone:
+                    cone.append(revised.driver[net][0])
+                    stack.extend(revised.inputs_of(net))
 
-        def evaluate(circuit):
-            signals = []
-            for key, inputs in circuit:
-                arity, function, _ = functions[key]
-                arguments = [signals[int(item[1:])] if item.startswith("@") else base.evaluate(item, base_values, table, mask)
-                             for item in inputs]
-                signals.append(function(arguments, mask))
-            return signals[-1]
+            # Offer the cut's nets first, then the old next state and the nets
+            # just behind it, one net for each value
+            offered = sorted(cut.values(), key=lambda other: distance(other, point))
+            offered += sorted(base.fanin(base_pins[base_pin], args.depth), key=lambda other: base.fanin(base_pins[base_pin], args.depth)[other])
+            candidates = {}
+            for net in offered:
+                value = local_value(net)
+                if value is not None and value not in (0, mask) and value not in candidates and len(candidates) < args.candidates:
+                    candidates[value] = net
 
-        # Take one spare gate where one serves. Otherwise, where the change
-        # only sets the next state, join the old next state with the product
-        # that sets it, so that the latest term passes a single spare gate.
-        # Otherwise search two gates on the candidates, and last map the
-        # revised cone gate by gate.
-        if old == target:
-            sys.exit(f"patch: no pattern shows the change of {name}")
-        operands = {net: value for value, net in candidates.items()}
-        operands[base_pins[base_pin]] = old
+            def evaluate(circuit):
+                signals = []
+                for key, inputs in circuit:
+                    arity, function, _ = functions[key]
+                    arguments = [signals[int(item[1:])] if item.startswith("@") else base.evaluate(item, base_values, table, mask)
+                                 for item in inputs]
+                    signals.append(function(arguments, mask))
+                return signals[-1]
 
-        def fanout(net):
-            return len(base.loads.get(net, []))
+            # Take one spare gate where one serves. Otherwise, where the change
+            # only sets the next state, join the old next state with the product
+            # that sets it, so that the latest term passes a single spare gate.
+            # Otherwise search two gates on the candidates, and last map the
+            # revised cone gate by gate.
+            if old == target:
+                sys.exit(f"patch: no pattern shows the change of {name}")
+            operands = {net: value for value, net in candidates.items()}
+            operands[base_pins[base_pin]] = old
 
-        def cost(circuit):
-            arrivals = []
-            for key, inputs in circuit:
-                arrivals.append(1 + max(arrivals[int(item[1:])] if item.startswith("@") else depth(item) for item in inputs))
-            crowding = [taken.get(functions[key][2][3], 0) for key, _ in circuit]
-            loads = sum(fanout(item) for _, inputs in circuit for item in set(inputs) if not item.startswith("@"))
-            return (arrivals[-1] + max(crowding) // 3, sum(crowding), len(circuit), loads)
+            def fanout(net):
+                return len(base.loads.get(net, []))
 
-        # Weigh the circuits by the arrival of their output, counted in
-        # gates, and by the spares of their masters that earlier registers
-        # took. Each group holds one spare of a kind, so every third use of
-        # a master counts as a gate more, for the longer wire to a farther
-        # group. Then weigh by size and by the loads of the nets they tap.
-        forms = []
-        for form, circuit in (
-                ("one spare gate", fit(target, mask, operands, functions, 1, mask, args.patterns, evaluate, cost)),
-                ("the old next state joined with its set term",
-                 factor_set_term(base_pins[base_pin], old, target, operands, depth, fanout, functions, mask, args.patterns, evaluate)),
-                ("two spare gates", fit(target, mask, operands, functions, 2, mask, args.patterns, evaluate, cost))):
-            if circuit is not None:
-                forms.append((cost(circuit), form, circuit))
-        form, circuit = (min(forms)[1:] if forms else (None, None))
+            def cost(circuit):
+                arrivals = []
+                for key, inputs in circuit:
+                    arrivals.append(1 + max(arrivals[int(item[1:])] if item.startswith("@") else depth(item) for item in inputs))
+                crowding = [taken.get(functions[key][2][3], 0) for key, _ in circuit]
+                loads = sum(fanout(item) for _, inputs in circuit for item in set(inputs) if not item.startswith("@"))
+                return (arrivals[-1] + max(crowding) // 3, sum(crowding), len(circuit), loads)
+
+            # Weigh the circuits by the arrival of their output, counted in
+            # gates, and by the spares of their masters that earlier registers
+            # took. Each group holds one spare of a kind, so every third use of
+            # a master counts as a gate more, for the longer wire to a farther
+            # group. Then weigh by size and by the loads of the nets they tap.
+            forms = []
+            for form, circuit in (
+                    ("one spare gate", fit(target, mask, operands, functions, 1, mask, args.patterns, evaluate, cost)),
+                    ("the old next state joined with its set term",
+                     factor_set_term(base_pins[base_pin], old, target, operands, depth, fanout, functions, mask, args.patterns, evaluate)),
+                    ("two spare gates", fit(target, mask, operands, functions, 2, mask, args.patterns, evaluate, cost))):
+                if circuit is not None:
+                    forms.append((cost(circuit), form, circuit))
+            form, circuit = (min(forms)[1:] if forms else (None, None))
+            if circuit is None:
+                circuit = remap_cone(revised, revised_pins[revised_pin], cut, functions, local_value,
+                                     lambda net: revised.evaluate(net, revised_values, table, mask))
+                form = "the revised cone mapped gate by gate"
+            if circuit is None:
+                sys.exit(f"patch: neither the next state of {name} nor its revised cone maps onto the spares")
+            counterexample = prove(base, revised, revised_pins[revised_pin], circuit, functions, args.solver, args.proof_seconds)
+            if counterexample is None:
+                break
+            print(f"patch: {name}: the proof refutes {form} on {len(circuit)} gates, fitting again with its counterexample",
+                  flush=True)
+            if not isinstance(table, RandomTable):
+                table, mask = RandomTable(args.random_width), (1 << args.random_width) - 1
+            for key, value in counterexample.items():
+                table[key] = table[key] & ~(1 << attempt) | (int(value) << attempt)
+        else:
+            sys.exit(f"patch: no patch of {name} holds after {args.proof_rounds} counterexamples")
         for key, _ in circuit or []:
             taken[functions[key][2][3]] = taken.get(functions[key][2][3], 0) + 1
-        if circuit is None:
-            circuit = remap_cone(revised, revised_pins[revised_pin], cut, functions, local_value,
-                                 lambda net: revised.evaluate(net, revised_values, table, mask))
-            form = "the revised cone mapped gate by gate"
-        if circuit is None:
-            sys.exit(f"patch: neither the next state of {name} nor its revised cone maps onto the spares")
         print(f"patch: {name}: {len(support) if support is not None else 'many'} inputs, revised cone of {len(cone)} cells on {len(cut)} existing nets, "
-              f"remapped to {len(circuit)} spare gates as {form}", flush=True)
+              f"remapped to {len(circuit)} spare gates as {form}, proved", flush=True)
 
         # Write the gates, sharing those that another register already uses
         labels = []
