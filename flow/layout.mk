@@ -287,7 +287,7 @@ $(b1_work)/routed.def: $(b1_work)/patched.def flow/scripts/eco_route.tcl flow/na
 	@grep -h "^eco route" $(b1_folder)/route.log
 
 $(b1_work)/spliced.def: $(b1_work)/routed.def flow/scripts/def_splice.py
-	$(LAYOUT_PYTHON) flow/scripts/def_splice.py --base $(@D)/patched.def --routed $< --nets $(@D)/route_nets.txt --output $@
+	$(LAYOUT_PYTHON) flow/scripts/def_splice.py --base $(@D)/patched.def --routed $< --nets $<.nets --output $@
 
 $(b1_folder)/nat64_engine.odb $(b1_folder)/nat64_engine.def &: $(b1_work)/spliced.def flow/scripts/eco_b1_save.tcl
 	@echo "layout: nat64_engine b1 database, log in $(b1_folder)/save.log"

@@ -35,7 +35,7 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+        names = [line.strip().replace("\\", "") for line in handle if line.strip()]
     with open(args.base) as handle:
         base = handle.read().split("\n")
     with open(args.routed) as handle:

@@ -38,6 +38,93 @@ foreach name [split [string trim [read $handle]] "\n"] {
 close $handle
 puts "eco route: [dict size $route_nets] nets to route"
 
+# Find the cells that drive a net to route and whose every signal pin is
+# on one, the spares that the patch takes, and file their outlines, grown
+# by a track or two, in bins of 5 um
+set units [$block getDbUnitsPerMicron]
+set bin [expr {5 * $units}]
+set halo [expr {$units / 10}]
+set spare_bins [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  set signal_pins 0
+  set routed_pins 0
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr signal_pins
+    if {[dict exists $route_nets [[$iterm getNet] getName]]} {
+      incr routed_pins
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+      }
+    }
+  }
+  if {!$drives || $routed_pins < $signal_pins} {
+    continue
+  }
+  set box [$inst getBBox]
+  set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  for {set column [expr {[lindex $outline 0] / $bin}]} {$column <= [lindex $outline 2] / $bin} {incr column} {
+    for {set row [expr {[lindex $outline 1] / $bin}]} {$row <= [lindex $outline 3] / $bin} {incr row} {
+      dict lappend spare_bins "$column,$row" $outline
+    }
+  }
+  incr spare_count
+}
+puts "eco route: $spare_count cells drive a net to route and have every pin on one"
+
+# Route again each held net whose M1 or M2 wiring crosses such a cell. Its
+# wires take the pin access of the cell, and the new nets then met on one
+# M2 track over the spare's pins and shorted, which no further pass
+# cleared (runs/eco_b1_2).
+proc crosses_spares {wire} {
+  global spare_bins bin
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 2} {
+      continue
+    }
+    set x_low [$shape xMin]
+    set y_low [$shape yMin]
+    set x_high [$shape xMax]
+    set y_high [$shape yMax]
+    for {set column [expr {$x_low / $bin}]} {$column <= $x_high / $bin} {incr column} {
+      for {set row [expr {$y_low / $bin}]} {$row <= $y_high / $bin} {incr row} {
+        if {![dict exists $spare_bins "$column,$row"]} {
+          continue
+        }
+        foreach outline [dict get $spare_bins "$column,$row"] {
+          lassign $outline left bottom right top
+          if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set released {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $route_nets [$net getName]]} {
+    continue
+  }
+  if {[crosses_spares $wire]} {
+    dict set route_nets [$net getName] 1
+    lappend released [$net getName]
+  }
+}
+puts "eco route: [llength $released] held nets cross the spares' pins and are routed again"
+set handle [open $::env(ECO_ROUTE_OUTPUT).nets w]
+puts $handle [join [lsort [dict keys $route_nets]] "\n"]
+close $handle
+
 # Hold every other routed net as special wiring. The router moves regular
 # wires of nets that it was not asked to touch, whatever their wire type, so
 # each held net's shapes become special boxes, which it only routes around.
