@@ -763,6 +763,8 @@ def main():
     parser.add_argument("--candidates", type=int, default=16, help="most base nets offered to the search")
     parser.add_argument("--depth", type=int, default=2, help="gates behind the old next state offered to the patch")
     parser.add_argument("--patterns", type=int, default=1024, help="patterns of each search round")
+    parser.add_argument("--critical", help="nets on paths of little setup slack, one a line")
+    parser.add_argument("--reach", type=int, default=30000, help="distance to a spare, in database units, that counts as a gate")
     parser.add_argument("--solver", default="z3", help="SMT solver that proves each patch")
     parser.add_argument("--proof-seconds", type=int, default=300, help="time limit of each proof")
     parser.add_argument("--proof-rounds", type=int, default=8, help="most counterexamples taken into a patch's fit")
@@ -830,11 +832,34 @@ def main():
             places[name] = (int(x), int(y))
     spare_masters = {}
     spare_names = set()
+    spare_places = []
     with open(args.spares) as handle:
         for line in handle:
-            name, master = line.rstrip("\n").split("\t")[:2]
+            name, master, x, y = line.rstrip("\n").split("\t")[:4]
             spare_masters[master] = spare_masters.get(master, 0) + 1
             spare_names.add(name)
+            spare_places.append((name, master, int(x), int(y)))
+    reserved = set()
+    critical = set()
+    if args.critical:
+        with open(args.critical) as handle:
+            critical = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    print(f"patch: {len(critical)} nets on paths of little slack", flush=True)
+
+    # Find the nearest free spare of each gate's master, the output gate's
+    # first, and give the distances in database units and the spares
+    def nearest_spares(circuit, point):
+        distances = []
+        names = set()
+        for key, _ in reversed(circuit):
+            masters = classes[functions[key][2][3]]
+            choices = [(abs(x - point[0]) + abs(y - point[1]), name) for name, master, x, y in spare_places
+                       if master in masters and name not in reserved and name not in names]
+            if choices:
+                nearest = min(choices)
+                distances.append(nearest[0])
+                names.add(nearest[1])
+        return distances, names
 
     def distance(net, point):
         members = ([base.driver[net]] if net in base.driver else []) + base.loads.get(net, [])
@@ -982,7 +1007,7 @@ def main():
                 matches = [other for polarity in (value, MASK ^ value) for other in by_value.get(polarity, [])]
                 matches = [other for other in matches if local_value(other) in (local, mask ^ local)]
                 if matches and net != revised_pins[revised_pin]:
-                    cut[net] = min(matches, key=lambda other: distance(other, point) / strength(other))
+                    cut[net] = min(matches, key=lambda other: (other in critical, distance(other, point) / strength(other)))
                     continue
                 if revised.key(net) is not None:
                     sys.exit(f"patch: {net} in the cone of {name} has no match in the base")
@@ -994,11 +1019,17 @@ def main():
             # just behind it, one net for each value
             offered = sorted(cut.values(), key=lambda other: distance(other, point))
             offered += sorted(base.fanin(base_pins[base_pin], args.depth), key=lambda other: base.fanin(base_pins[base_pin], args.depth)[other])
-            candidates = {}
-            for net in offered:
-                value = local_value(net)
-                if value is not None and value not in (0, mask) and value not in candidates and len(candidates) < args.candidates:
-                    candidates[value] = net
+
+            def offer(allow_critical):
+                candidates = {}
+                for net in offered:
+                    value = local_value(net)
+                    if (value is not None and value not in (0, mask) and value not in candidates
+                            and len(candidates) < args.candidates and (allow_critical or net not in critical)):
+                        candidates[value] = net
+                operands = {net: value for value, net in candidates.items()}
+                operands[base_pins[base_pin]] = old
+                return operands
 
             def evaluate(circuit):
                 signals = []
@@ -1016,8 +1047,6 @@ def main():
             # revised cone gate by gate.
             if old == target:
                 sys.exit(f"patch: no pattern shows the change of {name}")
-            operands = {net: value for value, net in candidates.items()}
-            operands[base_pins[base_pin]] = old
 
             def fanout(net):
                 return len(base.loads.get(net, []))
@@ -1028,21 +1057,29 @@ def main():
                     arrivals.append(1 + max(arrivals[int(item[1:])] if item.startswith("@") else depth(item) for item in inputs))
                 crowding = [taken.get(functions[key][2][3], 0) for key, _ in circuit]
                 loads = sum(fanout(item) for _, inputs in circuit for item in set(inputs) if not item.startswith("@"))
-                return (arrivals[-1] + max(crowding) // 3, sum(crowding), len(circuit), loads)
+                farthest = max(nearest_spares(circuit, point)[0], default=0)
+                return (arrivals[-1] + farthest // args.reach, sum(crowding), len(circuit), loads)
 
             # Weigh the circuits by the arrival of their output, counted in
-            # gates, and by the spares of their masters that earlier registers
-            # took. Each group holds one spare of a kind, so every third use of
-            # a master counts as a gate more, for the longer wire to a farther
-            # group. Then weigh by size and by the loads of the nets they tap.
+            # gates, with a gate more for each reach from the register to the
+            # farthest of the nearest free spares that they take. Each group
+            # holds one spare of a kind, so a master that earlier registers
+            # took stands farther. Then weigh by the spares of their masters
+            # already taken, by size and by the loads of the nets they tap.
+            # Leave out the nets on paths of little slack, unless no patch
+            # serves without them
             forms = []
-            for form, circuit in (
-                    ("one spare gate", fit(target, mask, operands, functions, 1, mask, args.patterns, evaluate, cost)),
-                    ("the old next state joined with its set term",
-                     factor_set_term(base_pins[base_pin], old, target, operands, depth, fanout, functions, mask, args.patterns, evaluate)),
-                    ("two spare gates", fit(target, mask, operands, functions, 2, mask, args.patterns, evaluate, cost))):
-                if circuit is not None:
-                    forms.append((cost(circuit), form, circuit))
+            for allow_critical in (False, True):
+                operands = offer(allow_critical)
+                for form, circuit in (
+                        ("one spare gate", fit(target, mask, operands, functions, 1, mask, args.patterns, evaluate, cost)),
+                        ("the old next state joined with its set term",
+                         factor_set_term(base_pins[base_pin], old, target, operands, depth, fanout, functions, mask, args.patterns, evaluate)),
+                        ("two spare gates", fit(target, mask, operands, functions, 2, mask, args.patterns, evaluate, cost))):
+                    if circuit is not None:
+                        forms.append((cost(circuit), form, circuit))
+                if forms:
+                    break
             form, circuit = (min(forms)[1:] if forms else (None, None))
             if circuit is None:
                 circuit = remap_cone(revised, revised_pins[revised_pin], cut, functions, local_value,
@@ -1063,6 +1100,7 @@ def main():
             sys.exit(f"patch: no patch of {name} holds after {args.proof_rounds} counterexamples")
         for key, _ in circuit or []:
             taken[functions[key][2][3]] = taken.get(functions[key][2][3], 0) + 1
+        reserved.update(nearest_spares(circuit, point)[1])
         print(f"patch: {name}: {len(support) if support is not None else 'many'} inputs, revised cone of {len(cone)} cells on {len(cut)} existing nets, "
               f"remapped to {len(circuit)} spare gates as {form}, proved", flush=True)
 
