@@ -70,6 +70,39 @@ dict for {name fields} $spares {
 }
 close $handle
 
+# Time on sign-off's extraction of the base at both corners. A net that
+# gains a pin is estimated anew, and a new net takes an estimate of its
+# wire.
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner [file join $::env(ECO_PARASITICS) $timing_corner.spef]
+}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+read_constraints
+set_case_analysis 0 [get_ports scan_en]
+
+# List the nets on paths of less than 100 ps of setup slack, which the
+# patch taps only where no other net serves: a tap slows them, and B0's
+# counter carry chain missed setup so (runs/eco_b1_2)
+set critical_file [file join $work_folder critical_nets.txt]
+set critical_nets [dict create]
+set critical_paths [find_timing_paths -path_delay max -scenes SS -group_path_count 5000 -endpoint_path_count 1 -slack_max 100]
+foreach path $critical_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$pin eq "" || [get_property $pin is_port]} {
+      continue
+    }
+    set net [get_property $pin net]
+    if {$net ne ""} {
+      dict set critical_nets [get_full_name $net] 1
+    }
+  }
+}
+set handle [open $critical_file w]
+puts $handle [join [lsort [dict keys $critical_nets]] "\n"]
+close $handle
+puts "eco b1: [llength $critical_paths] paths under 100 ps of setup slack on [dict size $critical_nets] nets"
+
 # Find the changed registers and their patch on the spares' functions
 set patch_file [file join $work_folder patch.tsv]
 if {![file exists $patch_file]} {
@@ -82,20 +115,11 @@ if {![file exists $patch_file]} {
     lappend libraries $library_folder/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   }
   exec $::env(ECO_PYTHON) flow/scripts/eco_patch.py --base $base_netlist --revised $::env(ECO_REVISED) \
-    --liberty {*}$libraries --spares $spares_file --places $places_file --output $patch_file.part >@ stdout 2>@ stderr
+    --liberty {*}$libraries --spares $spares_file --places $places_file --critical $critical_file \
+    --output $patch_file.part >@ stdout 2>@ stderr
   file rename -force $patch_file.part $patch_file
 }
 
-# Time on sign-off's extraction of the base at both corners. The new nets
-# take an estimate of their wire, and the existing nets that they tap only
-# the spares' pins, which makes the new paths somewhat faster and their
-# hold check the harder.
-foreach timing_corner $timing_corners {
-  read_spef -corner $timing_corner [file join $::env(ECO_PARASITICS) $timing_corner.spef]
-}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-read_constraints
-set_case_analysis 0 [get_ports scan_en]
 
 proc sta_pin {inst_name pin_name} {
   return [get_pins -quiet [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
@@ -121,19 +145,21 @@ proc pin_setup {pin} {
 # Take a spare: clear dont_touch on it and on its tie net, and free its
 # inputs from the tie
 proc take_spare {name} {
-  global block spares spare_ties changed_nets
+  global block spares spare_ties changed_nets journal
   set inst [$block findInst $name]
+  if {[dict exists $spares $name]} {
+    lappend journal [list spare $name [dict get $spares $name]]
+    dict unset spares $name
+  }
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [dict exists $spare_ties [$net getName]]} {
       $net setDoNotTouch 0
       dict set changed_nets [$net getName] 1
+      lappend journal [list connect $iterm $net]
       $iterm disconnect
     }
-  }
-  if {[dict exists $spares $name]} {
-    dict unset spares $name
   }
   return $inst
 }
@@ -157,14 +183,47 @@ proc nearest_spare {masters x y} {
 }
 
 proc connect_iterm {inst pin net} {
-  global changed_nets
+  global changed_nets journal
   set iterm [$inst findITerm $pin]
+  lappend journal [list connect $iterm [$iterm getNet]]
   if {[$iterm getNet] ne "NULL"} {
     dict set changed_nets [[$iterm getNet] getName] 1
     $iterm disconnect
   }
   $iterm connect $net
   dict set changed_nets [$net getName] 1
+}
+
+proc create_net {name} {
+  global block journal
+  set net [odb::dbNet_create $block $name]
+  lappend journal [list net $net]
+  return $net
+}
+
+# Undo the edits of the journal back to a mark: connections, new nets and
+# spares taken
+proc undo_to {mark} {
+  global journal spares
+  foreach entry [lreverse [lrange $journal $mark end]] {
+    switch [lindex $entry 0] {
+      connect {
+        lassign $entry kind iterm net
+        $iterm disconnect
+        if {$net ne "NULL"} {
+          $iterm connect $net
+        }
+      }
+      net {
+        odb::dbNet_destroy [lindex $entry 1]
+      }
+      spare {
+        lassign $entry kind name fields
+        dict set spares $name $fields
+      }
+    }
+  }
+  set journal [lrange $journal 0 [expr {$mark - 1}]]
 }
 
 # Give a new net the wire of its pins' spread at 0.2 fF/um, until it is
@@ -183,6 +242,53 @@ proc estimate_wire {net} {
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($database_units)}]
     set_load [expr {0.2 * $length}] [get_nets [$net getName]]
   }
+}
+
+# Give the worst slew on each of some nets and the setup slack through
+# its driver, at the slow corner
+proc net_figures {net_names} {
+  global block
+  set figures [dict create]
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value]} {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    set slack 1e6
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set value [get_property [sta_pin [[$driver getInst] getName] [[$driver getMTerm] getName]] slack_max]
+      if {[string is double -strict $value]} {
+        set slack $value
+      }
+    }
+    dict set figures $net_name [dict create slew $slew slack $slack]
+  }
+  return $figures
+}
+
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+# Find the pin of a net nearest a point
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $pin_x $pin_y $distance]
+    }
+  }
+  return [lrange $best 0 1]
 }
 
 # Read the patch
@@ -227,6 +333,7 @@ if {[llength $drives] == 0} {
 # across the die a long wire. The buffer stands beside the registers, or
 # beside the weak driver.
 set changed_nets [dict create]
+set journal {}
 set used_spares {}
 set tap_limit 3
 set tap_reach [expr {30 * $database_units}]
@@ -279,7 +386,7 @@ dict for {source ids} $taps {
     continue
   }
   set inst [take_spare $spare]
-  set tap_net [odb::dbNet_create $block eco_b1_tap_[incr tap_index]]
+  set tap_net [create_net eco_b1_tap_[incr tap_index]]
   lappend tap_nets $tap_net
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -307,66 +414,196 @@ dict for {source ids} $taps {
 set gate_nets [dict create]
 set net_index 0
 set report {}
+set patch_misses {}
+
+# Buffer a tap only where a spare buffer stands within 20 um of the tapped
+# net, since a farther one lengthens the net that it should spare
+set buffer_reach [expr {20 * $database_units}]
+set slew_limit [sta::max_slew_check_limit]
+set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
+  {expr {[string match BUF* $master] ? $master : [continue]}}]
+puts [format "eco b1: slew limit %.1f ps, setup %.1f ps before the patch" $slew_limit [worst_setup]]
 foreach drive $drives {
   lassign $drive register data_pin old_net last
   set register_inst [$block findInst $register]
   set box [$register_inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  # Pick the spares from the output back, each nearest to the spare of the
-  # gate that it feeds, so that a chain of gates stays together
   set register_gates {}
   dict for {id gate} $gates {
     if {[lindex $gate 0] eq $register && ![dict exists $gate_nets $id]} {
       lappend register_gates $id
     }
   }
-  set targets [dict create]
-  set picks [dict create]
-  foreach id [lreverse $register_gates] {
-    lassign [dict get $gates $id] gate_register masters output_pin connections
-    lassign [expr {[dict exists $targets $id] ? [dict get $targets $id] : [list $x $y]}] target_x target_y
-    lassign [nearest_spare $masters $target_x $target_y] spare distance
-    if {$spare eq ""} {
-      error "eco b1: no unused spare of $masters left for $register"
-    }
-    lassign [lrange [dict get $spares $spare] 1 2] spare_x spare_y
-    dict unset spares $spare
-    dict set picks $id [list $spare $distance]
-    foreach connection $connections {
+  set sources {}
+  foreach id $register_gates {
+    foreach connection [lindex [dict get $gates $id] 3] {
       set source [lindex [split $connection =] 1]
-      if {[string match @* $source] && ![dict exists $targets [string range $source 1 end]]} {
-        dict set targets [string range $source 1 end] [list $spare_x $spare_y]
+      if {![string match @* $source] && $source ni $sources} {
+        lappend sources $source
       }
     }
   }
-  foreach id $register_gates {
-    lassign [dict get $gates $id] gate_register masters output_pin connections
-    lassign [dict get $picks $id] spare distance
-    set inst [take_spare $spare]
-    set net [odb::dbNet_create $block eco_b1_[incr net_index]]
-    connect_iterm $inst $output_pin $net
-    foreach connection $connections {
-      lassign [split $connection =] pin source
-      set source_net [expr {[string match @* $source] ? [dict get $gate_nets [string range $source 1 end]] : [$block findNet $source]}]
-      if {$source_net eq "NULL"} {
-        error "eco b1: no net $source in the database"
+
+  # Build the patch, check it, and build it again where a tapped net broke
+  # a limit: first with the gates that tap such nets moved to the spares
+  # nearest the tap, so that the spare drives the long wire and not the
+  # tapped net, then with a spare buffer at the tap where one stands near.
+  # Keep the attempt of fewest misses.
+  set before [net_figures $sources]
+  set mark [llength $journal]
+  set saved [list $gate_nets $used_spares $changed_nets $tap_index]
+  set slew_count [sta::max_slew_violation_count]
+  set capacitance_count [sta::max_capacitance_violation_count]
+  set worst [worst_setup]
+  set relocated {}
+  set buffered {}
+  set best ""
+  set final 0
+  for {set attempt 1} {1} {incr attempt} {
+    set substitutes [dict create]
+    foreach source $buffered {
+      set source_net [$block findNet $source]
+      lassign [nearest_pin $source_net $x $y] tap_x tap_y
+      lassign [nearest_spare $buffer_masters $tap_x $tap_y] spare distance
+      if {$spare eq "" || $distance > $buffer_reach} {
+        continue
       }
-      connect_iterm $inst $pin $source_net
+      set inst [take_spare $spare]
+      set tap_net [create_net eco_b1_tap_[incr tap_index]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          connect_iterm $inst [[$iterm getMTerm] getName] $source_net
+        } elseif {[$iterm isOutputSignal]} {
+          connect_iterm $inst [[$iterm getMTerm] getName] $tap_net
+        }
+      }
+      dict set substitutes $source [$tap_net getName]
+      lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$tap_net getName] $register \
+        [format %.1f [expr {$distance / double($database_units)}]]]
+      puts [format "eco b1: %s (%s) drives %s again as %s for %s, %.1f um from the tap" $spare [[$inst getMaster] getName] \
+        $source [$tap_net getName] $register [expr {$distance / double($database_units)}]]
     }
-    dict set gate_nets $id $net
-    lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$net getName] $register \
-      [format %.1f [expr {$distance / double($database_units)}]]]
-    puts [format "eco b1: %s (%s) drives %s for %s, %.1f um from its load" $spare [[$inst getMaster] getName] [$net getName] \
-      $register [expr {$distance / double($database_units)}]]
+
+    # Pick the spares from the output back, each nearest to the spare of
+    # the gate that it feeds, or to the tap of a moved net, so that a chain
+    # of gates stays together
+    set targets [dict create]
+    set picks [dict create]
+    foreach id [lreverse $register_gates] {
+      lassign [dict get $gates $id] gate_register masters output_pin connections
+      lassign [expr {[dict exists $targets $id] ? [dict get $targets $id] : [list $x $y]}] target_x target_y
+      foreach connection $connections {
+        set source [lindex [split $connection =] 1]
+        if {$source in $relocated && ![dict exists $substitutes $source]} {
+          lassign [nearest_pin [$block findNet $source] $x $y] target_x target_y
+          break
+        }
+      }
+      lassign [nearest_spare $masters $target_x $target_y] spare distance
+      if {$spare eq ""} {
+        error "eco b1: no unused spare of $masters left for $register"
+      }
+      lassign [lrange [dict get $spares $spare] 1 2] spare_x spare_y
+      lappend journal [list spare $spare [dict get $spares $spare]]
+      dict unset spares $spare
+      dict set picks $id [list $spare $distance]
+      foreach connection $connections {
+        set source [lindex [split $connection =] 1]
+        if {[string match @* $source] && ![dict exists $targets [string range $source 1 end]]} {
+          dict set targets [string range $source 1 end] [list $spare_x $spare_y]
+        }
+      }
+    }
+    set new_nets [dict values $substitutes]
+    foreach id $register_gates {
+      lassign [dict get $gates $id] gate_register masters output_pin connections
+      lassign [dict get $picks $id] spare distance
+      set inst [take_spare $spare]
+      set net [create_net eco_b1_[incr net_index]]
+      lappend new_nets [$net getName]
+      connect_iterm $inst $output_pin $net
+      foreach connection $connections {
+        lassign [split $connection =] pin source
+        if {[dict exists $substitutes $source]} {
+          set source [dict get $substitutes $source]
+        }
+        set source_net [expr {[string match @* $source] ? [dict get $gate_nets [string range $source 1 end]] : [$block findNet $source]}]
+        if {$source_net eq "NULL"} {
+          error "eco b1: no net $source in the database"
+        }
+        connect_iterm $inst $pin $source_net
+      }
+      dict set gate_nets $id $net
+      lappend used_spares [list $spare [[$inst getMaster] getName] [$inst getLocation] [$net getName] $register \
+        [format %.1f [expr {$distance / double($database_units)}]]]
+      puts [format "eco b1: %s (%s) drives %s for %s, %.1f um from its target" $spare [[$inst getMaster] getName] [$net getName] \
+        $register [expr {$distance / double($database_units)}]]
+    }
+    set last_net [dict get $gate_nets [string range $last 1 end]]
+    connect_iterm $register_inst $data_pin $last_net
+    foreach new_net $new_nets {
+      estimate_wire [$block findNet $new_net]
+    }
+    foreach tap_net $tap_nets {
+      estimate_wire $tap_net
+    }
+
+    # Check slew, load and setup at the slow corner over the whole design,
+    # and find the tapped nets that broke a limit
+    set misses {}
+    set slew_misses [expr {[sta::max_slew_violation_count] - $slew_count}]
+    set capacitance_misses [expr {[sta::max_capacitance_violation_count] - $capacitance_count}]
+    set setup [pin_setup [sta_pin $register $data_pin]]
+    set design_setup [worst_setup]
+    if {$slew_misses > 0} {
+      lappend misses "$slew_misses slew"
+    }
+    if {$capacitance_misses > 0} {
+      lappend misses "$capacitance_misses load"
+    }
+    if {$setup < $eco_setup_margin} {
+      lappend misses [format "setup %.1f ps at the data pin" $setup]
+    }
+    if {$design_setup < min($worst, $eco_setup_margin)} {
+      lappend misses [format "design setup %.1f ps" $design_setup]
+    }
+    set score [expr {10.0 * max(0, $slew_misses + $capacitance_misses) + max(0.0, min($worst, $eco_setup_margin) - $design_setup)
+      + max(0.0, $eco_setup_margin - $setup)}]
+    set failing {}
+    set after [net_figures $sources]
+    foreach source $sources {
+      if {![string match eco_b1_* $source] && ([dict get $after $source slew] > max($slew_limit, [dict get $before $source slew])
+          || [dict get $after $source slack] < min($eco_setup_margin, [dict get $before $source slack]))} {
+        lappend failing $source
+      }
+    }
+    if {$final || [llength $misses] == 0} {
+      break
+    }
+    puts [format "eco b1: attempt %d for %s misses %s, score %.1f (tapped nets over a limit: %s)" $attempt $register \
+      [join $misses {, }] $score [expr {[llength $failing] ? $failing : "none"}]]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $relocated $buffered $attempt]
+    }
+    set to_move [lmap source $failing {expr {$source in $relocated ? [continue] : $source}}]
+    set to_buffer [lmap source $failing {expr {$source in $buffered ? [continue] : $source}}]
+    if {$attempt == 1 && [llength $to_move] > 0} {
+      lappend relocated {*}$to_move
+    } elseif {$attempt <= 2 && [llength $to_buffer] > 0} {
+      lappend buffered {*}$to_buffer
+    } elseif {[lindex $best 3] == $attempt} {
+      break
+    } else {
+      lassign $best score relocated buffered
+      set final 1
+    }
+    undo_to $mark
+    lassign $saved gate_nets used_spares changed_nets tap_index
   }
-  set last_net [dict get $gate_nets [string range $last 1 end]]
-  connect_iterm $register_inst $data_pin $last_net
-  foreach id $register_gates {
-    estimate_wire [dict get $gate_nets $id]
-  }
-  foreach tap_net $tap_nets {
-    estimate_wire $tap_net
+  if {[llength $misses] > 0} {
+    puts "eco b1: $register keeps [join $misses {, }]"
+    lappend patch_misses [list $register $misses]
   }
   set pin [sta_pin $register $data_pin]
   set hold [pin_hold $pin]
@@ -434,9 +671,23 @@ foreach drive $drives {
     $register $data_pin $hold $setup]
 }
 
-# Keep dont_touch on every spare left unused
+# Report the patch's figures over the design and the registers whose misses
+# remain
+puts [format "eco b1: after the patch %d slew and %d load misses, setup %.1f ps at the slow corner (estimate)" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [worst_setup]]
+foreach miss $patch_misses {
+  puts "eco b1: [lindex $miss 0] misses [join [lindex $miss 1] {, }]"
+}
+
+# Keep dont_touch on every spare left unused and on the tie nets of
+# groups that the patch left alone
 dict for {name fields} $spares {
   [$block findInst $name] setDoNotTouch 1
+}
+dict for {tie_net_name tie} $spare_ties {
+  if {![dict exists $changed_nets $tie_net_name]} {
+    [$block findNet $tie_net_name] setDoNotTouch 1
+  }
 }
 
 # Write the patched database, the nets to route, the dont_touch marks and
