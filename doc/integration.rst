@@ -510,8 +510,9 @@ changes for the chip.
    * - Base layers (wells, diffusion, poly, contacts)
      - the same
    * - Metal and via layers
-     - changed only on the nets that the fix connects, and on the tie nets
-       of the spares that it takes
+     - changed only on the nets that the fix connects, on the tie nets of
+       the spares that it takes, and on the nets whose M1 or M2 wiring
+       crosses those spares, which are routed again to free their pins
    * - Outline, pins and pin order, abstract
      - the same (the build compares the B1 abstract with the B0 one)
    * - Clock tree and its wiring

@@ -729,6 +729,15 @@ area of the synthesized netlist's cells.
      - not run
      - 1
      - not recorded
+   * - :doc:`eco_b1_3`
+     - nat64_engine
+     - B1 ECO on the real spares with proved patches, sign-off timing with B0 constraints
+     - -73.0
+     - -192.8
+     - 5.0
+     - not run
+     - 0
+     - not recorded
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and
