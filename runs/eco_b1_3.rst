@@ -237,10 +237,15 @@ unknown, and the checker asks for the reset to be named.
 
    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be core_rst_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
 
+``signoff run signoff/nat64_engine_b1.toml --only design,bench --out
+build/signoff_b1_bench -j 4`` passes both checks, with 16 of 16 bench items
+on B1's RTL.
+
 Not checked
 -----------
 
 Revision B1 is not signed off. Setup misses by 73.0 ps at SS and 169 pins
-miss slew at SS. The decks and the bench were not run, since the timing
-and electrical checks fail, and mutants, goals and record checks were not
-run on B1. The flow's equivalence step does not end in a proof.
+miss slew at SS. The decks were not run, since the timing and electrical
+checks fail, and mutants, coverage, gate-level simulation, goals and record
+checks were not run on B1. The flow's equivalence step does not end in a
+proof.
