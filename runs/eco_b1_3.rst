@@ -51,10 +51,11 @@ net estimated anew. Where the count rises, it undoes the register's spares
 and builds them again, first with the gates that tap a failing net moved to
 the spare nearest the tap, then with a spare ``BUFx8`` at the tap where one
 stands within 20 um, and keeps the attempt of fewest misses. No attempt
-cleared every miss, because the patch's final ``AO22x2`` stands 54 to
-96 um from counters 0 to 8 (each group holds one, and counter 9 takes four
-of the near ones), so the old next state and the data pin each cross that
-distance.
+cleared every miss, because the patch's output gate stands far from
+counters 0 to 8. The ``AO22x2`` of counters 0 to 7 stands 54 to 96 um from
+its register (each group holds one, and counter 9 takes four of the near
+ones), and the ``AOI21x1`` of counter 8 stands 61 um from it, so the old
+next state and the data pin each cross that distance.
 
 .. code-block:: text
 
