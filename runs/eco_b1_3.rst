@@ -228,19 +228,27 @@ taps, counter 5's bit 31 (-17.1 ps) and counter 8's changed bit 0
 Equivalence
 -----------
 
-``make equivalence-b1`` on this layout no longer ends NOT-EQUIVALENT. The
-earlier verdict at ``ahb_hrdata[2]`` came from the layout, whose bit 2 of
-counter 9 was wrong, and the read data port shows that bit. The run now ends
-INCONCLUSIVE (exit 2) after 11 minutes with 2,566 registers of the reference
-unknown, and the checker asks for the reset to be named.
+``make equivalence-b1 THREADS=4`` on this layout no longer ends
+NOT-EQUIVALENT. It ends INCONCLUSIVE (exit 2) after 11 minutes, with 2,566
+registers of the reference unknown, and the checker asks for the reset to
+be named. The same recipe had ended NOT-EQUIVALENT at ``ahb_hrdata[2]`` on
+the layout whose bit 2 of counter 9 was wrong, and the read data port shows
+that bit, so that verdict most likely came from the layout. A trial in
+mode ``settled`` on that earlier layout also found a difference, at
+``ahb_hrdata[0]`` in frame 1,778, with an incomplete witness.
+
+A trial of the job with ``reset: {core_rst_n: 0, fabric_rst_n: 0}`` and
+``reset_cycles: 4`` on this layout used up its search budget after 1,206 s
+with 2,661 reference registers unknown, and the job in ``tools/`` is
+unchanged.
 
 .. code-block:: text
 
    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be core_rst_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1206 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with unset_registers: chosen_after_reset
 
-``signoff run signoff/nat64_engine_b1.toml --only design,bench --out
-build/signoff_b1_bench -j 4`` passes both checks, with 16 of 16 bench items
-on B1's RTL.
+Sign-off's own equiv check, which pairs the registers by name, passes on
+this layout.
 
 Not checked
 -----------
