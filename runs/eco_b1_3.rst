@@ -247,8 +247,7 @@ unchanged.
    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be core_rst_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1206 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with unset_registers: chosen_after_reset
 
-Sign-off's own equiv check passes on
-this layout.
+Sign-off's own equiv check passes on this layout.
 
 Not checked
 -----------
