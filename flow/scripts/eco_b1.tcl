@@ -94,7 +94,7 @@ foreach path $critical_paths {
     }
     set net [get_property $pin net]
     if {$net ne ""} {
-      dict set critical_nets [string map {\\ ""} [get_full_name $net]] 1
+      dict set critical_nets [get_full_name $net] 1
     }
   }
 }
@@ -293,7 +293,6 @@ proc nearest_pin {net x y} {
 
 # Read the patch
 set gates [dict create]
-set planned [dict create]
 set drives {}
 set delay_masters {}
 set handle [open $patch_file]
@@ -303,9 +302,6 @@ foreach line [split [string trim [read $handle]] "\n"] {
     gate {
       lassign $fields kind id register masters output_pin
       dict set gates $id [list $register [split $masters ,] $output_pin [lrange $fields 5 end]]
-    }
-    place {
-      dict set planned [lindex $fields 1] [lindex $fields 2]
     }
     drive {
       lappend drives [lrange $fields 1 end]
@@ -336,12 +332,6 @@ if {[llength $drives] == 0} {
 # otherwise take a wire to each spare group, and a register or hold buffer
 # across the die a long wire. The buffer stands beside the registers, or
 # beside the weak driver.
-#
-# A weak driver on a path of little setup slack also gets a buffer beside
-# it where a spare one stands within 20 um, so that the path sees one
-# buffer input instead of the patch's wires. B0's counter 9 carry chain
-# missed setup by 73 ps through a full adder loaded so (runs/eco_b1_3).
-# Such nets go first, because few spare buffers stand near.
 set changed_nets [dict create]
 set journal {}
 set used_spares {}
@@ -358,12 +348,8 @@ dict for {id gate} $gates {
     }
   }
 }
-set buffer_reach [expr {20 * $database_units}]
-set tap_order [lsort -command {apply {{first second} {
-  expr {[dict exists $::critical_nets $second] - [dict exists $::critical_nets $first]}
-}}} [dict keys $taps]]
-foreach source $tap_order {
-  set ids [lsort -unique [dict get $taps $source]]
+dict for {source ids} $taps {
+  set ids [lsort -unique $ids]
   set sum_x 0
   set sum_y 0
   foreach id $ids {
@@ -374,7 +360,6 @@ foreach source $tap_order {
   set x [expr {$sum_x / [llength $ids]}]
   set y [expr {$sum_y / [llength $ids]}]
   set weak_far 0
-  set weak_critical 0
   set driver [[$block findNet $source] getFirstOutput]
   if {$driver ne "NULL"} {
     set box [[$driver getInst] getBBox]
@@ -384,18 +369,13 @@ foreach source $tap_order {
     if {[regexp {x(p?)(\d+)} [[[$driver getInst] getMaster] getName] match fraction digits]} {
       set drive [expr {$fraction eq "p" ? "0.$digits" : $digits}]
     }
-    if {$drive <= 1.0 && [dict exists $critical_nets $source]} {
-      set weak_critical 1
-      set x $driver_x
-      set y $driver_y
-    }
     if {$drive <= 1.0 && abs($driver_x - $x) + abs($driver_y - $y) > $tap_reach} {
       set weak_far 1
       set x $driver_x
       set y $driver_y
     }
   }
-  if {[llength $ids] < $tap_limit && !$weak_far && !$weak_critical} {
+  if {[llength $ids] < $tap_limit && !$weak_far} {
     continue
   }
   set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
@@ -403,11 +383,6 @@ foreach source $tap_order {
   lassign [nearest_spare $buffer_masters $x $y] spare distance
   if {$spare eq ""} {
     puts "eco b1: no spare buffer left for $source, which feeds [llength $ids] gates"
-    continue
-  }
-  if {[llength $ids] < $tap_limit && !$weak_far && $distance > $buffer_reach} {
-    puts [format "eco b1: the nearest spare buffer stands %.1f um from the weak driver of %s, which stays tapped" \
-      [expr {$distance / double($database_units)}] $source]
     continue
   }
   set inst [take_spare $spare]
@@ -443,6 +418,7 @@ set patch_misses {}
 
 # Buffer a tap only where a spare buffer stands within 20 um of the tapped
 # net, since a farther one lengthens the net that it should spare
+set buffer_reach [expr {20 * $database_units}]
 set slew_limit [sta::max_slew_check_limit]
 set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
   {expr {[string match BUF* $master] ? $master : [continue]}}]
@@ -509,31 +485,22 @@ foreach drive $drives {
         $source [$tap_net getName] $register [expr {$distance / double($database_units)}]]
     }
 
-    # Pick the spares from the output back: the spare that the patch
-    # planned for the gate while it is free, else the one nearest to the
-    # spare of the gate that it feeds, or to the tap of a moved net, so
-    # that a chain of gates stays together
+    # Pick the spares from the output back, each nearest to the spare of
+    # the gate that it feeds, or to the tap of a moved net, so that a chain
+    # of gates stays together
     set targets [dict create]
     set picks [dict create]
     foreach id [lreverse $register_gates] {
       lassign [dict get $gates $id] gate_register masters output_pin connections
       lassign [expr {[dict exists $targets $id] ? [dict get $targets $id] : [list $x $y]}] target_x target_y
-      set moved 0
       foreach connection $connections {
         set source [lindex [split $connection =] 1]
         if {$source in $relocated && ![dict exists $substitutes $source]} {
           lassign [nearest_pin [$block findNet $source] $x $y] target_x target_y
-          set moved 1
           break
         }
       }
-      set spare [expr {[dict exists $planned $id] ? [dict get $planned $id] : ""}]
-      if {!$moved && [dict exists $spares $spare]} {
-        lassign [lrange [dict get $spares $spare] 1 2] spare_x spare_y
-        set distance [expr {abs($spare_x - $target_x) + abs($spare_y - $target_y)}]
-      } else {
-        lassign [nearest_spare $masters $target_x $target_y] spare distance
-      }
+      lassign [nearest_spare $masters $target_x $target_y] spare distance
       if {$spare eq ""} {
         error "eco b1: no unused spare of $masters left for $register"
       }

@@ -413,23 +413,20 @@ def truth_tables(keys):
 
 # Exact search of a small circuit on the spares' functions
 
-def search(target, candidates, functions, limit, mask, every=0, deeper=False):
+def search(target, candidates, functions, limit, mask, every=0):
     """Circuits of up to limit gates over candidate signals that give the
-    target: the first found, or up to every of them. With deeper, every
-    also holds the two-gate circuits where one gate serves."""
+    target: the first found, or up to every of them."""
     inputs = list(candidates.items())
     first = {}
     for key, (arity, function, pin_names) in functions.items():
         for chosen in itertools.permutations(inputs, arity):
             value = function([signal for _, signal in chosen], mask)
             first.setdefault(value, []).append([(key, [name for name, _ in chosen])])
-    found = []
     if target in first:
-        if not (every and deeper):
-            return first[target][:every] if every else first[target][0]
-        found.extend(first[target])
+        return first[target][:every] if every else first[target][0]
     if limit < 2:
-        return found if every else None
+        return [] if every else None
+    found = []
 
     # Let the output gate take one new input, and find what that input must
     # be on each pattern; a first-level gate must then agree wherever it
@@ -832,7 +829,7 @@ def main():
     with open(args.places) as handle:
         for line in handle:
             name, x, y = line.rstrip("\n").split("\t")
-            places[name.replace("\\", "")] = (int(x), int(y))
+            places[name] = (int(x), int(y))
     spare_masters = {}
     spare_names = set()
     spare_places = []
@@ -849,7 +846,21 @@ def main():
             critical = {line.strip().replace("\\", "") for line in handle if line.strip()}
     print(f"patch: {len(critical)} nets on paths of little slack", flush=True)
 
-    # Measure from a point to the nearest pin of a net
+    # Find the nearest free spare of each gate's master, the output gate's
+    # first, and give the distances in database units and the spares
+    def nearest_spares(circuit, point):
+        distances = []
+        names = set()
+        for key, _ in reversed(circuit):
+            masters = classes[functions[key][2][3]]
+            choices = [(abs(x - point[0]) + abs(y - point[1]), name) for name, master, x, y in spare_places
+                       if master in masters and name not in reserved and name not in names]
+            if choices:
+                nearest = min(choices)
+                distances.append(nearest[0])
+                names.add(nearest[1])
+        return distances, names
+
     def distance(net, point):
         members = ([base.driver[net]] if net in base.driver else []) + base.loads.get(net, [])
         best = 1 << 40
@@ -915,94 +926,6 @@ def main():
     print(f"patch: spare functions: {', '.join(min(masters) for masters in classes.values())}, "
           f"{len(functions)} with tied inputs", flush=True)
 
-    # Find the masters and ties that give the same function, so that a NOR
-    # or an inverter can stand on a NOR2 or INV spare as well as on a tied
-    # AOI21
-    same = {}
-    for key, (arity, function, _) in functions.items():
-        patterns, small = truth_tables(range(arity))
-        same.setdefault((arity, function([patterns[index] for index in range(arity)], small)), []).append(key)
-    equivalents = {key: keys for keys in same.values() for key in keys}
-
-    # Put each gate of a patch on the nearest free spare that gives its
-    # function, from the output back. Each group holds one spare of a kind,
-    # so where that spare stands far, build the gate instead from two gates
-    # over its own inputs whose kinds stand nearer, when that saves more
-    # than the reach that a gate counts for.
-    gate_forms = {}
-
-    def forms_of(key):
-        if key not in gate_forms:
-            arity = functions[key][0]
-            patterns, small = truth_tables(range(arity))
-            slots = {f"s{index}": patterns[index] for index in range(arity)}
-            target = functions[key][1]([patterns[index] for index in range(arity)], small)
-            kinds = {}
-            for form in search(target, slots, functions, 2, small, every=1 << 20, deeper=True):
-                kinds.setdefault(tuple(functions[gate_key][2][3] for gate_key, _ in form), form)
-            gate_forms[key] = list(kinds.values())
-        return gate_forms[key]
-
-    def place_circuit(circuit, point):
-        by_master = {}
-        for name, master, x, y in spare_places:
-            if name not in reserved:
-                by_master.setdefault(master, []).append((abs(x - point[0]) + abs(y - point[1]), name))
-        for choices in by_master.values():
-            choices.sort()
-
-        def nearest(key, busy):
-            best = None
-            for other in equivalents[key]:
-                for master in classes[functions[other][2][3]]:
-                    for distance, name in by_master.get(master, []):
-                        if name not in busy:
-                            if best is None or distance < best[0]:
-                                best = (distance, name, other)
-                            break
-            return best
-
-        decisions = {}
-        busy = set()
-        for index in reversed(range(len(circuit))):
-            key, inputs = circuit[index]
-            options = []
-            seen = set()
-            for form in [[(key, [f"s{slot}" for slot in range(len(inputs))])]] + forms_of(key):
-                kinds = tuple(frozenset(functions[other][2][3] for other in equivalents[gate_key]) for gate_key, _ in form)
-                if kinds in seen:
-                    continue
-                seen.add(kinds)
-                picks = []
-                for gate_key, _ in form:
-                    pick = nearest(gate_key, busy | {pick[1] for pick in picks})
-                    if pick is None:
-                        break
-                    picks.append(pick)
-                else:
-                    farthest = max(pick[0] for pick in picks)
-                    options.append((farthest + args.reach * (len(form) - 1), len(form), form, picks))
-            if not options:
-                return None, None
-            _, _, form, picks = min(options, key=lambda option: option[:2])
-            decisions[index] = (form, picks)
-            busy.update(pick[1] for pick in picks)
-
-        # Write the circuit again in order, with the gates that were rebuilt
-        placed = []
-        placed_spares = []
-        labels = {}
-        for index, (key, inputs) in enumerate(circuit):
-            form, picks = decisions[index]
-            actual = [labels[item] if item.startswith("@") else item for item in inputs]
-            start = len(placed)
-            for (gate_key, gate_inputs), (_, spare, other) in zip(form, picks):
-                placed.append((other, [f"@{start + int(item[1:])}" if item.startswith("@") else actual[int(item[1:])]
-                                       for item in gate_inputs]))
-                placed_spares.append(spare)
-            labels[f"@{index}"] = f"@{len(placed) - 1}"
-        return placed, placed_spares
-
     # Index the base's nets by their random value, to find the revised
     # cone's values there
     by_value = {}
@@ -1043,13 +966,10 @@ def main():
     lines = []
     gate_count = 0
     shared = {}
-    fitted = []
     for name, base_pin, revised_pin in changed:
         base_pins = base.instances[name][1]
         revised_pins = revised.instances[name][1]
-        if name not in places:
-            sys.exit(f"patch: {name} has no place in {args.places}")
-        point = places[name]
+        point = places.get(name, (0, 0))
         support = register_support(name)
         # Fit the patch on every pattern of a few inputs, else on many random
         # ones. A register whose change the first random comparison already
@@ -1087,10 +1007,7 @@ def main():
                 matches = [other for polarity in (value, MASK ^ value) for other in by_value.get(polarity, [])]
                 matches = [other for other in matches if local_value(other) in (local, mask ^ local)]
                 if matches and net != revised_pins[revised_pin]:
-                    # Take a copy of the same polarity first, since an
-                    # inverted one costs the patch inverters
-                    cut[net] = min(matches, key=lambda other: (other in critical, local_value(other) != local,
-                                                               distance(other, point) / strength(other)))
+                    cut[net] = min(matches, key=lambda other: (other in critical, distance(other, point) / strength(other)))
                     continue
                 if revised.key(net) is not None:
                     sys.exit(f"patch: {net} in the cone of {name} has no match in the base")
@@ -1140,13 +1057,15 @@ def main():
                     arrivals.append(1 + max(arrivals[int(item[1:])] if item.startswith("@") else depth(item) for item in inputs))
                 crowding = [taken.get(functions[key][2][3], 0) for key, _ in circuit]
                 loads = sum(fanout(item) for _, inputs in circuit for item in set(inputs) if not item.startswith("@"))
-                return (arrivals[-1], sum(crowding), len(circuit), loads)
+                farthest = max(nearest_spares(circuit, point)[0], default=0)
+                return (arrivals[-1] + farthest // args.reach, sum(crowding), len(circuit), loads)
 
             # Weigh the circuits by the arrival of their output, counted in
-            # gates, then by the spares of their masters already taken, by
-            # size and by the loads of the nets they tap. The distance to the
-            # spares is left to their placement below, which weighed here let
-            # patches of six and seven gates win over two (runs/eco_b1_4).
+            # gates, with a gate more for each reach from the register to the
+            # farthest of the nearest free spares that they take. Each group
+            # holds one spare of a kind, so a master that earlier registers
+            # took stands farther. Then weigh by the spares of their masters
+            # already taken, by size and by the loads of the nets they tap.
             # Leave out the nets on paths of little slack, unless no patch
             # serves without them
             forms = []
@@ -1181,28 +1100,13 @@ def main():
             sys.exit(f"patch: no patch of {name} holds after {args.proof_rounds} counterexamples")
         for key, _ in circuit or []:
             taken[functions[key][2][3]] = taken.get(functions[key][2][3], 0) + 1
+        reserved.update(nearest_spares(circuit, point)[1])
         print(f"patch: {name}: {len(support) if support is not None else 'many'} inputs, revised cone of {len(cone)} cells on {len(cut)} existing nets, "
               f"remapped to {len(circuit)} spare gates as {form}, proved", flush=True)
 
-        fitted.append((name, base_pin, base_pins[base_pin], revised_pins[revised_pin], point, circuit))
-
-    # Place the patches on the spares, the longest first as the layout step
-    # builds them, and prove a patch again where a gate was rebuilt from two
-    for name, base_pin, old_net, target_net, point, circuit in sorted(fitted, key=lambda item: -len(item[5])):
-        placed, placed_spares = place_circuit(circuit, point)
-        if placed is None:
-            sys.exit(f"patch: too few free spares for the patch of {name}")
-        if len(placed) != len(circuit):
-            if prove(base, revised, target_net, placed, functions, args.solver, args.proof_seconds) is not None:
-                sys.exit(f"patch: the proof refutes the placed patch of {name}")
-        reserved.update(placed_spares)
-        print(f"patch: {name}: placed on {len(placed)} spare gates, {len(placed) - len(circuit)} rebuilt from two, "
-              f"farthest {max(abs(x - point[0]) + abs(y - point[1]) for spare, _, x, y in spare_places if spare in placed_spares)} "
-              f"database units from the register", flush=True)
-
         # Write the gates, sharing those that another register already uses
         labels = []
-        for (key, inputs), spare in zip(placed, placed_spares):
+        for key, inputs in circuit:
             arity, function, (pin_names, output_pin, pin_map, master_key) = functions[key]
             connections = [labels[int(item[1:])] if item.startswith("@") else item for item in inputs]
             connections = [connections[slot] for slot in pin_map]
@@ -1212,11 +1116,8 @@ def main():
                 shared[signature] = f"@{gate_count}"
                 lines.append("\t".join(["gate", shared[signature][1:], name, ",".join(sorted(classes[master_key])), output_pin]
                                        + [f"{p}={c}" for p, c in zip(pin_names, connections)]))
-                lines.append("\t".join(["place", shared[signature][1:], spare]))
-            else:
-                reserved.discard(spare)
             labels.append(shared[signature])
-        lines.append("\t".join(["drive", name, base_pin, old_net, labels[-1]]))
+        lines.append("\t".join(["drive", name, base_pin, base_pins[base_pin], labels[-1]]))
 
     lines.append("\t".join(["delay", ",".join(delay_masters)]))
     with open(args.output, "w") as handle:
