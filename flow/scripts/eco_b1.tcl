@@ -94,7 +94,7 @@ foreach path $critical_paths {
     }
     set net [get_property $pin net]
     if {$net ne ""} {
-      dict set critical_nets [get_full_name $net] 1
+      dict set critical_nets [string map {\\ ""} [get_full_name $net]] 1
     }
   }
 }
@@ -332,6 +332,13 @@ if {[llength $drives] == 0} {
 # otherwise take a wire to each spare group, and a register or hold buffer
 # across the die a long wire. The buffer stands beside the registers, or
 # beside the weak driver.
+#
+# A weak driver on a path of little setup slack also gets a buffer beside
+# it where a spare one stands within 20 um, so that the path sees one
+# buffer input instead of the patch's wires. B0's counter 9 carry chain
+# missed setup by 73 ps through a full adder and an inverter loaded so
+# (runs/eco_b1_3). Such nets go first, because few spare buffers stand
+# near.
 set changed_nets [dict create]
 set journal {}
 set used_spares {}
@@ -348,8 +355,12 @@ dict for {id gate} $gates {
     }
   }
 }
-dict for {source ids} $taps {
-  set ids [lsort -unique $ids]
+set buffer_reach [expr {20 * $database_units}]
+set tap_order [lsort -command {apply {{first second} {
+  expr {[dict exists $::critical_nets $second] - [dict exists $::critical_nets $first]}
+}}} [dict keys $taps]]
+foreach source $tap_order {
+  set ids [lsort -unique [dict get $taps $source]]
   set sum_x 0
   set sum_y 0
   foreach id $ids {
@@ -360,6 +371,7 @@ dict for {source ids} $taps {
   set x [expr {$sum_x / [llength $ids]}]
   set y [expr {$sum_y / [llength $ids]}]
   set weak_far 0
+  set weak_critical 0
   set driver [[$block findNet $source] getFirstOutput]
   if {$driver ne "NULL"} {
     set box [[$driver getInst] getBBox]
@@ -369,13 +381,18 @@ dict for {source ids} $taps {
     if {[regexp {x(p?)(\d+)} [[[$driver getInst] getMaster] getName] match fraction digits]} {
       set drive [expr {$fraction eq "p" ? "0.$digits" : $digits}]
     }
+    if {$drive <= 1.0 && [dict exists $critical_nets $source]} {
+      set weak_critical 1
+      set x $driver_x
+      set y $driver_y
+    }
     if {$drive <= 1.0 && abs($driver_x - $x) + abs($driver_y - $y) > $tap_reach} {
       set weak_far 1
       set x $driver_x
       set y $driver_y
     }
   }
-  if {[llength $ids] < $tap_limit && !$weak_far} {
+  if {[llength $ids] < $tap_limit && !$weak_far && !$weak_critical} {
     continue
   }
   set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
@@ -383,6 +400,11 @@ dict for {source ids} $taps {
   lassign [nearest_spare $buffer_masters $x $y] spare distance
   if {$spare eq ""} {
     puts "eco b1: no spare buffer left for $source, which feeds [llength $ids] gates"
+    continue
+  }
+  if {[llength $ids] < $tap_limit && !$weak_far && $distance > $buffer_reach} {
+    puts [format "eco b1: the nearest spare buffer stands %.1f um from the weak driver of %s, which stays tapped" \
+      [expr {$distance / double($database_units)}] $source]
     continue
   }
   set inst [take_spare $spare]
@@ -418,7 +440,6 @@ set patch_misses {}
 
 # Buffer a tap only where a spare buffer stands within 20 um of the tapped
 # net, since a farther one lengthens the net that it should spare
-set buffer_reach [expr {20 * $database_units}]
 set slew_limit [sta::max_slew_check_limit]
 set buffer_masters [lmap master [lsort -unique [lmap fields [dict values $spares] {lindex $fields 0}]] \
   {expr {[string match BUF* $master] ? $master : [continue]}}]
