@@ -738,6 +738,15 @@ area of the synthesized netlist's cells.
      - not run
      - 0
      - not recorded
+   * - :doc:`eco_b1_4`
+     - nat64_engine
+     - B1 ECO with a spare buffer at the weak carry tap, sign-off timing with B0 constraints
+     - -25.1
+     - -52.6
+     - 5.0
+     - not run
+     - 0
+     - not recorded
 
 Hold before the tree is listed for the record only, because the clocks stay
 ideal until the tree is built. The routed rows of :doc:`slice_route_1` and

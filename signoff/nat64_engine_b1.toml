@@ -41,10 +41,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch routes 164 nets again: the 30 nets that its spare gates drive,
-# 4 tap nets from spare buffers, the 13 tie nets whose spares it takes, 46
+# The patch routes 167 nets again: the 30 nets that its spare gates drive,
+# 5 tap nets from spare buffers, the 13 tie nets whose spares it takes, 46
 # existing nets that gain a spare input or lose a register's data pin, and
-# 71 held nets whose M1 or M2 wiring crosses a taken spare (runs/eco_b1_3)
+# 73 held nets whose M1 or M2 wiring crosses a taken spare (runs/eco_b1_4)
 [[goal]]
 figure = "nets_rerouted"
-max = 164
+max = 167
