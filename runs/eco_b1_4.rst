@@ -37,8 +37,8 @@ old next state with its set term in a tied ``AO22x2`` (old OR x AND y), so
 the twelve changed registers compete for five near ``AO22x2`` cells, in
 groups g0009, g0012, g0013, g0014 and g0022 (the one in g0010 is left out,
 since the router left markers at it). Counter 9's three bits take four of
-them, and counters 1 to 7 get theirs from 62 to 96 um away. Most slew misses
-lie on those long nets.
+them, and counters 0 to 7 get theirs from 54 to 96 um away. The worst slew
+misses lie on those long nets.
 
 The patch step also reads the cells' places under the layout's names, in
 which brackets are escaped (``g_counter\[9\]``), and looks them up under the
@@ -80,8 +80,8 @@ register's data pin, and 73 held nets that cross a taken spare.
 Placement by function, not kept
 -------------------------------
 
-A trial placed each register's patch on the nearest free spares that give
-its gates' functions, a NOR2 or INV spare as well as a tied AOI21. Where a
+A trial, with the buffer rule above, placed each register's patch on the
+nearest free spares that give its gates' functions, a NOR2 or INV spare as well as a tied AOI21. Where a
 gate's own kind stood more than 30 um farther than a pair of other kinds,
 it built the gate from that pair, found by an exact search over the gate's
 own inputs, and proved the placed patch again. The longest patches were
