@@ -196,7 +196,12 @@ and counter 5's bit 31 (-23.2 ps).
      - 5.0
 
 Size, structure, crossings, frozen, placement, grid, equiv, rtl,
-parasitics, corners, power, macros, routing and ir pass.
+parasitics, corners, power, macros, routing, ir and the constraint checks
+pass.
+
+.. code-block:: text
+
+   SIGNOFF FAIL nat64_engine_b1 (not signed off): 18 passed; failed: slack, electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
 
 Not checked
 -----------
