@@ -335,7 +335,9 @@ Engine control
    * - SWEEP
      - low
      - slow path with ``DISABLED``
-     - RUN, once the sweep has run and every beat taken before it has left
+     - RUN, once the sweep has run and every beat taken before it has
+       entered the egress buffer (every tag free); up to two of those beats
+       can then still wait at ``out_tready``, ahead of every later beat
    * - RUN
      - high
      - translated

@@ -115,7 +115,9 @@ Ingress stream
      - The engine takes the beat in this cycle. Low while the core is in
        reset, while the initial clear runs, while the engine drains and
        flushes after a disable, while it sweeps the bitmap after an enable,
-       and while all 64 tags are in use.
+       while all 64 tags are in use, and while earlier beats wait for a
+       slice's credit or for room in the slow-path FIFO, so with
+       ``out_tready`` low it can fall before every tag is in use.
    * - ``in_tdata[511:0]``
      - in
      - One parsed header, laid out as below.
@@ -440,14 +442,23 @@ Aging
 -----
 
 Each binding has an expiry tick: the tick at which it was made or last hit,
-plus the timeout of its protocol (``TIMEOUT.tcp`` or ``TIMEOUT.udp``, 1 to 63
-ticks). A tick is ``TICK_PERIOD`` x 1024 core cycles. The tick count ``NOW``
+plus the timeout of its protocol at that tick (``TIMEOUT.tcp`` or
+``TIMEOUT.udp``, 1 to 63 ticks). A ``TIMEOUT`` write changes only later
+expiries. A tick is ``TICK_PERIOD`` x 1024 core cycles. The tick count ``NOW``
 runs modulo 128. A binding is expired once ``(NOW - expiry) mod 128`` is below
 64. Expired bindings are removed by the engine's own scanner, and their
 indices become free. A binding is removed at the earliest at the tick at
 which it expires, and at the latest three ticks later while the engine is not
-congested. A packet that hits a binding before it is removed keeps it alive;
-a binding is never removed after a hit that refreshed it.
+congested. The engine is congested while the egress stream holds back a
+packet that visited a slice. A binding whose removal a congestion holds off
+for 64 ticks or more counts as live again until 128 ticks after its expiry,
+and is removed at the latest three ticks after that once the engine is no
+longer congested. A slice removes about one expired binding every 13 core
+cycles, so the three-tick bound holds for any number of bindings from
+``TICK_PERIOD`` 4 on, and at smaller periods it can be missed where hundreds
+of one slice's bindings expire within a few ticks. A packet that hits a
+binding before it is removed keeps it alive; a binding is never removed after
+a hit that refreshed it.
 
 Enable, disable and flush
 -------------------------
@@ -457,15 +468,21 @@ accepted and takes the slow path with ``DISABLED``, and the pool and prefix
 registers may be written.
 
 Writing ``CTRL.enable`` = 1 starts the bitmap sweep: ``in_tready`` is low
-for about 70 cycles while every index of every enabled pool entry is marked
-free, then the engine runs.
+while every index of every enabled pool entry is marked free (about 70
+cycles), then the engine runs.
 
 Writing ``CTRL.enable`` = 0 while running starts a drain and flush:
-``in_tready`` falls, every packet already taken leaves normally, then every
-binding, the reverse map and the free bitmap are cleared (about 270 cycles),
-``STATUS.flushed`` is set, and ``in_tready`` rises again with every packet on
-the slow path. Writing enable again while a drain or flush runs takes effect
-when it has ended.
+``in_tready`` falls, every packet already taken is handled normally, then
+every binding, the reverse map and the free bitmap are cleared (about 270
+cycles), ``STATUS.flushed`` is set, and ``in_tready`` rises again with every
+packet on the slow path. Writing enable again while a drain or flush runs
+takes effect when it has ended. A disable written during the sweep takes
+effect when the sweep ends: the engine takes no beat, drains, flushes and
+comes up flushed.
+
+The sweep and the drain each end once every beat taken before them has
+entered the two-beat egress buffer (every tag free). Up to two of those beats
+can then still wait at ``out_tready``, ahead of every later beat.
 
 Pool and prefix writes while ``STATUS.flushed`` is 0 end with ERROR and
 change nothing.
@@ -477,7 +494,8 @@ Registers are 32 bits wide at word addresses. Only 32-bit accesses
 (``ahb_hsize`` = 2) at aligned addresses are supported. Any other size, an
 unaligned address or an unmapped address ends with ERROR. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored, and each beat of a burst is handled as a single
-access. Read-only fields ignore writes. Reset values are for a core reset.
+access. Read-only fields ignore writes. Bits that no field names read as
+zero. Reset values are for a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +568,7 @@ access. Read-only fields ignore writes. Reset values are for a core reset.
      - [15:8] ``block``, [31] ``enable``
      - RW
      - 0
-     - Port block and enable of pool entry *e*. Bits 7 to 0 read as zero.
+     - Port block and enable of pool entry *e*.
    * - 0x200 + 4k
      - ``COUNTER[k]``
      - [31:0]
@@ -592,7 +610,8 @@ Counters:
      - beats that left with reason ``NO_MAPPING``
    * - 8
      - ``BINDINGS_MADE``
-     - new bindings
+     - new bindings, each counted when it enters the reverse map's queue
+       (see *Lookup outcomes*), which can be after its first packet has left
    * - 9
      - ``BINDINGS_EXPIRED``
      - bindings removed by aging
@@ -621,7 +640,8 @@ step, so no event is lost:
      - *n*
 
 A read returns the value at some cycle between the start and the end of the
-access.
+access. A write acts in one such cycle too, the one in which a read of the
+same bus timing samples.
 
 AHB-Lite slave
 --------------
@@ -719,8 +739,10 @@ Requests that meet on one resource
      - Meeting requests
      - Outcome
    * - One flow
-     - Packets in any mix of paths
-     - They leave in arrival order.
+     - Packets of one outbound key, or inbound packets of one pool index, in
+       any mix of paths, also across an enable or a disable
+     - They leave in arrival order. Keyless packets taken while running are
+       ordered only among themselves.
    * - One flow, new
      - Back-to-back packets
      - The first makes the binding (or fails), and every later one hits it.
@@ -755,7 +777,8 @@ Requests that meet on one resource
      - Both take effect. An index is free or handed out, never both.
    * - One tag
      - Never shared
-     - A tag is reused only after its beat left on the egress stream.
+     - A tag is reused once its beat has entered the two-beat egress
+       buffer.
    * - One register
      - Two accesses
      - In bus order.

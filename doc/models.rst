@@ -269,12 +269,15 @@ properties to hold. They belong in the specification.
      - Found by
    * - 1
      - The enable sweep ends, and ``in_tready`` rises for running traffic,
-       only once every packet taken while disabled has left (every tag free).
+       only once every packet taken while disabled has entered the egress
+       buffer (every tag free). Up to two of them can then still wait at
+       ``out_tready``, ahead of every later packet.
      - M1
    * - 2
-     - The allocator keeps handing out indices through the drain. It stops
-       once the drain has ended, and the flush pulse goes out only when no
-       hand-out is in flight.
+     - The allocator hands out no index once RUN ends (``STATUS.running``
+       falls), so an insert that then waits for an index ends as
+       ``POOL_EMPTY``. The flush pulse goes out only when no hand-out is in
+       flight.
      - M2, M3
    * - 3
      - After a flush a slice keeps ``busy`` high until its free credit is
