@@ -45,3 +45,22 @@ frozen check and the two goals stand in ``signoff/pending`` with reasons
 that start with ``tool:``, and ``eco-changes-nat64_slice`` stands in for
 them (0 added and 0 moved). With those rows, the slice's B0 configuration
 cannot pass ``--release``.
+
+Check again at a2f2ec6
+----------------------
+
+The slice was built again from an empty build folder at ``a2f2ec6`` (the
+same layout scripts as ``runs/spares_1``), with ``make
+build/nat64_slice/eco/nat64_slice.def build/nat64_slice/eco/nat64_slice.gds``
+at four threads. The ECO leaves the same endpoint at the same slack::
+
+   hold at FF (shift): 4.5 ps, u_table.g_entry[5].u_entry.key[103]$_DFF_P_/QN -> u_table.g_entry[6].u_entry.key[102]$_DFF_P_/SI
+
+and its DEF equals the A0 DEF byte for byte (``cmp``). The sign-off
+command, version 1.6d, still stops on it::
+
+   $ signoff run signoff/nat64_slice_b0.toml --only frozen --out build/signoff_try/frozen -j 4
+   OPEN  frozen       0 of 1 items passed, 4 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+The three rows stay in ``signoff/pending``.
